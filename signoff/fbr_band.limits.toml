@@ -24,3 +24,8 @@ top_layer = "M5"
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram7_64x28 = 1.5
+
+# Outline at RTL freeze: 75.6 x 75.6 um, the outline that 55% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 5716

@@ -24,3 +24,8 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+# Outline at RTL freeze: 231.66 x 90.18 um, the outline that 46% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 20892

@@ -58,3 +58,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_output_samples_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: 385.776 x 193.22 um, from the partitions, 12-um channels and the 2:1 ratio
+[[goal]]
+figure = "die_area_um2"
+max = 74540
