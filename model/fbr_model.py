@@ -10,11 +10,22 @@ LOOKAHEAD = 3 * FRAME_EDGES
 WRITE_DONE = 6
 NEVER = 1 << 60
 
+# port and decoder timing in edges
+FIRST_PORT_TAKE = 3
+BUFFER_WORDS = 2
+HANDOVER_WAIT = 2
+SYNTH_WRITE_DONE = 3
+SELECT_WAIT = 3
+ENABLE_WAIT = 25
+ALIGN_LEAD = 8
+LEAD_ODD = ALIGN_LEAD % 2
+
 PACKET_LENGTHS = {1: 2, 2: 1, 3: 2, 4: 0, 5: 0}
 DONE = 0
 REJECTED = 1
 UNKNOWN_TYPE = 2
 WRONG_LENGTH = 3
+REFUSED = 4
 
 
 class ScenarioError(Exception):
@@ -311,6 +322,7 @@ class Packet:
         self.header = header_word
         self.data = []
         self.take = None
+        self.handover = None
         self.status = None
         self.done = None
         self.ack = None
@@ -340,10 +352,12 @@ class Epoch:
         self.select_frames = []
         self.selects = []
         self.packets = []
+        self.phase = None
 
-        # Allow the first take at edge r+3 or r+4, because cfg_ready may rise
-        # after edge r+2 or only after the first working edge r+3.
-        self.idle = (release + 3, release + 4)
+        # cfg_ready rises after edge r+2, and the decoder takes a word one edge
+        # after the input buffer
+        self.port_first = release + FIRST_PORT_TAKE
+        self.idle = (release + FIRST_PORT_TAKE + 1, release + FIRST_PORT_TAKE + 1)
 
     def boundary(self, frame):
         return self.release + 3 + FRAME_EDGES * frame
@@ -373,8 +387,11 @@ class Result:
     def __init__(self, count):
         self.expect = [(1, 0, 0)] * count
         self.acks = []
+        self.ack_edges = []
         self.take_edges = []
         self.take_windows = []
+        self.decoder_windows = []
+        self.refusals = []
         self.releases = []
         self.phases = []
         self.packets = []
@@ -390,7 +407,9 @@ class Recombiner:
         self.band_latency = constants["BAND_LATENCY"] if band_latency is None else band_latency
         self.synth_latency = constants["SYNTH_LATENCY"] if synth_latency is None else synth_latency
         self.frame_latency = self.band_latency + self.synth_latency + 3
-        self.drain_cycles = constants.get("DRAIN_CYCLES") if drain_cycles is None else drain_cycles
+        if drain_cycles is None:
+            drain_cycles = 3 * FRAME_EDGES - 1 + self.frame_latency
+        self.drain_cycles = drain_cycles
 
     def run(self, cycles, words):
         return _Run(self, cycles, words).execute()
@@ -489,7 +508,8 @@ class _Run:
 
         epoch_index = 0
         epoch = self.epochs[0]
-        last = (-NEVER, -NEVER)
+        port = (-NEVER, -NEVER)
+        taken = []
         packet = None
 
         for index, (earliest, exact_flag, word) in enumerate(self.words):
@@ -497,19 +517,25 @@ class _Run:
                 raise ScenarioError(f"cfg word {index}: value or earliest cycle out of range")
 
             while True:
+                # The input buffer takes a word once the decoder has taken the word two
+                # places ahead of it, and the decoder takes it one edge later at the earliest.
+                room = taken[-BUFFER_WORDS] if len(taken) >= BUFFER_WORDS else (-NEVER, -NEVER)
+                last = taken[-1] if taken else (-NEVER, -NEVER)
+                port_low = max(earliest, port[0] + 1, room[0] + 1, epoch.port_first)
+                port_high = max(earliest, port[1] + 1, room[1] + 1, epoch.port_first)
                 if packet is None:
                     queue = self._queue_bound(epoch)
-                    low = max(earliest, last[0] + 1, epoch.idle[0], queue[0])
-                    high = max(earliest, last[1] + 1, epoch.idle[1], queue[1])
+                    low = max(port_low + 1, last[0] + 1, epoch.idle[0], queue[0])
+                    high = max(port_high + 1, last[1] + 1, epoch.idle[1], queue[1])
                 else:
-                    low = max(earliest, last[0] + 1)
-                    high = max(earliest, last[1] + 1)
+                    low = max(port_low + 1, last[0] + 1)
+                    high = max(port_high + 1, last[1] + 1)
                 if epoch.end is None or high <= epoch.end:
                     break
 
-                # Raise when a word may be taken on either side of a reset, because
-                # the edge just after rst_n falls is not defined for cfg_ready.
-                if low <= epoch.end or earliest <= epoch.end + 1:
+                # Raise when a word may be taken on either side of a reset, or may sit
+                # in the input buffer when the reset empties it.
+                if port_low <= epoch.end or earliest <= epoch.end + 1:
                     raise ScenarioError(
                         f"cfg word {index} is pending when rst_n falls at edge {epoch.end}; "
                         f"present it from edge {epoch.end + 2} on")
@@ -517,20 +543,23 @@ class _Run:
                 if epoch_index >= len(self.epochs):
                     raise ScenarioError(f"cfg word {index} is never taken: the run ends in reset")
                 epoch = self.epochs[epoch_index]
-                last = (-NEVER, -NEVER)
+                port = (-NEVER, -NEVER)
+                taken = []
                 packet = None
 
             if high >= self.count:
                 raise ScenarioError(
                     f"cfg word {index} is not surely taken within the run (edges {low} to {high})")
-            if exact_flag and (low != earliest or high != earliest):
+            if exact_flag and (port_low != earliest or port_high != earliest):
                 raise ScenarioError(
                     f"cfg word {index} is exact at edge {earliest} but the decoder may be busy "
-                    f"until edge {high - 1}")
+                    f"and the input buffer full until edge {port_high - 1}")
 
-            self.result.take_edges.append(high)
-            self.result.take_windows.append((low, high))
-            last = (low, high)
+            self.result.take_edges.append(port_high)
+            self.result.take_windows.append((port_low, port_high))
+            self.result.decoder_windows.append((low, high))
+            port = (port_low, port_high)
+            taken.append((low, high))
 
             if packet is None:
                 packet = Packet(self.packet_count, word)
@@ -570,15 +599,17 @@ class _Run:
                 status = REJECTED
             else:
                 status = DONE
-                drain = self._drain(epoch)
-                done = (max(low + 1, drain[0]), max(high, drain[1]) + WRITE_DONE)
+                drained = self._drain_end(epoch)
+                handover = (max(low + HANDOVER_WAIT, drained + 1), max(high + HANDOVER_WAIT, drained + 1))
+                done = (handover[0] + SYNTH_WRITE_DONE, handover[1] + SYNTH_WRITE_DONE)
+                packet.handover = handover
                 bank = (fields >> 15) & 1
                 address = ((fields >> 13) & 3) * 32 + ((fields >> 8) & 31)
                 value = packet.data[0] | (packet.data[1] << 32)
-                self._write(epoch, packet, ("synthesis", bank, address), value, done)
+                self._write(epoch, packet, ("synthesis", bank, address), value, (handover[0], done[1]))
         elif kind == 4:
             status = DONE
-            frame = self._boundary_frame(epoch, packet, 3)
+            frame = self._boundary_frame(epoch, packet, SELECT_WAIT)
             edge = epoch.boundary(frame)
             done = (edge, edge)
             if self._before_reset(epoch, edge):
@@ -588,18 +619,17 @@ class _Run:
         else:
             band = (fields >> 14) & 3
             enable = (fields >> 13) & 1
+            delay = (fields >> 9) & 15
             if enable and epoch.enabled(band):
                 status = REJECTED
             else:
                 status = DONE
-                frame = self._boundary_frame(epoch, packet, 25)
+                frame = self._boundary_frame(epoch, packet, ENABLE_WAIT)
                 edge = epoch.boundary(frame)
                 done = (edge, edge)
                 applies = self._before_reset(epoch, edge)
                 if enable and applies:
-                    period = Period(frame, (fields >> 9) & 15, packet.index)
-                    period.phase = self._phase(epoch, band, period)
-                    epoch.periods[band].append(period)
+                    status = self._enable(epoch, band, frame, delay, packet)
                 elif applies and epoch.enabled(band):
                     epoch.periods[band][-1].end = frame
 
@@ -607,10 +637,11 @@ class _Run:
         packet.done = done
         epoch.idle = (done[0] + 1, done[1] + 1)
 
+        # the acknowledge is pushed at the edge that ends the packet and offered after it
         previous = epoch.packets[-1].ack if epoch.packets else (-NEVER, -NEVER)
         packet.ack = (
             self._ready_from(max(done[0] + 1, previous[0] + 1)),
-            self._ready_from(max(done[1] + 2, previous[1] + 1)),
+            self._ready_from(max(done[1] + 1, previous[1] + 1)),
         )
         epoch.packets.append(packet)
         self.result.packets.append(packet)
@@ -628,38 +659,35 @@ class _Run:
                 f"boundaries {first} and {last}; make it exact")
         return first
 
-    def _phase(self, epoch, band, period):
-        edge = epoch.boundary(period.start) - 2 - period.delay
-        if edge >= self.count:
-            return None
-        even = self.cycles[edge]["bands"][band][0]
-        odd = self.cycles[edge - 1]["bands"][band][0]
-        if even == odd:
-            raise ScenarioError(
-                f"band {band} enabled at frame {period.start}: valid at edges {edge - 1} and {edge} "
-                f"does not choose the phase")
-        phase = 0 if even else 1
-        self.result.phases.append((epoch.release, band, period.start, period.delay, phase))
-        return phase
+    def _enable(self, epoch, band, frame, delay, packet):
+        # Take the phase bit at the alignment update edge from the input register, which
+        # holds band{b}_valid of the edge before. Only the first enabled band loads it.
+        update = epoch.boundary(frame) - ALIGN_LEAD
+        phase = None
+        if update - 1 < self.count:
+            phase = self.cycles[update - 1]["bands"][band][0] ^ (delay & 1) ^ LEAD_ODD
+        if any(epoch.enabled(other) for other in range(4)):
+            if phase is not None and phase != epoch.phase:
+                self.result.refusals.append((epoch.release, band, frame, delay, phase))
+                return REFUSED
+            phase = epoch.phase
+        else:
+            epoch.phase = phase
 
-    def _drain(self, epoch):
-        periods = [period for band in range(4) for period in epoch.periods[band]]
-        if not periods:
-            return (-NEVER, -NEVER)
+        period = Period(frame, delay, packet.index)
+        period.phase = phase
+        epoch.periods[band].append(period)
+        if phase is not None:
+            self.result.phases.append((epoch.release, band, frame, delay, phase))
+        return DONE
 
-        # Count the hold from the last disable even when that band never
-        # delivered a valid frame, because the drain bound starts at that boundary.
-        span = self.model.drain_cycles
-        if span is None:
-            span = 3 * FRAME_EDGES + self.model.frame_latency
-        high = epoch.boundary(max(period.end for period in periods)) + span
-
-        # place the write after the last valid output word
-        delivered = [period.end - 1 for period in periods if period.end - period.start >= self.taps]
-        if not delivered:
-            return (-NEVER, high)
-        low = epoch.boundary(max(delivered) + 2) + self.model.frame_latency + FRAME_EDGES
-        return (low, high)
+    def _drain_end(self, epoch):
+        # The drain counts from the boundary that disables the last band, whether or not
+        # that band ever delivered a valid frame.
+        ends = [period.end for band in range(4) for period in epoch.periods[band]]
+        if not ends:
+            return -NEVER
+        return epoch.boundary(max(ends)) + self.model.drain_cycles
 
     def _write(self, epoch, packet, key, value, window):
         low, high = window
@@ -714,6 +742,7 @@ class _Run:
                         f"{high}, across the end of the run")
                 if taken:
                     self.result.acks.append(ack_word(packet.kind, packet.status, packet.tag))
+                    self.result.ack_edges.append(low if low == high else 0)
 
     # Frames
 
@@ -822,9 +851,10 @@ class _Run:
 
 # Case files
 
-def write_case(folder, cycles, words, result, window=None, impulse=None):
+def write_case(folder, cycles, words, result, window=None, impulse=None, repeat=None):
     window = window or (0, 0)
     impulse = impulse or (0, 0)
+    repeat = repeat or (0, 0, 0)
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -848,8 +878,10 @@ def write_case(folder, cycles, words, result, window=None, impulse=None):
         data = data if check and valid else 0
         lines.append(f"{(check << 49) | (valid << 48) | data:013x}")
     (folder / "expect.hex").write_text("\n".join(lines) + "\n")
-    (folder / "acks.hex").write_text("".join(f"{ack:08x}\n" for ack in result.acks))
+    lines = [f"{edge:08x}{ack:08x}" for edge, ack in zip(result.ack_edges, result.acks)]
+    (folder / "acks.hex").write_text("".join(line + "\n" for line in lines))
 
     # write the run summary
-    meta = [len(cycles), len(words), len(result.acks), window[0], window[1], impulse[0], impulse[1], 0]
+    meta = [len(cycles), len(words), len(result.acks), window[0], window[1], impulse[0], impulse[1],
+            repeat[0], repeat[1], repeat[2]]
     (folder / "meta.hex").write_text("".join(f"{value:08x}\n" for value in meta))

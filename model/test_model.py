@@ -281,9 +281,10 @@ def alignment_delay(cycles, band, boundary, delay):
     return delay if cycles[boundary - 2 - delay]["bands"][band][0] else delay + 1
 
 
+# Count the wait from the decoder, which takes a word one edge after the port.
 def first_frame(release, edge, wait):
     frame = 1
-    while release + 3 + 32 * frame < edge + wait:
+    while release + 3 + 32 * frame < edge + 1 + wait:
         frame += 1
     return frame
 
@@ -484,10 +485,105 @@ def test_held_synthesis_write():
     statuses = [(ack >> 24) & 15 for ack in result.acks[-4:]]
     check("held synthesis write is done", statuses == [0, 0, 0, 0], str(statuses))
 
-    # one edge earlier the decoder may still hold the write
-    words = scenario.words[:-1] + [(restart_edge - 1, 1, scenario.words[-1][2])]
-    expect_error("enable during a held write is refused", lambda: Recombiner(taps=taps).run(cycles, words),
-                 ["may be busy"])
+
+
+def test_exact_drain():
+    taps = 4
+    band_latency, synth_latency = read_latencies()
+    latency = band_latency + synth_latency + 3
+    scenario = Scenario(2000, seed=18)
+    release = scenario.release
+    edge = scenario.program(20, bands=(0,), sets=(0,), taps=taps)
+
+    # run band 0, stop it, then a held write with an enable presented right behind it
+    scenario.add(edge + 10, fm.enable_packet(0, 1, 0, tag=1))
+    start = first_frame(release, edge + 10, 25)
+    stop = first_frame(release, edge + 300, 25)
+    scenario.add(edge + 300, fm.enable_packet(0, 0, 0, tag=2))
+    disabled = release + 3 + 32 * stop
+    scenario.add(disabled + 5, fm.synthesis_packet(1, 0, 9, 0x0000_1111_2222_3333, tag=3))
+    scenario.add(disabled + 8, fm.enable_packet(0, 1, 0, tag=4))
+    cycles = scenario.cycles()
+    print("running exact drain scenario")
+    result = Recombiner(taps=taps).run(cycles, scenario.words)
+
+    write, enable = result.packets[-2:]
+    handover = disabled + 3 * 32 - 1 + latency + 1
+    check("held write is handed over one edge after the drain", write.handover == (handover, handover),
+          f"{write.handover} against {handover}")
+    check("held write ends three edges after the hand-over", write.done == (handover + 3, handover + 3),
+          str(write.done))
+    check("enable behind the held write is taken at the port at once",
+          result.take_windows[-1] == (disabled + 8, disabled + 8), str(result.take_windows[-1]))
+    check("decoder takes the enable one edge after the write ends",
+          enable.take == (handover + 4, handover + 4), str(enable.take))
+    restart = first_frame(release, handover + 3, 25)
+    check("enable behind the held write takes its boundary", enable.done[0] == release + 3 + 32 * restart,
+          f"{enable.done} against frame {restart}")
+    check("acknowledges of the write and the enable are exact",
+          result.ack_edges[-2:] == [handover + 4, release + 4 + 32 * restart], str(result.ack_edges[-2:]))
+
+
+def test_shared_phase():
+    taps = 4
+    band_latency, synth_latency = read_latencies()
+    latency = band_latency + synth_latency + 3
+    scenario = Scenario(3300, seed=17)
+    edge = scenario.program(20, bands=(0, 2), sets=(0,), taps=taps)
+
+    # Bands 0 and 1 are valid on even edges and band 2 on odd edges. Band 1's delay
+    # differs from band 0's by an odd number, so it lands on empty slots.
+    first = edge + 20
+    second = 2100
+    releases = (10, second + 11)
+    scenario.reset(second, releases[1])
+    plan = []
+    for release, start in zip(releases, (first, releases[1] + 3)):
+        scenario.add(start, fm.enable_packet(0, 1, 3, tag=1))
+        scenario.add(start + 40, fm.enable_packet(2, 1, 8, tag=2))
+        scenario.add(start + 80, fm.enable_packet(1, 1, 4, tag=3))
+        plan.append((release, first_frame(release, start, 25), first_frame(release, start + 40, 25),
+                     first_frame(release, start + 80, 25)))
+    cycles = scenario.cycles()
+    print("running shared phase scenario")
+    result = Recombiner(taps=taps).run(cycles, scenario.words)
+
+    statuses = [(ack >> 24) & 15 for ack in result.acks[-6:]]
+    check("enable on empty slots is refused with status 4", statuses == [0, 0, 4, 0, 0, 4], str(statuses))
+    refused = [edge for edge, ack in zip(result.ack_edges, result.acks) if (ack >> 24) & 15 == 4]
+    check("refusal is acknowledged after its boundary",
+          refused == [release + 4 + 32 * frame for release, _, _, frame in plan], str(refused))
+    check("refused band stays disabled", [band for _, band, _, _, _ in result.refusals] == [1, 1]
+          and all(band != 1 for _, band, _, _, _ in result.phases), str(result.refusals))
+
+    # one phase bit for both bands, which follows the release
+    shared = [(release, band, phase) for release, band, _, _, phase in result.phases]
+    check("second band takes the first band's phase bit",
+          shared[0][2] == shared[1][2] and shared[2][2] == shared[3][2], str(shared))
+    check("phase bit follows the release", shared[0][2] != shared[2][2], str(shared))
+    alignment = [result.phases[index + 1][3] - result.phases[index][3] for index in (0, 2)]
+    check("band alignment is the same after both releases", alignment == [5, 5], str(result.phases))
+
+    # output of bands 0 and 2 alone in both epochs
+    for epoch, (release, start0, start2, _) in enumerate(plan):
+        enables = {
+            0: [(start0, None, alignment_delay(cycles, 0, release + 3 + 32 * start0, 3))],
+            2: [(start2, None, alignment_delay(cycles, 2, release + 3 + 32 * start2, 8))],
+        }
+        stop = second if epoch == 0 else len(cycles)
+        outputs = reference_outputs(scenario, cycles, release, taps, latency, enables, [], stop)
+        compare_expect(f"output without the refused band, release {release}", result, outputs,
+                       release + 3, stop)
+
+    # the last disable frees the phase bit for the next first enable
+    words = list(scenario.words)
+    late = releases[1] + 3 + 32 * 30
+    words += [(late, 1, fm.enable_packet(0, 0, 0, tag=4)[0]), (late + 40, 1, fm.enable_packet(2, 0, 0, tag=5)[0]),
+              (late + 80, 1, fm.enable_packet(1, 1, 4, tag=6)[0])]
+    result = Recombiner(taps=taps).run(cycles, words)
+    check("first enable after the last disable loads the phase bit again",
+          [(ack >> 24) & 15 for ack in result.acks[-3:]] == [0, 0, 0] and result.phases[-1][1] == 1,
+          str(result.acks[-3:]))
 
 
 def test_packet_cut_by_reset():
@@ -502,7 +598,9 @@ def test_packet_cut_by_reset():
     result = Recombiner(taps=4).run(cycles, scenario.words)
     check("data words after a reset are read as headers",
           [(ack >> 16) & 255 for ack in result.acks] == [0x77, 0x78], str(result.acks))
-    check("first word after a reset waits for the decoder", result.take_edges[1] == 120, str(result.take_edges))
+    check("first word after a reset is taken at edge r+3", result.take_edges[1] == 119, str(result.take_edges))
+    check("decoder takes the first word at edge r+4", result.decoder_windows[1] == (120, 120),
+          str(result.decoder_windows[1]))
     check("wb_valid low through the reset", all(entry == (1, 0, 0) for entry in result.expect[2:]))
 
     words = [(100, 1, packet[0]), (106, 0, packet[1]), (106, 0, packet[2])]
@@ -524,15 +622,17 @@ def test_errors(scenario, cycles):
                    for index, word in enumerate(fm.coefficient_packet(0, 1, 4, 0))]
     expect_error("write to a set in use is refused", lambda: model.run(cycles, bad), ["meets a valid frame"])
 
-    # exact header while a write is still carried out
+    # exact header while a write is carried out and two words wait in the input buffer
     bad = [(20 + index, 1, word) for index, word in enumerate(fm.coefficient_packet(0, 7, 0, 0))]
+    bad += [(23, 0, fm.select_packet(0, 0, 0)[0]), (23, 0, fm.select_packet(0, 0, 0)[0])]
     bad += [(25, 1, fm.select_packet(0, 0, 0)[0])]
-    expect_error("exact header while busy is refused", lambda: model.run(cycles, bad), ["may be busy"])
+    expect_error("exact header with a full input buffer is refused", lambda: model.run(cycles, bad),
+                 ["may be busy"])
 
-    # valid held high leaves the phase open
-    steady = [dict(cycle, bands=[(1, 0, 0)] + cycle["bands"][1:]) for cycle in cycles]
-    expect_error("valid without alternation is refused", lambda: model.run(steady, words),
-                 ["does not choose the phase"])
+    # valid held low gives a valid frame no samples
+    silent = [dict(cycle, bands=[(0, 0, 0)] + cycle["bands"][1:]) for cycle in cycles]
+    expect_error("band without valid samples is refused", lambda: model.run(silent, words),
+                 ["valid low"])
 
     # reset shorter than 8 cycles
     short = [dict(cycle, rst_n=0 if n < 5 else 1) for n, cycle in enumerate(cycles)]
@@ -556,7 +656,7 @@ def _drop_gain_data(words):
 
 def test_untimed_and_queue():
     scenario = Scenario(600, seed=13)
-    for index in range(6):
+    for index in range(8):
         scenario.words.append((0, 0, fm.select_packet(index, 0, 0, tag=index)[0]))
     cycles = scenario.cycles()
 
@@ -566,12 +666,16 @@ def test_untimed_and_queue():
     print("running queue scenario")
     result = Recombiner(taps=4).run(cycles, scenario.words)
     takes = result.take_edges
-    check("first untimed header waits for the decoder", takes[0] == 14, str(takes))
-    check("untimed selects follow their boundaries", all(b > a + 3 for a, b in zip(takes, takes[1:4])),
+    decoder = [high for _, high in result.decoder_windows]
+    check("first untimed header is taken at edge r+3", takes[0] == 13, str(takes))
+    check("untimed selects follow their boundaries", all(b > a + 3 for a, b in zip(decoder, decoder[1:4])),
+          str(decoder))
+    check("full queue holds the fifth header in the decoder", result.decoder_windows[4][0] >= 401,
+          str(result.decoder_windows))
+    check("input buffer takes two words behind a full queue", takes[5] < 400 and takes[6] >= 401,
           str(takes))
-    check("full queue holds the fifth header", takes[4] >= 402, str(takes))
     check("queued acknowledges come out in order", [(ack >> 16) & 255 for ack in result.acks]
-          == list(range(6)), str(result.acks))
+          == list(range(8)), str(result.acks))
 
 
 def test_short_enable_and_untimed_boundary():
@@ -580,15 +684,15 @@ def test_short_enable_and_untimed_boundary():
     scenario = Scenario(900, seed=16)
     scenario.add(20, fm.enable_packet(1, 1, 0, tag=1))
     disable = first_frame(10, 20, 25) + 1
-    scenario.add(13 + 32 * disable - 25, fm.enable_packet(1, 0, 0, tag=2))
+    scenario.add(13 + 32 * disable - 26, fm.enable_packet(1, 0, 0, tag=2))
     scenario.add(13 + 32 * disable + 1, fm.synthesis_packet(1, 2, 3, 5, tag=3))
     cycles = scenario.cycles()
     print("running short enable scenario")
     result = Recombiner(taps=4).run(cycles, scenario.words)
     held = result.packets[-1]
-    wanted = 13 + 32 * disable + 3 * 32 + latency + fm.WRITE_DONE
-    check("hold counts from a disable without valid frames", held.done[1] == wanted and held.status == 0,
-          f"{held.done} against {wanted}")
+    wanted = 13 + 32 * disable + 3 * 32 - 1 + latency + 1 + 3
+    check("hold counts from a disable without valid frames", held.done == (wanted, wanted)
+          and held.status == 0, f"{held.done} against {wanted}")
 
     # untimed enable behind untimed writes
     words = []
@@ -606,13 +710,18 @@ def test_case_files(cycles, words):
         path = Path(folder)
         lines = {name: (path / f"{name}.hex").read_text().split() for name in
                  ("cycles", "cfg", "expect", "acks", "meta")}
-    widths = {"cycles": 22, "cfg": 18, "expect": 13, "acks": 8, "meta": 8}
+    widths = {"cycles": 22, "cfg": 18, "expect": 13, "acks": 16, "meta": 8}
     check("case file widths", all(len(line) == widths[name] and line == line.lower()
                                   for name, content in lines.items() for line in content))
     check("case file lengths", len(lines["cycles"]) == len(cycles) and len(lines["cfg"]) == len(words)
           and len(lines["expect"]) == len(cycles) and len(lines["acks"]) == len(result.acks))
     meta = [int(line, 16) for line in lines["meta"]]
-    check("case meta", meta == [len(cycles), len(words), len(result.acks), 100, 200, 50, 300, 0], str(meta))
+    check("case meta", meta == [len(cycles), len(words), len(result.acks), 100, 200, 50, 300, 0, 0, 0],
+          str(meta))
+    index = next(index for index, edge in enumerate(result.ack_edges) if edge)
+    ack = int(lines["acks"][index], 16)
+    check("acknowledge line carries its edge", ack & 0xFFFFFFFF == result.acks[index]
+          and ack >> 32 == result.ack_edges[index], hex(ack))
 
     # decode one cycle line by the field positions
     n = 1500
@@ -640,6 +749,8 @@ def main():
     scenario, cycles = test_main_run()
     test_reset_run()
     test_held_synthesis_write()
+    test_exact_drain()
+    test_shared_phase()
     test_packet_cut_by_reset()
     test_errors(scenario, cycles)
     test_untimed_and_queue()
