@@ -18,13 +18,22 @@ FRAME = 32
 RESET_LENGTH = 10
 MASK32 = 0xFFFFFFFF
 
-# decoder timing in edges: first header after release, free again after a write
-# (done within 6 edges of its last word) and after a boundary packet
-FIRST_TAKE = 4
+# Port and decoder timing in edges: first word at the port after release, the decoder one
+# edge behind the port, free again after a write (done within 6 edges of its last word)
+# and after a boundary packet, and a held synthesis write from its hand-over to its end.
+FIRST_TAKE = 3
+DECODER_LAG = 1
 WRITE_WAIT = 7
 BOUNDARY_WAIT = 1
 SELECT_LEAD = 3
 ENABLE_LEAD = 25
+ALIGN_LEAD = 8
+HANDOVER_WAIT = 2
+SYNTH_WRITE_DONE = 3
+
+# Wait this long after a band's last boundary before its gate is taken as shut. The gate
+# closes BAND_LATENCY + 4 edges after the boundary, and 20 edges are margin.
+CLOSED_GATE = read_package()["BAND_LATENCY"] + 4 + 20
 
 COEF = 1
 GAIN = 2
@@ -37,6 +46,7 @@ DONE = 0
 REJECTED = 1
 UNKNOWN = 2
 WRONG_LENGTH = 3
+REFUSED = 4
 
 MODEL = Recombiner(taps=TAPS)
 FRAME_LATENCY = MODEL.frame_latency
@@ -59,7 +69,7 @@ class Scenario:
     def __init__(self, name, seed, phases=(0, 1, 1, 0)):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.phases = list(phases)
+        self.phases = [[(0, phase)] for phase in phases]
         self.sources = [[(0, "random", None)] for _ in range(4)]
         self.resets = []
         self.ack_holds = []
@@ -69,6 +79,8 @@ class Scenario:
         self.end = 0
         self.window = None
         self.impulse = None
+        self.repeat = None
+        self.handover = None
         self.reset(0, RESET_LENGTH)
 
         # Hold ack_ready low through the first reset, so that an acknowledge queue left
@@ -92,22 +104,29 @@ class Scenario:
     def enabled(self, band):
         return bool(self.periods[band]) and self.periods[band][-1][1] is None
 
-    # Bound the drain by the last valid band frame: three more frames through the
-    # synthesis history, then one frame of low wb_valid.
+    # The drain ends DRAIN_CYCLES edges after the boundary that disables the last band.
     def drain_end(self):
-        last = None
-        closed = None
-        for periods in self.periods:
-            for start, end in periods:
-                if end is not None and end - 1 >= start + TAPS - 1:
-                    last = end - 1 if last is None else max(last, end - 1)
-                    closed = end if closed is None else max(closed, end)
-        if last is None:
+        ends = [end for periods in self.periods for _, end in periods]
+        if not ends:
             return 0
-        edge = self.boundary(last + 3) + FRAME_LATENCY + FRAME
-        if DRAIN_CYCLES is not None:
-            edge = max(edge, self.boundary(closed) + DRAIN_CYCLES)
-        return edge
+        return self.boundary(max(ends)) + DRAIN_CYCLES
+
+    # converter phase
+
+    def phase_at(self, band, edge):
+        phase = self.phases[band][0][1]
+        for start, value in self.phases[band]:
+            if start <= edge:
+                phase = value
+        return phase
+
+    def valid(self, band, edge):
+        return int(edge % 2 == self.phase_at(band, edge))
+
+    # Move a converter to the other phase from an edge on.
+    def flip(self, band, edge):
+        self.phases[band].append((edge, 1 - self.phase_at(band, edge)))
+        self.phases[band].sort(key=lambda item: item[0])
 
     def reset(self, start, length=8):
         self.resets.append((start, length))
@@ -115,6 +134,7 @@ class Scenario:
         self.free = self.release + FIRST_TAKE
         self.periods = [[] for _ in range(4)]
         self.settings = (0, 0, 0)
+        self.phase_bit = None
 
     def reset_after_traffic(self, gap=2, length=8):
         start = self.free + gap
@@ -168,8 +188,12 @@ class Scenario:
                            status=REJECTED if rejected else DONE)
         if rejected:
             self.free = last + WRITE_WAIT
-        else:
-            self.free = max(last, self.drain_end()) + WRITE_WAIT + 1
+            return last
+
+        # a word presented at the write's last edge reaches the decoder as it becomes idle
+        self.handover = max(last + DECODER_LAG + HANDOVER_WAIT, self.drain_end() + 1)
+        self.free = self.handover + SYNTH_WRITE_DONE
+        return last
 
     def select(self, aset=None, profile=None, sset=None, at=None):
         current = self.settings
@@ -178,24 +202,39 @@ class Scenario:
         sset = current[2] if sset is None else sset
         fields = (aset << 13) | (profile << 11) | (sset << 9) | self.junk(9)
         last = self.packet(SELECT, fields, at=at)
-        frame = self.frame_after(last + SELECT_LEAD)
+        frame = self.frame_after(last + DECODER_LAG + SELECT_LEAD)
         self.settings = (aset, profile, sset)
         self.free = self.boundary(frame) + BOUNDARY_WAIT
         return frame
 
-    def enable(self, band, delay=0, on=True, at=None):
+    # A band-enable packet, which returns its boundary frame. With taken, the header waits
+    # in the input buffer and the decoder takes it at that edge.
+    def enable(self, band, delay=0, on=True, at=None, taken=None):
         rejected = on and self.enabled(band)
         fields = (band << 14) | (int(on) << 13) | (delay << 9) | self.junk(9)
-        last = self.packet(ENABLE, fields, status=REJECTED if rejected else DONE, at=at)
+        if taken is not None:
+            self.free = at
+        status = REJECTED if rejected else DONE
+        last = self.packet(ENABLE, fields, status=status, at=at)
         if rejected:
             self.free = last + WRITE_WAIT
             return None
-        frame = self.frame_after(last + ENABLE_LEAD)
+        if taken is None:
+            taken = last + DECODER_LAG
+        frame = self.frame_after(taken + ENABLE_LEAD)
+        self.free = self.boundary(frame) + BOUNDARY_WAIT
+
+        # refuse a delay that lands on empty slots, else share the first band's phase bit
         if on:
+            phase = self.valid(band, self.boundary(frame) - ALIGN_LEAD - 1) ^ (delay & 1) ^ (ALIGN_LEAD % 2)
+            if any(self.enabled(other) for other in range(4)) and phase != self.phase_bit:
+                self.expected_acks[-1] = ack_word(ENABLE, REFUSED, self.tag)
+                return frame
+            if not any(self.enabled(other) for other in range(4)):
+                self.phase_bit = phase
             self.periods[band].append([frame, None])
         elif self.enabled(band):
             self.periods[band][-1][1] = frame
-        self.free = self.boundary(frame) + BOUNDARY_WAIT
         return frame
 
     def disable(self, band):
@@ -256,7 +295,7 @@ class Scenario:
 
     def sample_edge(self, band, frame, index, delay):
         edge = self.boundary(frame) - 2 - delay + 2 * index
-        return edge - (edge - self.phases[band]) % 2
+        return edge - (edge - self.phase_at(band, edge)) % 2
 
     def cycles(self):
         count = self.end
@@ -274,7 +313,7 @@ class Scenario:
         for n in range(count):
             bands = []
             for band in range(4):
-                valid = int(n % 2 == self.phases[band])
+                valid = self.valid(band, n)
                 kind, table = "random", None
                 for start, source_kind, source_table in self.sources[band]:
                     if start <= n:
@@ -285,6 +324,8 @@ class Scenario:
                     value = draws[n, band]
                 elif kind == "corner":
                     value = corners[n, band]
+                elif kind == "frames":
+                    value = table.get(n, draws[n, band])
                 else:
                     value = table.get(n, (0, 0))
                 bands.append((valid, int(value[0]), int(value[1])))
@@ -302,9 +343,12 @@ class Scenario:
         check_acks(self, result.acks)
         check_window(self, result.expect)
         check_impulse(self, result.expect)
+        check_repeat(self, result.expect)
+        check_handover(self, result)
 
         folder = CASE_ROOT / self.name
-        write_case(folder, cycles, self.words, result, window=self.window, impulse=self.impulse)
+        write_case(folder, cycles, self.words, result, window=self.window, impulse=self.impulse,
+                   repeat=self.repeat)
         valid = sum(1 for check, flag, _ in result.expect if check and flag)
         print(f"{self.name}: written to {folder.relative_to(CASE_ROOT.parent.parent)}, "
               f"{valid} valid output cycles", flush=True)
@@ -330,6 +374,31 @@ def check_window(scenario, expect):
     if gaps:
         raise RuntimeError(f"{scenario.name}: throughput window has {len(gaps)} cycles without "
                            f"valid output, first at {gaps[0]}")
+
+
+def check_repeat(scenario, expect):
+    if scenario.repeat is None:
+        return
+    first, second, length = scenario.repeat
+    words = [expect[first + n] for n in range(length)]
+    again = [expect[second + n] for n in range(length)]
+    if not all(check and valid for check, valid, _ in words) or words != again:
+        raise RuntimeError(f"{scenario.name}: model output at cycles {first} and {second} differs "
+                           f"over {length} cycles")
+    print(f"{scenario.name}: {length} output cycles repeat from cycle {first} at cycle {second}",
+          flush=True)
+
+
+# The planned hand-over of the last synthesis write must be the model's own.
+def check_handover(scenario, result):
+    if scenario.handover is None:
+        return
+    writes = [packet for packet in result.packets if packet.kind == SYNTH and packet.handover]
+    seen = writes[-1].handover if writes else None
+    if seen != (scenario.handover, scenario.handover):
+        raise RuntimeError(f"{scenario.name}: last synthesis write handed over at {seen} in the model, "
+                           f"planned {scenario.handover}")
+    print(f"{scenario.name}: last synthesis write handed over after edge {scenario.handover}", flush=True)
 
 
 def peak_size(word):
@@ -399,7 +468,7 @@ def impulse():
         s.write_profile(band, 0, lambda subchannel: (8191, 0))
     s.write_synth_set(0, lambda bank, pair: [32767, 0, 0])
 
-    delays = (0, 5, 10, 15)
+    delays = (0, 15, 5, 10)
     for band in range(4):
         frame = s.enable(band, delays[band])
 
@@ -483,28 +552,32 @@ def synth_write():
     frame = s.enable(3, 13)
     s.wait_until(s.boundary(frame + TAPS + 2))
 
-    # write during the drain with a band enable right behind it
+    # Write during the drain and present a band enable in the next cycle. The enable waits
+    # in the input buffer, and the decoder takes it once the write is acknowledged.
     s.disable(3)
-    s.write_synth(1, 0, 20, s.synth_taps())
-    frame = s.enable(1, 4)
+    last = s.write_synth(1, 0, 20, s.synth_taps())
+    frame = s.enable(1, 4, at=last + 1, taken=s.free + DECODER_LAG)
     s.finish(s.boundary(frame + TAPS + 2) + FRAME_LATENCY + FRAME)
     return s
 
 
 def enable():
-    s = Scenario("enable", 106)
+    s = Scenario("enable", 106, phases=(0, 0, 1, 0))
     s.configure(range(4))
 
-    # re-enable band 2 on new input with delays 0 and 15
+    # re-enable band 2 on new input next to band 0, with delay 0 on the bypass
     s.source(2, 0, "corner")
     s.enable(0, 7)
-    frame = s.enable(2, 3)
+    frame = s.enable(2, 4)
     s.wait_until(s.boundary(frame + TAPS + 1))
     frame = s.disable(2)
     s.source(2, s.boundary(frame), "random")
     frame = s.enable(2, 0)
     s.wait_until(s.boundary(frame + TAPS + 1))
-    frame = s.disable(2)
+
+    # bring band 2 back alone after a long idle with delay 15
+    s.disable(2)
+    frame = s.disable(0)
     s.source(2, s.boundary(frame), "corner")
     s.wait_until(s.boundary(frame + 6))
     frame = s.enable(2, 15)
@@ -514,21 +587,22 @@ def enable():
     start = s.reset_after_traffic(5)
     s.source(2, start, "random")
     s.enable(2, 15, at=s.release + FIRST_TAKE)
-    frame = s.enable(0, 7)
+    frame = s.enable(0, 8)
     s.wait_until(s.boundary(frame + TAPS + 1))
     s.disable(0)
     s.disable(2)
 
-    # delay 15 taken at every phase of the frame timer, bands in turn
+    # delay 15 taken at every phase of the frame timer, the bands of one phase in turn
+    bands = (0, 1, 3)
     enabled_at = [None] * 4
     for phase in range(32):
-        band = phase % 4
+        band = bands[phase % len(bands)]
         if enabled_at[band] is not None:
             s.wait_until(s.boundary(enabled_at[band] + TAPS) - ENABLE_LEAD)
             s.disable(band)
         edge = s.free + (phase - (s.free - s.release - 3)) % FRAME
         enabled_at[band] = s.enable(band, 15, at=edge)
-    last = max(frame for frame in enabled_at)
+    last = max(frame for frame in enabled_at if frame is not None)
     s.finish(s.boundary(last + TAPS) + FRAME_LATENCY + FRAME)
     return s
 
@@ -561,7 +635,7 @@ def reset():
     s.wait_until(s.boundary(frame + 3))
     for subchannel in (2, 7, 12):
         s.write_gain(3, 0, subchannel, s.gain(8000))
-    frame = s.enable(3, 9)
+    frame = s.enable(3, 10)
     s.wait_output(frame + TAPS)
 
     # reset landing in each word of a packet, to words that are used later
@@ -594,7 +668,7 @@ def profile():
     s.write_synth_set(3)
 
     s.enable(1, 10)
-    frame = s.enable(2, 1)
+    frame = s.enable(2, 2)
     s.wait_until(s.boundary(frame + TAPS - 1))
 
     # change one setting in every frame
@@ -632,7 +706,7 @@ def fullscale():
         s.write_profile(band, 1, lambda subchannel: (8191, 8191))
     s.write_synth_set(0, lambda bank, pair: [extremes[s.junk(1)]] * 3)
 
-    delays = (1, 6, 9, 14)
+    delays = (1, 6, 10, 13)
     for band in range(4):
         frame = s.enable(band, delays[band])
     s.wait_until(s.boundary(frame + TAPS + 3))
@@ -686,6 +760,77 @@ def phase():
     return s
 
 
+def align():
+    s = Scenario("align", 111, phases=(0, 1, 1, 0))
+    s.configure((0, 1, 2))
+
+    # Bands 1 and 2 run on the other phase from band 0, with odd delay differences. Band 3
+    # shares band 0's phase, so its odd difference lands on empty slots and is refused.
+    delays = {0: 4, 1: 9, 2: 15}
+    values = s.rng.integers(-512, 512, size=(3, 40, 16, 2))
+    tables = [{} for _ in range(4)]
+    starts = []
+    for parity in (0, 1):
+        gap = 2 + (parity - s.free - 2 - 8) % 2
+        start = s.reset_after_traffic(gap)
+        starts.append(start)
+        first = s.enable(0, delays[0], at=s.release + FIRST_TAKE)
+        s.enable(1, delays[1])
+        s.enable(2, delays[2])
+        s.enable(3, 5)
+        end = first + 10
+        s.wait_output(end)
+
+        # give every band the same samples in every frame after both releases
+        for band, delay in delays.items():
+            for frame in range(first, end + 1):
+                for index in range(16):
+                    edge = s.boundary(frame) - 2 - delay - s.phase_bit + 2 * index
+                    tables[band][edge] = tuple(int(part) for part in values[band][frame - first][index])
+        output = s.boundary(first + TAPS - 1) + FRAME_LATENCY
+        if s.repeat is None:
+            s.repeat = [output, 0, (end - first - TAPS + 1) * FRAME]
+        else:
+            s.repeat[1] = output
+    for band in delays:
+        s.source(band, starts[0], "frames", tables[band])
+    s.finish(s.free)
+    return s
+
+
+def phase_flip():
+    s = Scenario("phase_flip", 112, phases=(0, 1, 0, 0))
+    s.configure((0, 1, 2))
+
+    # band 0 loads the phase bit, band 1 runs on the other phase
+    s.enable(0, 6)
+    frame = s.enable(1, 3)
+    s.wait_until(s.boundary(frame + 1))
+
+    # band 2 shares band 0's phase, so delay 11 lands on empty slots
+    frame = s.enable(2, 11)
+
+    # Move band 2's converter to the other phase once the refused enable has let its gate
+    # close again, then enable it with the same delay.
+    s.wait_until(s.boundary(frame) + CLOSED_GATE)
+    s.flip(2, s.free)
+    s.wait_until(s.free + FRAME)
+    frame = s.enable(2, 11)
+    s.wait_output(frame + TAPS + 1)
+
+    # stop every band, move band 0's converter, and enable it first again
+    s.disable(1)
+    s.disable(2)
+    frame = s.disable(0)
+    s.wait_until(s.boundary(frame) + CLOSED_GATE)
+    s.flip(0, s.free)
+    s.wait_until(s.free + FRAME)
+    s.enable(0, 6)
+    frame = s.enable(1, 4)
+    s.finish(s.boundary(frame + TAPS + 2) + FRAME_LATENCY + FRAME)
+    return s
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -697,6 +842,8 @@ RUNS = {
     "profile": profile,
     "fullscale": fullscale,
     "phase": phase,
+    "align": align,
+    "phase_flip": phase_flip,
 }
 
 

@@ -11,6 +11,8 @@ module fbr_tb;
   localparam int FRAME_CYCLES = 32;
   localparam int EPISODE_GAP = 64;
   localparam int MAX_EPISODES = 16;
+  localparam int MAX_REPEAT = 4096;
+  localparam int META_WORDS = 10;
   localparam real SAMPLE_LEAD_NS = 0.020;
 
   // clock and ports
@@ -61,8 +63,8 @@ module fbr_tb;
   logic [87:0] cycle_line [MAX_CYCLES];
   logic [71:0] cfg_line [MAX_WORDS];
   logic [51:0] expect_line [MAX_CYCLES];
-  logic [31:0] ack_line [MAX_ACKS];
-  logic [31:0] meta [8];
+  logic [63:0] ack_line [MAX_ACKS];
+  logic [31:0] meta [META_WORDS];
   bit          quiet [MAX_CYCLES];
 
   string test_name = "";
@@ -78,6 +80,14 @@ module fbr_tb;
   int output_checks = 0;
   int quiet_checks = 0;
   int exact_words = 0;
+  int exact_acks = 0;
+
+  // output window that must repeat after a second reset
+  int repeat_first = 0;
+  int repeat_second = 0;
+  int repeat_length = 0;
+  int repeat_checks = 0;
+  logic [47:0] repeat_word [MAX_REPEAT];
 
   // throughput window
   int window_first = 0;
@@ -155,8 +165,13 @@ module fbr_tb;
     window_last = int'(meta[4]);
     impulse_cycle = int'(meta[5]);
     impulse_latency = int'(meta[6]);
-    if (cycle_count < 16 || cycle_count > MAX_CYCLES || word_count > MAX_WORDS || ack_count > MAX_ACKS) begin
-      fail($sformatf("case sizes out of range: %0d cycles, %0d words, %0d acks", cycle_count, word_count, ack_count));
+    repeat_first = int'(meta[7]);
+    repeat_second = int'(meta[8]);
+    repeat_length = int'(meta[9]);
+    if (cycle_count < 16 || cycle_count > MAX_CYCLES || word_count > MAX_WORDS || ack_count > MAX_ACKS
+        || repeat_length > MAX_REPEAT) begin
+      fail($sformatf("case sizes out of range: %0d cycles, %0d words, %0d acks, %0d repeated cycles",
+                     cycle_count, word_count, ack_count, repeat_length));
       return;
     end
 
@@ -222,6 +237,7 @@ module fbr_tb;
   task automatic take_handshakes(input int n);
     int earliest;
     bit exact;
+    int ack_edge;
 
     if (word_index < word_count) begin
       earliest = int'(cfg_line[word_index][71:40]);
@@ -249,11 +265,40 @@ module fbr_tb;
         fail($sformatf("cycle %0d: extra acknowledge %08h after all %0d expected", n, ack_data, ack_count));
         return;
       end
-      if (ack_data !== ack_line[ack_index]) begin
-        fail($sformatf("cycle %0d: acknowledge %0d expected %08h, seen %08h", n, ack_index, ack_line[ack_index], ack_data));
+      if (ack_data !== ack_line[ack_index][31:0]) begin
+        fail($sformatf("cycle %0d: acknowledge %0d expected %08h, seen %08h", n, ack_index, ack_line[ack_index][31:0], ack_data));
         return;
       end
+
+      // an acknowledge whose edge the model knows must be taken at that edge
+      ack_edge = int'(ack_line[ack_index][63:32]);
+      if (ack_edge != 0 && n != ack_edge) begin
+        fail($sformatf("cycle %0d: acknowledge %0d (%08h) taken at edge %0d, expected exactly edge %0d",
+                       n, ack_index, ack_data, n, ack_edge));
+        return;
+      end
+      if (ack_edge != 0) begin
+        exact_acks++;
+      end
       ack_index++;
+    end
+  endtask
+
+  // Keep the output words of the first window and compare the second with them.
+  task automatic check_repeat(input int k);
+    if (repeat_length == 0) begin
+      return;
+    end
+    if (k >= repeat_first && k < repeat_first + repeat_length) begin
+      repeat_word[k - repeat_first] = wb_valid ? wb_data : 'x;
+    end
+    if (k >= repeat_second && k < repeat_second + repeat_length) begin
+      if (!wb_valid || wb_data !== repeat_word[k - repeat_second]) begin
+        fail($sformatf("cycle %0d: output %012h (wb_valid %0b) differs from cycle %0d after the first reset, %012h",
+                       k, wb_data, wb_valid, k - repeat_second + repeat_first, repeat_word[k - repeat_second]));
+        return;
+      end
+      repeat_checks++;
     end
   endtask
 
@@ -321,6 +366,10 @@ module fbr_tb;
     if (window_last > 0 && k >= window_first && k <= window_last && wb_valid) begin
       window_valid++;
     end
+    check_repeat(k);
+    if (failed) begin
+      return;
+    end
     if (impulse_cycle > 0) begin
       track_impulse(k);
     end
@@ -371,9 +420,16 @@ module fbr_tb;
         return;
       end
     end
+    if (repeat_checks != repeat_length) begin
+      fail($sformatf("only %0d of %0d output cycles compared after the second reset", repeat_checks, repeat_length));
+      return;
+    end
+    if (repeat_length > 0) begin
+      $display("output after the second reset: %0d cycles equal to those after the first", repeat_checks);
+    end
 
-    $display("test %s: %0d output checks, %0d reset checks, %0d cfg words (%0d timed), %0d acknowledges",
-             test_name, output_checks, quiet_checks, word_count, exact_words, ack_count);
+    $display("test %s: %0d output checks, %0d reset checks, %0d cfg words (%0d timed), %0d acknowledges (%0d timed)",
+             test_name, output_checks, quiet_checks, word_count, exact_words, ack_count, exact_acks);
     if (window_last > 0) begin
       samples_per_cycle = 2.0 * window_valid / (window_last - window_first + 1);
       $display("FIGURE output_samples_per_cycle %0.3f", samples_per_cycle);
