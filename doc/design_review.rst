@@ -125,11 +125,12 @@ Second reading
        the enable's acknowledge behind it.
      - Serious
      - The decoder carries out one packet at a time and takes no further
-       packet while a synthesis write is held.
-     - Bench run ``synth_write``, which presents the enable only after the
-       latest end of the drain, because the model bounds the drain end by
-       a window wider than a frame. The enable right behind the write is
-       not yet tested
+       packet while a synthesis write is held. The interface document gives
+       the edges of the hand-over, the acknowledge and the next packet, and
+       the model follows them exactly.
+     - Bench run ``synth_write``, which presents the enable in the cycle
+       after the held write's last word and checks both acknowledges at
+       their exact edges
    * - S3
      - With delay 15 and a wait of 16 cycles, the first sample of the first
        frame after an enable is one frozen before the idle time.
@@ -163,22 +164,24 @@ changed plan was reviewed again against the requirements.
        same happens for bands on a common phase whose delays differ by an
        odd number, as in the bench's workload run (delays 3, 8, 12 and 15).
      - Serious
-     - Open. One phase bit for all bands, taken from the first band that is
-       enabled, so that the delays alone set the alignment between bands,
-       and a rule in the interface for delays that land on empty slots.
-       This changes the meaning of the delay field, and the bench cases
-       with it. Listed in ``signoff/pending``.
-     - Bench run ``phase`` with converters on mixed phases (not yet written)
+     - One phase bit for all bands, loaded by the first band that is
+       enabled and held while any band is enabled, so that the delays alone
+       set the alignment between bands. An enable whose delay lands on
+       empty slots is refused with status 4 and leaves the band disabled.
+       The bench cases follow the rule.
+     - Bench run ``align``, which compares the output after two resets
+       released one edge apart and has one refused enable after each
    * - C2
      - A disabled band's converter changes phase while the band's gate is
        shut. If the phase bit were frozen with the gate, the enabled band
        would take every sample from an empty slot.
      - Serious
-     - The phase bit is loaded eight edges before the enable's boundary,
+     - The band's phase is read eight edges before the enable's boundary,
        from the input register, whose gate opens when the packet is taken.
        No design change.
-     - Bench run that flips a disabled band's converter phase before the
-       enable (not yet written)
+     - Bench run ``phase_flip``, which flips a disabled band's converter
+       phase before its enable, and the first band's with every band
+       disabled
    * - C3
      - The synthesis partition's origin is off the top's M5 and M6 tracks by
        6 nm and half a pitch, so every pin on its south and west edges is

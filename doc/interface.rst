@@ -54,14 +54,16 @@ registers at edge ``r+2``. Every register works normally from edge ``r+3``.
 While the logic behind a port is in reset, that port takes nothing.
 ``cfg_ready``, ``ack_valid`` and ``wb_valid`` are low after the edge at which
 ``rst_n`` is first seen low, and stay low until edge ``r+2``. ``cfg_ready``
-rises after edge ``r+2``, so the first word can be taken at edge ``r+3``.
+rises after edge ``r+2``, so the first word can be taken at edge ``r+3``, and
+the decoder takes it from the input buffer at edge ``r+4``.
 
 A reset returns every register to its reset state: every band disabled,
-alignment delays 0, analysis set 0, gain profile 0, synthesis set 0, the
-acknowledge queue empty and the decoder waiting for a header. The memories
-keep their contents, so a write that was acknowledged before a reset is kept.
-A packet that was partly taken is lost without an acknowledge, and the first
-word taken after the reset is read as a header.
+alignment delays 0, phase bit 0, analysis set 0, gain profile 0, synthesis
+set 0, the input buffer and the acknowledge queue empty and the decoder
+waiting for a header. The memories keep their contents, so a write that was
+acknowledged before a reset is kept. A packet that was partly taken is lost
+without an acknowledge, and so is a word that still waits in the input
+buffer. The first word taken after the reset is read as a header.
 
 Frame boundaries
 ----------------
@@ -73,12 +75,37 @@ of that frame is the sample that band ``b`` presented at edge
 ``E(j) - 2 - D + 2·i``, where ``D`` is the band's alignment delay.
 
 The alignment delay is ``D = d + p``. The delay ``d`` (0 to 15) is set by the
-band-enable packet and aligns the bands to each other. The phase bit ``p`` (0
-or 1) is chosen by the top while the band is disabled, so that the sample at
-edge ``E(j) - 2 - D`` is one with ``band{b}_valid`` high. It is held while the
-band is enabled. Because ``p`` follows the converter's own phase, the frame
-timer needs no fixed phase against the converters, and a second reset can
-release on either phase.
+band-enable packet. The phase bit ``p`` (0 or 1) is one bit for all four
+bands. It is loaded when the first band is enabled, so that the sample at
+edge ``E(j) - 2 - D`` is one with ``band{b}_valid`` high, and it is held
+while any band is enabled. Every band enabled later uses the same ``p``, so
+the delays alone set the alignment between the bands: band ``b``'s samples
+lag band ``a``'s by ``d_b - d_a`` edges, whatever the phase of the reset.
+Because ``p`` follows the first band's converter, the frame timer needs no
+fixed phase against the converters, and a second reset can release on
+either phase.
+
+A band's alignment is updated at edge ``E(j) - 8``, where ``E(j)`` is the
+boundary at which its enable takes effect. At that edge the band's input
+register holds ``band{b}_valid`` of edge ``E(j) - 9``, and the band's phase
+is that value XOR bit 0 of ``d``:
+
+=========================================== ==============================================
+At the update edge                          Result
+=========================================== ==============================================
+No band enabled                             ``p`` is loaded with the band's phase, and the
+                                            band is enabled
+Another band enabled, phase equal to ``p``  The band is enabled with the held ``p``
+Another band enabled, phase not ``p``       The enable is refused with status 4. The band
+                                            stays disabled and nothing changes
+=========================================== ==============================================
+
+With converters on a common phase, the delays of bands that run together
+must therefore differ by an even number, and with converters on opposite
+phases by an odd number. A converter may change its phase while its band is
+disabled, because the input register is clocked from the edge after the
+band-enable packet is taken. Disabling the last enabled band frees ``p``,
+and the next enable loads it again.
 
 Latency
 -------
@@ -97,8 +124,10 @@ register and the output register.
 Configuration packets
 ---------------------
 
-A packet is a header word followed by ``length`` data words. A packet is
-taken at the edge at which its last word is taken. Header fields:
+A packet is a header word followed by ``length`` data words. Each word
+passes the input buffer, and the decoder takes it one edge after the port at
+the earliest. A packet is taken at the edge at which the decoder takes its
+last word, and every rule below counts from that edge. Header fields:
 
 ========= ===================================================
 Bits      Field
@@ -140,18 +169,26 @@ Status  Meaning
 1       Rejected: a synthesis write while a band is enabled, or an enable of an enabled band
 2       Unknown type; the packet's data words were skipped
 3       Wrong length for its type; the packet's data words were skipped
+4       Refused: the delay lands on samples with ``band{b}_valid`` low
 ======= ==================================================================================
 
 Decoder
 -------
 
-The decoder handles one packet at a time. It takes a header when it is idle
-and the acknowledge queue has a free entry, then the packet's data words,
-then carries the packet out, queues its acknowledge, and is idle again. While
-it is idle and the queue has room, ``cfg_ready`` is high, and while it waits
-for a data word it is high as well. While it carries out a packet,
-``cfg_ready`` is low. The acknowledge queue holds four words, so with
-``ack_ready`` held low the decoder stops taking headers after four packets.
+The configuration words pass a two-word input buffer at the ``cfg_*`` pins.
+``cfg_ready`` comes straight from a register, and after edge ``n`` it is high
+exactly when the buffer holds fewer than two words after that edge. A word
+taken at the port at edge ``e`` can be taken by the decoder at edge ``e+1``.
+
+The decoder handles one packet at a time. It takes a header from the buffer
+when it is idle and the acknowledge queue has a free entry, then the
+packet's data words, then carries the packet out, queues its acknowledge,
+and is idle again. It takes the next header at the edge after the one at
+which it queued the acknowledge. With an empty buffer and an idle decoder, a
+packet whose last word you present at edge ``e`` is taken at edge
+``e + 1``. The acknowledge queue holds four words, so with ``ack_ready`` held
+low the decoder stops taking headers after four packets, and ``cfg_ready``
+falls once two more words wait in the buffer.
 
 ============================ =========================================================================================
 Packet                       Carried out, then acknowledged
@@ -159,11 +196,15 @@ Packet                       Carried out, then acknowledged
 Coefficient or gain write    In the band's next cycle without a memory read, after at most one cycle of waiting. The
                              acknowledge follows the band's ``cfg_done``. The band's gate stays open until then
 Synthesis coefficient write  Rejected at once if any band is enabled. Otherwise held until the synthesis partition
-                             has drained, then written. The acknowledge follows ``cfg_done``
+                             has drained, then written at the edges given in section Drain
 Profile select               At the first boundary ``E(j)`` with ``E(j) ≥ e + 3``, where ``e`` is the edge at which
-                             the packet was taken. Acknowledged at that boundary
-Band enable                  At the first boundary ``E(j)`` with ``E(j) ≥ e + 25``. Acknowledged at that boundary
+                             the decoder took the packet. Acknowledged at that boundary
+Band enable                  At the first boundary ``E(j)`` with ``E(j) ≥ e + 25``. Acknowledged at that boundary,
+                             also when it is refused
 ============================ =========================================================================================
+
+A packet acknowledged at a boundary queues its acknowledge at edge ``E(j)``,
+so ``ack_valid`` rises after that edge when the queue is empty.
 
 The 25 cycles of the band-enable wait cover the gate's opening (2 edges),
 the input register (1), the longest alignment delay (16) and the band's
@@ -179,9 +220,27 @@ frames. The synthesis partition has drained once ``wb_valid`` has been low
 for a whole frame and three frames with no valid band have passed its
 history. This is ``DRAIN_CYCLES`` = 233 edges after ``E(j)``
 (``FRAME_LATENCY`` plus three frames, less one edge), when output frame
-``j + 2``, the first with no valid band, has left. A synthesis write held for
-the drain is handed to the synthesis partition after edge ``E(j) + 234``, so
-233 edges is also the longest hold.
+``j + 2``, the first with no valid band, has left. The drain counts from the
+boundary that disables the last band, whether or not that band delivered a
+valid frame.
+
+A synthesis write taken by the decoder at edge ``e`` is handed to the
+synthesis partition after edge ``H``, and everything after it follows at
+fixed edges:
+
+=============================================== =============================================
+Event                                           Edge
+=============================================== =============================================
+Hand-over to the synthesis partition            ``H = max(e + 2, E(j) + 234)``, or ``e + 2``
+                                                when no band was enabled since the reset
+Acknowledge queued                              ``H + 3``
+Next word taken by the decoder                  ``H + 4``
+=============================================== =============================================
+
+A write held for the drain thus ends 237 edges after ``E(j)``. A band enable
+that you present in the cycle after the write's last word waits in the input
+buffer and is taken at ``E(j) + 238``, so its boundary is the first with
+``E ≥ E(j) + 263``.
 
 Requests that meet
 ------------------
@@ -198,11 +257,15 @@ Band enable while a write to that band is in flight      Cannot happen, for the 
 Synthesis coefficient write while a band is enabled      Rejected with status 1, nothing is written
 Synthesis coefficient write while the partition drains   Held until the drain ends, then written. No valid output frame
                                                          uses the new word. The decoder takes no packet meanwhile
-Band enable after a held synthesis write                 Waits behind the write, since the decoder takes no packet until
-                                                         the write is acknowledged
-Acknowledge queue full                                   ``cfg_ready`` stays low until ``ack_ready`` frees an entry
+Band enable after a held synthesis write                 Waits in the input buffer behind the write, and is taken at
+                                                         ``H + 4`` (section Drain)
+Acknowledge queue full                                   The decoder takes no header until ``ack_ready`` frees an
+                                                         entry. ``cfg_ready`` falls once two words wait in the buffer
 Reset in the middle of a packet                          The packet is lost without an acknowledge
 Enable of a band that is already enabled                 Rejected with status 1; disable the band to change its delay
+Enable whose delay lands on samples with valid low       Refused with status 4 at its boundary, and the band stays
+                                                         disabled. Choose a delay of the other parity, or disable every
+                                                         band first
 Disable of a band that is already disabled               Done at the boundary, changing nothing
 ======================================================== ===============================================================
 

@@ -16,8 +16,8 @@ Running the checks
 ================================ ===========================================================
 Command                          What it runs
 ================================ ===========================================================
-``make model-test``              The model's own test (63 checks, under one second)
-``make bench``                   Regenerates the cases, runs the ten runs in Verilator, then
+``make model-test``              The model's own test (80 checks, under two seconds)
+``make bench``                   Regenerates the cases, runs the twelve runs in Verilator, then
                                  each run again from two random initial states
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
 ``make ci-signoff``              ``signoff`` lock, design, bench, coverage and mutants at
@@ -35,20 +35,22 @@ Run             What it checks
                 per cycle). Its activity is the power workload.
 ``idle``        Two bands run, are disabled and drain, then 48 frames of idle with the converter
                 inputs still toggling. ``wb_valid`` falls and stays low.
-``impulse``     An impulse in each band alone and in all four together, with delays 0, 5, 10 and
-                15. Every band's impulse reaches the output in the same cycle, 138 edges after
+``impulse``     An impulse in each band alone and in all four together, with delays 0, 15, 5 and
+                10. Every band's impulse reaches the output in the same cycle, 138 edges after
                 the frame boundary.
 ``config``      Every packet type, five unknown types and seven wrong lengths skipped by their
                 length, a full acknowledge queue, writes during streaming, a rejected synthesis
                 write and a rejected enable of an enabled band.
 ``synth_write`` A synthesis write held through the drain after the last band is disabled, every
                 output checked through the drain, and a rejected write that leaves the word as it
-                was.
-``enable``      A band re-enabled on changed input with delays 0 and 15, and right after a reset,
-                then enables with delay 15 taken at each of the 32 phases of the frame timer.
-``reset``       An 8-cycle reset in mid-traffic, a timed packet in the first cycle after reset
-                that can take one, a gain write to a disabled band kept across a reset, and
-                resets that cut packets after each of their words.
+                was. A second held write has a band enable presented in the next cycle, and
+                both acknowledges are checked at their exact edges.
+``enable``      A band re-enabled on changed input with delays 4 and 0 beside another band, and
+                with delay 15 alone after a long idle and right after a reset, then enables with
+                delay 15 taken at each of the 32 phases of the frame timer.
+``reset``       An 8-cycle reset in mid-traffic, a timed packet at edge ``r+3``, a gain write to
+                a disabled band kept across a reset, and resets that cut packets after each of
+                their words.
 ``profile``     Analysis set, gain profile and synthesis set changed in nine consecutive frames
                 while streaming.
 ``fullscale``   Full-scale corner samples with extreme taps and 45-degree gains, pulse trains that
@@ -56,12 +58,26 @@ Run             What it checks
                 transform at both ends.
 ``phase``       Three resets released on alternating phases of the converters' valid pattern,
                 with the same delays, each bit-exact.
+``align``       Converters on mixed phases with delays 4, 9 and 15, after two resets released one
+                edge apart with the same packets and samples. The 256 output cycles after the
+                second reset must equal those after the first. An enable whose delay lands on
+                empty slots is refused with status 4 after each reset.
+``phase_flip``  An enable refused with status 4, then the same enable done after the band's
+                converter has changed phase while its gate was shut, and the first band enabled
+                again after its converter changed phase with every band disabled.
 =============== =====================================================================================
 
 Besides the output comparison, the bench checks that each timed word is
 taken exactly at its planned edge, that every acknowledge arrives in order,
 and that ``cfg_ready``, ``ack_valid`` and ``wb_valid`` are low while the
-logic behind them is in reset.
+logic behind them is in reset. An acknowledge whose edge the model knows
+exactly must be taken at that edge: that of every packet carried out at a
+boundary and of every synthesis write. The edges of band writes and of
+rejected packets are left free.
+
+Every run with a delay follows the rule for delays in the interface document
+(section Frame boundaries). The impulse, enable, reset, profile and
+fullscale runs changed their delays for it.
 
 Mutants
 -------
@@ -147,8 +163,6 @@ What is not covered
 -------------------
 
 The four-state simulation checks only the control outputs, because the
-memories start unknown. Bands 1 to 3 stay gated after reset there. Design
-review C1 (converters on opposite phases) and C2 (a converter that changes
-phase while its band is gated) have no bench run yet, and the enable right
-behind a held synthesis write is presented only after the latest end of the
-drain.
+memories start unknown. Bands 1 to 3 stay gated after reset there. The
+bench does not check the edges of band-write acknowledges, and it presents
+no word that could still wait in the input buffer when a reset begins.
