@@ -77,6 +77,7 @@ module fbr_top (
   logic             synth_clk;
 
   logic [3:0]       port_valid;
+  logic [3:0]       port_valid_q;
   logic [3:0][9:0]  port_i;
   logic [3:0][9:0]  port_q;
   logic [3:0]       smp_valid;
@@ -124,7 +125,9 @@ module fbr_top (
   );
 
   // Configuration
-  fbr_top_decoder u_decoder (
+  fbr_top_decoder #(
+    .ALIGN_LEAD (ALIGN_LEAD)
+  ) u_decoder (
     .clk              (clk),
     .rst_n            (rst_top_n),
     .rst_sync_n       (rst_sync_n),
@@ -135,6 +138,8 @@ module fbr_top (
     .ack_word         (ack_word),
     .ack_room_next    (ack_room_next),
     .frame_update     (frame_update),
+    .align_update     (align_update),
+    .port_valid_q     (port_valid_q),
     .drained          (drained),
     .band_cfg_valid   (band_cfg_valid),
     .band_cfg_ready   (band_cfg_ready),
@@ -232,65 +237,69 @@ module fbr_top (
   fbr_top_align #(
     .ALIGN_LEAD (ALIGN_LEAD)
   ) u_align0 (
-    .clk       (band_clk[0]),
-    .rst_n     (rst_top_n),
-    .in_valid  (port_valid[0]),
-    .in_i      (port_i[0]),
-    .in_q      (port_q[0]),
-    .update    (align_update),
-    .hold      (band_en[0]),
-    .delay     (band_delay[0]),
-    .smp_valid (smp_valid[0]),
-    .smp_i     (smp_i[0]),
-    .smp_q     (smp_q[0])
+    .clk          (band_clk[0]),
+    .rst_n        (rst_top_n),
+    .in_valid     (port_valid[0]),
+    .in_i         (port_i[0]),
+    .in_q         (port_q[0]),
+    .update       (align_update),
+    .hold         (band_en[0]),
+    .delay        (band_delay[0]),
+    .port_valid_q (port_valid_q[0]),
+    .smp_valid    (smp_valid[0]),
+    .smp_i        (smp_i[0]),
+    .smp_q        (smp_q[0])
   );
 
   fbr_top_align #(
     .ALIGN_LEAD (ALIGN_LEAD)
   ) u_align1 (
-    .clk       (band_clk[1]),
-    .rst_n     (rst_top_n),
-    .in_valid  (port_valid[1]),
-    .in_i      (port_i[1]),
-    .in_q      (port_q[1]),
-    .update    (align_update),
-    .hold      (band_en[1]),
-    .delay     (band_delay[1]),
-    .smp_valid (smp_valid[1]),
-    .smp_i     (smp_i[1]),
-    .smp_q     (smp_q[1])
+    .clk          (band_clk[1]),
+    .rst_n        (rst_top_n),
+    .in_valid     (port_valid[1]),
+    .in_i         (port_i[1]),
+    .in_q         (port_q[1]),
+    .update       (align_update),
+    .hold         (band_en[1]),
+    .delay        (band_delay[1]),
+    .port_valid_q (port_valid_q[1]),
+    .smp_valid    (smp_valid[1]),
+    .smp_i        (smp_i[1]),
+    .smp_q        (smp_q[1])
   );
 
   fbr_top_align #(
     .ALIGN_LEAD (ALIGN_LEAD)
   ) u_align2 (
-    .clk       (band_clk[2]),
-    .rst_n     (rst_top_n),
-    .in_valid  (port_valid[2]),
-    .in_i      (port_i[2]),
-    .in_q      (port_q[2]),
-    .update    (align_update),
-    .hold      (band_en[2]),
-    .delay     (band_delay[2]),
-    .smp_valid (smp_valid[2]),
-    .smp_i     (smp_i[2]),
-    .smp_q     (smp_q[2])
+    .clk          (band_clk[2]),
+    .rst_n        (rst_top_n),
+    .in_valid     (port_valid[2]),
+    .in_i         (port_i[2]),
+    .in_q         (port_q[2]),
+    .update       (align_update),
+    .hold         (band_en[2]),
+    .delay        (band_delay[2]),
+    .port_valid_q (port_valid_q[2]),
+    .smp_valid    (smp_valid[2]),
+    .smp_i        (smp_i[2]),
+    .smp_q        (smp_q[2])
   );
 
   fbr_top_align #(
     .ALIGN_LEAD (ALIGN_LEAD)
   ) u_align3 (
-    .clk       (band_clk[3]),
-    .rst_n     (rst_top_n),
-    .in_valid  (port_valid[3]),
-    .in_i      (port_i[3]),
-    .in_q      (port_q[3]),
-    .update    (align_update),
-    .hold      (band_en[3]),
-    .delay     (band_delay[3]),
-    .smp_valid (smp_valid[3]),
-    .smp_i     (smp_i[3]),
-    .smp_q     (smp_q[3])
+    .clk          (band_clk[3]),
+    .rst_n        (rst_top_n),
+    .in_valid     (port_valid[3]),
+    .in_i         (port_i[3]),
+    .in_q         (port_q[3]),
+    .update       (align_update),
+    .hold         (band_en[3]),
+    .delay        (band_delay[3]),
+    .port_valid_q (port_valid_q[3]),
+    .smp_valid    (smp_valid[3]),
+    .smp_i        (smp_i[3]),
+    .smp_q        (smp_q[3])
   );
 
   // Band partitions

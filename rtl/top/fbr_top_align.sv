@@ -14,6 +14,7 @@ module fbr_top_align #(
   input  logic       hold,
   input  logic [3:0] delay,
 
+  output logic       port_valid_q,
   output logic       smp_valid,
   output logic [9:0] smp_i,
   output logic [9:0] smp_q
@@ -21,7 +22,6 @@ module fbr_top_align #(
 
   localparam logic LEAD_ODD = ALIGN_LEAD % 2 == 1;
 
-  logic        port_valid_q;
   logic [9:0]  port_i_q;
   logic [9:0]  port_q_q;
 
@@ -72,6 +72,8 @@ module fbr_top_align #(
   // Choose the phase bit while the band is disabled
   // The update edge lies ALIGN_LEAD edges before a boundary, and the valid flag alternates,
   // so the register value at that edge tells which delay parity lands on a valid sample.
+  // The decoder refuses an enable whose choice differs from the phase bit of the bands
+  // already enabled, so an enabled band always runs on the common bit.
   assign phase = port_valid_q ^ delay[0] ^ LEAD_ODD;
 
   assign total = {1'b0, delay} + {4'd0, phase};

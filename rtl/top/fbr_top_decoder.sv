@@ -1,6 +1,8 @@
 // Configuration decoder
 
-module fbr_top_decoder (
+module fbr_top_decoder #(
+  parameter int ALIGN_LEAD = 8
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_sync_n,
@@ -14,6 +16,8 @@ module fbr_top_decoder (
   input  logic             ack_room_next,
 
   input  logic             frame_update,
+  input  logic             align_update,
+  input  logic [3:0]       port_valid_q,
   input  logic             drained,
 
   output logic [3:0]       band_cfg_valid,
@@ -60,10 +64,13 @@ module fbr_top_decoder (
   localparam logic [3:0] REJECTED     = 4'd1;
   localparam logic [3:0] UNKNOWN_TYPE = 4'd2;
   localparam logic [3:0] WRONG_LENGTH = 4'd3;
+  localparam logic [3:0] REFUSED      = 4'd4;
 
   // minimum edges from taking a packet to its boundary
   localparam int PROFILE_WAIT = 3;
   localparam int ENABLE_WAIT  = 25;
+
+  localparam logic LEAD_ODD = ALIGN_LEAD % 2 == 1;
 
   state_t            state_q;
   state_t            state_next;
@@ -86,6 +93,8 @@ module fbr_top_decoder (
   logic [1:0]        synth_set_q;
   logic [3:0]        band_open_q;
   logic              synth_open_q;
+  logic              phase_q;
+  logic              refuse_q;
 
   logic              take;
   logic [3:0]        packet_type;
@@ -102,6 +111,7 @@ module fbr_top_decoder (
   logic              handshake;
   logic              write_done;
   logic              apply;
+  logic              band_phase;
   logic [3:0]        status;
 
   assign take = cfg_valid && ready_q;
@@ -205,6 +215,9 @@ module fbr_top_decoder (
       end
       BOUNDARY_ACK: begin
         ack_push   = 1'b1;
+        if (enable_request && refuse_q) begin
+          status = REFUSED;
+        end
         state_next = IDLE;
       end
       default: begin
@@ -339,6 +352,24 @@ module fbr_top_decoder (
     end
   end
 
+  // Hold one phase bit for all bands
+  // The first band enabled loads the bit at its update edge, by the same choice that its
+  // alignment buffer makes. A later band whose choice differs would take its frame marks
+  // from empty slots, so its enable is refused at the boundary.
+  assign band_phase = port_valid_q[band] ^ header_q[9] ^ LEAD_ODD;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q  <= 1'b0;
+      refuse_q <= 1'b0;
+    end else if (align_update && band_en_q == '0) begin
+      phase_q  <= band_phase;
+      refuse_q <= 1'b0;
+    end else if (align_update) begin
+      refuse_q <= band_phase != phase_q;
+    end
+  end
+
   // Apply settings one edge before the boundary
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +382,7 @@ module fbr_top_decoder (
       gain_profile_q <= header_q[12:11];
       synth_set_q    <= header_q[10:9];
     end else if (apply) begin
-      band_en_q[band] <= header_q[13];
+      band_en_q[band] <= header_q[13] && !refuse_q;
     end
   end
 
