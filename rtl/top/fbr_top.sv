@@ -47,6 +47,10 @@ module fbr_top (
   logic             sub_first_next;
   logic [1:0]       synth_set;
 
+  logic [31:0]      cfg_word_data;
+  logic             cfg_word_valid;
+  logic             cfg_word_ready;
+
   logic             ack_push;
   logic [15:0]      ack_word;
   logic             ack_room_next;
@@ -125,15 +129,27 @@ module fbr_top (
   );
 
   // Configuration
+  // The input buffer follows the synchronizer so that cfg_ready drops at the first edge of a
+  // reset and rises after edge r+2.
+  fbr_top_cfg_buffer u_cfg_buffer (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid),
+    .cfg_ready  (cfg_ready),
+    .word_data  (cfg_word_data),
+    .word_valid (cfg_word_valid),
+    .word_ready (cfg_word_ready)
+  );
+
   fbr_top_decoder #(
     .ALIGN_LEAD (ALIGN_LEAD)
   ) u_decoder (
     .clk              (clk),
     .rst_n            (rst_top_n),
-    .rst_sync_n       (rst_sync_n),
-    .cfg_data         (cfg_data),
-    .cfg_valid        (cfg_valid),
-    .cfg_ready        (cfg_ready),
+    .cfg_data         (cfg_word_data),
+    .cfg_valid        (cfg_word_valid),
+    .cfg_ready        (cfg_word_ready),
     .ack_push         (ack_push),
     .ack_word         (ack_word),
     .ack_room_next    (ack_room_next),

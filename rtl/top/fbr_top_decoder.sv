@@ -5,7 +5,6 @@ module fbr_top_decoder #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             rst_sync_n,
 
   input  logic [31:0]      cfg_data,
   input  logic             cfg_valid,
@@ -235,11 +234,9 @@ module fbr_top_decoder #(
     state_q <= state_next;
   end
 
-  // Raise cfg_ready for the next cycle
-  // The flag follows the synchronizer rather than the fan-out, so that it drops at the
-  // first edge of a reset and rises after edge r+2.
+  // Ask the input buffer for a word in the next cycle
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= (state_next == IDLE && ack_room_next) || state_next == DATA;
