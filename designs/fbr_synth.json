@@ -43,6 +43,7 @@
       "rtl/band/fbr_band_transform.sv",
       "rtl/top/fbr_top.sv",
       "rtl/top/fbr_top_ack_queue.sv",
+      "rtl/top/fbr_top_cfg_buffer.sv",
       "rtl/top/fbr_top_align.sv",
       "rtl/top/fbr_top_decoder.sv",
       "rtl/top/fbr_top_drain.sv",
@@ -69,7 +70,9 @@
       "+test=phase",
       "+test=profile",
       "+test=reset",
-      "+test=synth_write"
+      "+test=synth_write",
+      "+test=align",
+      "+test=phase_flip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,7 +53,17 @@ came from the full pass: the root gates' enables are registered (design
 review C7, from the top's first clock tree) and the transform delay lines
 are packed (C8, from the band's first `rtl` sign-off check). A later RTL
 change needs a reason from a report, a review finding or a failing test.
-Design review C1 is such a reason and is still open.
+
+One batch of top-level changes followed the freeze, each with its reason.
+One phase bit now serves every band, so that the delays alone align the
+bands whatever the reset's phase (design review C1), and an enable whose
+delay lands on empty slots is refused with status 4. The configuration
+stream is registered at the west pins in a two-word input buffer, because
+sign-off timed `cfg_valid` through five gates and a hold buffer into the
+decoder's `cfg_ready` register behind a 400-ps input budget (-22.8 ps at SS,
+run 2026-12-25-full-pass). The interface document gives the new rules, and
+the bench covers them with the runs `align`, `phase_flip` and
+`synth_write`.
 
 ## Tools
 
