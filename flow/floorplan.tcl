@@ -114,6 +114,16 @@ set memory_masters [lsort -unique [lmap entry $macros {lindex $entry 0}]]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Lay denser M5 straps over the memories where the plan asks for them
+# These straps take the place of the core's over each memory and its halo.
+# The memories draw most of a partition's current through their M4 pins,
+# and each of those pins meets only two core straps on a register file.
+if {[info exists memory_strap_pitch]} {
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch \
+    -offset $memory_strap_offset
+  add_pdn_connect -grid memories -layers {M5 M6}
+}
 pdngen
 
 # Report and write the floorplan

@@ -40,6 +40,12 @@ set top_layer M6
 set strap_layers {M5 M6}
 set supply_pin_layer M6
 
+# Halve the M5 strap pitch over the memories
+# The history banks draw 9 mA each through their M4 pins, and with the core
+# pitch alone bank 2 dropped 1.01% of VDD.
+set memory_strap_pitch 2.7
+set memory_strap_offset 1.0
+
 # Scan
 set scan_chains 8
 
