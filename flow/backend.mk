@@ -9,8 +9,8 @@ MACROS := $(shell sed -n 's/^MACROS *= *//p' $(FLOW_DIR)/$(LEVEL)/config.mk)
 .PHONY: cts route final
 
 cts: $(RESULTS)/5_cts.odb
-$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(FLOW_DIR)/cts.tcl $(STAGE_FILES) \
-    $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
+$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_leaves.tcl \
+    $(STAGE_FILES) $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
 route: $(RESULTS)/6_route.odb

@@ -29,3 +29,151 @@ proc move_leaf_buffers {block} {
   }
   puts "Moved $moved leaf buffers to the middle of their registers"
 }
+
+# Balance each clock gate's registers against the ungated registers
+# The tree builder balances gated against ungated branches coarsely, and left
+# the synthesis partition's twiddle registers 72 ps after the multipliers
+# that they feed. Each gate is moved up its chain of delay buffers, or given
+# buffers of its own, so that the mean arrival at its registers at the slow
+# corner, its own delay included, comes nearest that of the ungated
+# registers. Lateness counts twice, because it costs setup on the long paths
+# that gated registers launch, while hold is repaired by buffers.
+proc balance_cost {offset} {
+  return [expr {$offset > 0 ? $offset : -$offset / 2.0}]
+}
+
+proc sink_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc clock_gate_of {iterm} {
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_gate_offsets {block} {
+  set free {}
+  array set gated {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set gate [clock_gate_of $clock]
+    if {$gate eq ""} {
+      lappend free [sink_arrival $clock]
+    } else {
+      lappend gated([$gate getName]) [sink_arrival $clock]
+    }
+  }
+  set offsets {}
+  set free_mean [mean_of $free]
+  foreach name [lsort [array names gated]] {
+    lappend offsets $name [expr {[mean_of $gated($name)] - $free_mean}]
+  }
+  return [list $free_mean $offsets]
+}
+
+proc balance_clock_gates {block buffer_cell} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  lassign [clock_gate_offsets $block] free_mean offsets
+  puts [format "Ungated registers: mean clock arrival %.1f ps" $free_mean]
+  set added 0
+  foreach {name offset} $offsets {
+    set gate [$block findInst $name]
+    set clock [$gate findITerm CLK]
+
+    # List the nets up the gate's chain of delay buffers, with their arrivals
+    set arrival [sink_arrival $clock]
+    set choices [list [list [$clock getNet] 0.0]]
+    set net [$clock getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      lappend choices [list $net [expr {$arrival - [sink_arrival $input]}]]
+    }
+
+    # Skip delay buffers or add buffers, whichever brings the gate nearest
+    # the ungated registers
+    # An added buffer of the tree's kind, driving the gate alone, takes
+    # about 30 ps at the slow corner.
+    set step 30.0
+    set best ""
+    foreach choice $choices {
+      lassign $choice net saved
+      set cost [balance_cost [expr {$offset - $saved}]]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $saved 0]
+      }
+    }
+    for {set count 1} {$count < 4} {incr count} {
+      set cost [balance_cost [expr {$offset + $count * $step}]]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost [$clock getNet] 0.0 $count]
+      }
+    }
+    lassign $best cost net saved count
+    if {$net ne [$clock getNet]} {
+      $clock disconnect
+      $clock connect $net
+    }
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block $master clkbuf_gate_$added]
+      set output [odb::dbNet_create $block clknet_gate_$added]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$clock getNet]
+      [$buffer findITerm Y] connect $output
+      $clock disconnect
+      $clock connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "Gate %s: registers %+.1f ps from the ungated, %.1f ps of delay buffers skipped, %d buffers added" \
+      $name $offset $saved $count]
+  }
+
+  # Remove delay buffers left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+    }
+  }
+
+  # Report the balance that results
+  estimate_parasitics -placement
+  lassign [clock_gate_offsets $block] free_mean offsets
+  foreach {name offset} $offsets {
+    puts [format "Gate %s: registers %+.1f ps from the ungated after balancing" $name $offset]
+  }
+}

@@ -59,7 +59,10 @@ clock_tree_synthesis \
 source $flow_dir/clock_leaves.tcl
 move_leaf_buffers $block
 
-# Hang each memory on the nearest leaf net of the register tree
+# Give each memory a leaf buffer of its own
+# Hung on the nearest register leaf, a memory's clock pins loaded that leaf
+# to 81 ps of slew. The memory's own buffer stands at its clock pins and is
+# driven by the parent of that leaf, so it is clocked with the registers.
 proc leaf_nets {net} {
   set leaves {}
   set flops 0
@@ -84,30 +87,62 @@ proc leaf_nets {net} {
 
 set leaves [leaf_nets [[$block findBTerm clk] getNet]]
 puts "Register tree has [llength $leaves] leaf nets"
-foreach entry $memory_clocks {
-  lassign $entry pin root
-  set pin_x [[$pin getBBox] xCenter]
-  set pin_y [[$pin getBBox] yCenter]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memories [lsort -unique [lmap entry $memory_clocks {[lindex $entry 0] getInst}]]
+set index 0
+foreach memory $memories {
+  set pins [lmap entry $memory_clocks {
+    if {[[lindex $entry 0] getInst] ne $memory} continue
+    lindex $entry 0
+  }]
+  set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {[$pin getBBox] xCenter}]] / [llength $pins]}]
+  set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {[$pin getBBox] yCenter}]] / [llength $pins]}]
+
+  # Find the nearest register leaf and its parent net
   set nearest ""
   set best 0
   foreach net $leaves {
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $net
       set best $distance
     }
   }
-  $pin connect $nearest
-  puts "Connected [[$pin getInst] getName]/clk to [$nearest getName],\
-    [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um from its driver"
+  set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+
+  # Place the buffer just outside the halo, in front of the clock pins
+  set box [$memory getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo - [$leaf_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "Clocked [$memory getName] by [$buffer getName] from [$parent getName],\
+    parent of [$nearest getName]"
+  incr index
 }
 
 # Move the port budgets onto the built tree
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+
+# Balance the gated registers against the ungated ones
+estimate_parasitics -placement
+balance_clock_gates $block BUFx12_ASAP7_75t_L
 
 # Legalize the tree
 detailed_placement
