@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: all model-test cases bench partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final top-views top-final signoff signoff-levels signoff-scripts \
-  flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state clean
+  flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state handoff gds-picture clean
 all: bench place
 
 # Reference model and bench
@@ -80,11 +80,14 @@ top-final: top-views
 
 final: top-final
 
-# Full sign-off of every level, then the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# Full sign-off of every level, the hand-off files, then the project's own
+# checks. Every step runs, and the target fails at the end if any of them
+# failed. The hand-off comes after the levels' sign-off, whose drop reports
+# it takes.
 signoff: final
 	failed=0; \
 	$(MAKE) signoff-levels || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	$(MAKE) -k signoff-scripts || failed=1; \
 	exit $$failed
 
@@ -132,6 +135,16 @@ idle-power:
 # No control output unknown after reset
 four-state:
 	bash tests/four_state.sh
+
+# Hand-off views, constraints and reports of every level from its final files
+HANDOFF_JOBS ?= 2
+handoff:
+	$(MAKE) -j $(HANDOFF_JOBS) -f flow/handoff/handoff.mk
+
+# Picture of the routed top from its merged GDS, for a run record
+gds-picture:
+	$(if $(RUN),,$(error name the run, as in make gds-picture RUN=2026-12-25-full-pass))
+	$(PYTHON_EXE) flow/handoff/picture_gds.py build/fbr_top/final/final.gds runs/$(RUN)/fbr_top_gds.png
 
 clean:
 	rm -rf build/*

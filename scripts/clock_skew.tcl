@@ -65,6 +65,29 @@ foreach entry $gate_arrivals {
 }
 close $handle
 
+# Write the arrival by level and over the whole block
+set groups {}
+foreach entry $sinks {
+  lassign $entry pin arrival
+  set group [lindex [split $pin /] 0]
+  if {$group ni {u_band0 u_band1 u_band2 u_band3 u_synth}} {
+    set group top
+  }
+  dict lappend groups $group $arrival
+  dict lappend groups all $arrival
+}
+set handle [open $skew_dir/levels.rpt w]
+puts $handle "# late rising clock arrival from the clk port in ps, mode func, corner $corner"
+puts $handle [format "%-8s %7s %9s %9s %9s" group sinks earliest mean latest]
+foreach group {top u_band0 u_band1 u_band2 u_band3 u_synth all} {
+  set values [dict get $groups $group]
+  puts $handle [format "%-8s %7d %9.1f %9.1f %9.1f" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+close $handle
+puts [exec cat $skew_dir/levels.rpt]
+
 # Report the spread against the limit
 lassign [lindex $sinks 0] early_pin early
 lassign [lindex $sinks end] late_pin late

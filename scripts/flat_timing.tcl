@@ -20,8 +20,8 @@ set parasitics [setting PARASITICS spef]
 set estimate_dir [setting ESTIMATE_DIR $project_dir/build/static_checks/estimate]
 set out_dir [setting OUT_DIR $project_dir/build/static_checks/flat_timing/$mode/$corner]
 file mkdir $out_dir
-if {$corner ni {slow fast}} {
-  stop "CORNER must be slow or fast, not $corner"
+if {$corner ni {slow typical fast}} {
+  stop "CORNER must be slow, typical or fast, not $corner"
 }
 if {$parasitics ni {spef estimate}} {
   stop "PARASITICS must be spef or estimate, not $parasitics"
@@ -57,7 +57,7 @@ puts "flat: mode $mode, corner $corner, $label"
 
 # Read the cell and memory views of the corner, standard cells first for their ps and fF units
 suppress_msg 1212
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set libraries {}
 foreach vt {LVT RVT SLVT} {
   lappend libraries {*}[lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[012\]*.lib*]]
@@ -188,6 +188,42 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 
+# Count the endpoints and bin their slack
+set bins {-50 -25 0 25 50 100 200 400}
+set endpoints [sta::endpoints]
+set handle [open $out_dir/endpoints.rpt w]
+puts $handle "# mode $mode, corner $corner, [llength $endpoints] endpoints, slack in ps"
+foreach {check side} {setup max hold min} {
+  set counts [lrepeat [expr {[llength $bins] + 1}] 0]
+  set timed 0
+  set violating 0
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || abs($slack) > 1e20} continue
+    incr timed
+    incr violating [expr {$slack < 0}]
+    set bin 0
+    while {$bin < [llength $bins] && $slack >= [lindex $bins $bin]} {
+      incr bin
+    }
+    lset counts $bin [expr {[lindex $counts $bin] + 1}]
+  }
+  dict set endpoint_counts $check [list $timed $violating]
+  puts $handle "\n$check: $timed endpoints timed, $violating with negative slack"
+  for {set bin 0} {$bin <= [llength $bins]} {incr bin} {
+    if {$bin == 0} {
+      set label "below [lindex $bins 0]"
+    } elseif {$bin == [llength $bins]} {
+      set label "[lindex $bins end] and above"
+    } else {
+      set label "[lindex $bins [expr {$bin - 1}]] to [lindex $bins $bin]"
+    }
+    puts $handle [format "  %-14s %8d" $label [lindex $counts $bin]]
+  }
+}
+close $handle
+puts "flat: endpoint counts and slack histogram in $out_dir/endpoints.rpt"
+
 # Judge setup at SS, hold at both corners
 set results {}
 lappend results [list [expr {![llength $loaded] && !$partial}] parasitics \
@@ -207,6 +243,10 @@ foreach {check side} {setup max hold min} {
     continue
   }
   lappend results [list [expr {$wns >= 0}] $check $detail]
+}
+foreach check {setup hold} {
+  lassign [dict get $endpoint_counts $check] timed violating
+  lappend results [list info endpoints "$check: $timed timed, $violating negative"]
 }
 
 # Write the summary
