@@ -139,7 +139,7 @@ four-state:
 # Hand-off views, constraints and reports of every level from its final files
 HANDOFF_JOBS ?= 2
 handoff:
-	$(MAKE) -j $(HANDOFF_JOBS) -f flow/handoff/handoff.mk
+	$(MAKE) -k -j $(HANDOFF_JOBS) -f flow/handoff/handoff.mk
 
 # Picture of the routed top from its merged GDS, for a run record
 gds-picture:
