@@ -1,84 +1,229 @@
 Integration notes
 =================
 
-These notes are for the team that places four recombiners on the digitizer
-die. The ports, packets and timing at the ports are given in the interface
-document (Dewas-FBR interface).
+``fbr_top`` is one recombiner, a hard block of 385.776 x 193.22 um that
+you place four times on the digitizer die. Each copy takes the four bands
+of one input channel on its south edge and delivers the wideband output on
+its north edge. The ports, packets and timing at the ports are given in the
+interface document (Dewas-FBR interface), and the floorplan, grid and clock
+structure in the specification (Dewas-FBR specification).
 
-Block
------
+Every measured figure below names the run that it comes from. The figures
+of run 2026-12-25-full-pass are placeholders until the last run, and are
+refreshed from the reports of ``make handoff`` (section Hand-off files).
 
-``fbr_top`` is one recombiner, 385.78 x 193.22 um, with four band partitions
-in a row along its south edge and the synthesis partition above them. Four
-recombiners stand side by side. The band inputs face the converter
-interfaces on the south edge in band order from west to east, the wideband
-output faces the acquisition memory writer on the north edge, and
+.. figure:: ../runs/2026-12-25-full-pass/fbr_top_gds.png
+   :width: 100%
+
+   The routed block drawn from its GDS up to M4, with the partitions' own
+   cells and wires and the memories in red (run 2026-12-25-full-pass).
+
+Placement
+---------
+
+Place the four copies side by side in one row, all in orientation R0, with
+their origins 400 um apart in x and at the same y. Neighbouring copies are
+then 14.224 um apart. The band inputs of every copy face the converter
+interfaces on the south edge, band 0 to band 3 from west to east. The
+wideband output faces the acquisition memory writer on the north edge, and
 configuration, acknowledge, reset and scan are on the west edge.
 
-Clock and reset
----------------
+The drop analysis fed each copy from bump sites on a 50-um grid, 7 columns
+by 4 rows, with the first site 42.888 um east and 21.610 um north of the
+block's lower left corner. VDD and VSS alternate in a checkerboard, with
+VDD on the first site. Place the first copy so that the die's bump grid
+meets these sites. The pitch of 400 um is eight bump pitches, so every copy
+sees the bump grid at the same offset and with the same order of VDD and
+VSS, and the one drop analysis holds for all four. This settles design
+review C4.
 
-``clk`` enters on the south edge between band 1 and band 2 and is the only
-clock. Five root clock gates sit behind it, one for each partition, so the
-block draws almost no clock power while its bands are disabled. ``rst_n`` is
-asserted asynchronously and released through a two-flop synchronizer. Hold
-it low for at least 8 cycles of a running clock.
+Supplies
+--------
 
-Timing at the boundary
-----------------------
+============ ================================================================
+Item         Value
+============ ================================================================
+Nets         ``VDD`` (0.7 V) and ``VSS``, one supply domain
+Supply pins  the M9 mesh: 31 straps of each net, 1.6 um wide, on a 12.5-um
+             pitch, with the same mesh on M8 below
+Signals      M7 and below. M8 and M9 carry power only
+Drop budget  1.5% of the supply inside the top and 1.0% inside each
+             partition, which add to the 2.5% of each rail
+============ ================================================================
 
-=================== ===================== ===================================
-Ports               Budget (mode func)    Counted from
-=================== ===================== ===================================
-``band*``           input 360 ps          mean clock arrival at the registers
-``cfg_*``           400 ps both ways      mean clock arrival at the registers
-``ack_*``           400 ps both ways      mean clock arrival at the registers
-``wb_*``            output 445 ps         mean clock arrival at the registers
-=================== ===================== ===================================
+The bump sites under a copy must reach the M9 straps that the drop analysis
+used, which are listed in ``flow/fbr_top/bumps.toml``. The drop inside the
+block at the sign-off workload is given in the section Results at hand-off.
 
-Every input is timed with a BUFx4 driver and every output with a 4-fF load.
-The scan ports are timed in mode ``shift`` only, at 100 MHz.
-
-Power
+Clock
 -----
 
-The block takes its supply from bumps at a 50-um pitch on M9. M8 and M9
-carry power only, and the block's signals stay on M7 and below. The drop
-budget is 1.5% of the supply for the top and 1.0% for each partition. The
-top's width is not a multiple of the bump pitch, so each of the four
-recombiners sees the bump grid at its own offset (design review C4).
+``clk`` enters on the south edge between band 1 and band 2 and is the only
+clock. Five root clock gates sit behind it, one for each partition, so a
+copy with its bands disabled draws almost no clock power. The block's own
+tree brings ``clk`` to every register and memory. Balance your tree to the
+mean insertion delay below, which is counted from the ``clk`` pin with a
+BUFx4 driving it. The Liberty view of ``fbr_top`` holds this latency inside
+its arcs, so a chip-level timing run with that view needs no extra latency.
+
+======== ========== ========== ========== ========== ====================
+Corner   Earliest   Mean       Latest     Spread     Run
+======== ========== ========== ========== ========== ====================
+SS       625.6 ps   666.0 ps   733.6 ps   108.0 ps   2026-12-25-full-pass
+TT       458.8 ps   496.3 ps   575.6 ps   116.7 ps   2026-12-25-full-pass
+FF       363.1 ps   398.6 ps   483.0 ps   119.9 ps   2026-12-25-full-pass
+======== ========== ========== ========== ========== ====================
+
+The figures are over all 20,043 register and memory clock pins of a copy.
+The spread is over the specification's 100 ps at every corner, which is an
+open item of the block and not something your tree can correct.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers. Every
+input is timed with a BUFx4 driver and every output with a 4-fF load, and
+every minimum delay is 0 ps.
+
+=================== ================ ================ ===================================
+Ports               Mode func        Mode shift       Notes
+=================== ================ ================ ===================================
+``band*``           input 360 ps     input 360 ps
+``cfg_*``           400 ps both ways 400 ps both ways
+``ack_*``           400 ps both ways 400 ps both ways
+``wb_*``            output 445 ps    output 445 ps
+``scan_in``,        4 ns, no path    4 ns both ways   in mode func the chains carry no
+``scan_out``        timed                             data, so their paths are cut
+``scan_en``         not timed        not timed        held by case analysis (section Scan)
+``rst_n``           888 ps at most   888 ps at most   to the reset synchronizer, with no
+                                                      hold check
+=================== ================ ================ ===================================
+
+The clock period is 888 ps in mode func and 10 ns in mode shift, with 25 ps
+of setup and 8 ps of hold uncertainty in both.
+
+Reset
+-----
+
+Reset is defined in the interface document (Dewas-FBR interface, section
+Reset). It gives the minimum length of ``rst_n`` low (8 cycles of a running
+clock), what a reset returns to its reset state and what it keeps (the
+memories' contents), and the first edge at which each port takes a transfer
+after ``rst_n`` rises. The frame timing that follows is in its section
+Frame boundaries.
+
+``rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer inside each copy, so you can drive all four copies from one
+chip reset. Because the release is asynchronous, two copies can leave reset
+one edge apart, and their frame timers then differ by that edge.
 
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-each passing one band chain, one synthesis chain and an eighth of the top's
-own flops, with lockup latches where a chain crosses a partition boundary.
-Hold ``scan_en`` low in normal operation.
+Each copy has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+Chain ``2·b + c`` passes chain ``c`` of band ``b``, an eighth of the top's
+own flops and one chain of the synthesis partition, in that order, with two
+lockup latches between the band chain and the synthesis chain. Every chain
+shifts on the rising edge of ``clk``.
 
-Views
------
+========= ================ ========== ============ ============ ====================
+Chains    Flops            Band       Top          Synthesis    Run
+========= ================ ========== ============ ============ ====================
+0         2,498            1,532      251          715          2026-12-25-full-pass
+1 to 7    2,499 or 2,500   1,532      251 or 252   716          2026-12-25-full-pass
+========= ================ ========== ============ ============ ====================
 
-``make final`` takes every level to GDS and writes the hand-off files below.
-Each partition's Liberty views are written from its routed database with its
-extracted parasitics and built clock tree, in one session per corner, from
-constraints that put no driving cell on the clock
-(``flow/constraints/partition_views.sdc``). The clock latency is therefore
-inside every arc, and ``LEVEL.latency`` gives the earliest, mean and latest
-clock arrival at the partition's registers at each corner, counted from its
-clock pin.
+Shift at 100 MHz (10 ns), the period of mode shift. A full load of the
+longest chain takes 2,500 cycles, 25 us. ``scan_en`` is held by case
+analysis in both modes and so is not timed: change it only while ``clk`` is
+stopped, or at least one shift period before the next rising edge. Hold it
+low in normal operation, which also lets the root clock gates close.
 
-========================== ====================================================
-File                       Contents
-========================== ====================================================
-``build/LEVEL/final/``     ``final.gds``, ``final.odb``, ``final.v`` (netlist
-                           without fill) and ``final.spef`` for ``fbr_band``,
-                           ``fbr_synth`` and ``fbr_top``, and ``final.sdc``
-                           (mode func) for each partition
-``build/fbr_top/views/``   ``LEVEL.lef``, ``LEVEL_slow.lib``,
-                           ``LEVEL_typical.lib``, ``LEVEL_fast.lib``,
-                           ``LEVEL.latency`` and ``LEVEL.chains`` for each
-                           partition
-``flow/constraints/``      the constraints of every level in modes func and
-                           shift
-========================== ====================================================
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off files of every level from its final
+files in ``build/LEVEL/final``, so it always takes the last run's layout.
+``make signoff`` runs it after the sign-off of every level, whose drop
+reports it needs. It fails when a file cannot be made, and lists each file
+in ``build/handoff/MANIFEST.txt`` with the command and commit that made it.
+A check that runs but fails (a negative slack, for example) still gives its
+report, and its verdict is listed at the end of the manifest.
+
+======================================= =======================================================
+File in ``build/handoff/``              Contents
+======================================= =======================================================
+``LEVEL/LEVEL.gds``                     layout. The top's holds the partitions' own layouts;
+                                        the memories are empty cells, because the kit ships
+                                        no layout for them
+``LEVEL/LEVEL.v``                       netlist without fill, tap and decap cells
+``LEVEL/LEVEL_physical.v``              netlist with every cell and its supply pins
+``LEVEL/LEVEL.lef``                     abstract; ``fbr_top.lef`` is the one for the die
+``LEVEL/LEVEL_CORNER.lib``              timing view at slow, typical and fast, with the
+                                        clock latency inside the arcs
+``LEVEL/LEVEL.spef``                    extracted parasitics. ASAP7 has one extraction rule
+                                        set, so this one file serves every corner
+``LEVEL/LEVEL.MODE.sdc``                constraints of modes func and shift. They source
+                                        ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``
+``PARTITION/PARTITION.budgets.sdc``     the port budgets that the partition is closed against
+``LEVEL/LEVEL.pins``                    pin plan: pin, side, layer and position
+``reports/flat_timing/``                flat timing of the assembled design, modes func and
+                                        shift at SS and FF: worst paths, endpoints and a
+                                        slack histogram
+``reports/clock_skew/CORNER/``          clock arrival at every register and memory, by level
+``reports/budgets.rpt``                 time taken outside each partition port against its
+                                        budget
+``reports/ir/LEVEL.rpt``                worst static drop of each rail and where it lies
+``reports/power/RUN.rpt``               standard-cell power of each level in the bench's
+                                        ``workload`` and ``idle`` runs
+======================================= =======================================================
+
+LEVEL is ``fbr_band``, ``fbr_synth`` or ``fbr_top``, and PARTITION one of
+the first two. Rebuild them as follows:
+
+=============================== ==============================================================
+Command                         Result
+=============================== ==============================================================
+``make final``                  every level to GDS, in ``build/LEVEL/final``
+``make handoff``                the files above, from whatever ``make final`` left last
+``make signoff``                ``make final``, the sign-off of every level, ``make handoff``
+                                and the checks of the assembled design
+``make gds-picture RUN=NAME``   a picture of the routed top from its GDS, into ``runs/NAME``
+=============================== ==============================================================
+
+Results at hand-off
+-------------------
+
+The figures below come from the reports of ``make handoff``. Each must be
+read again from those reports after the last run.
+
+=============================== ============================================== ====================
+Figure                          Value                                          Run
+=============================== ============================================== ====================
+Flat setup slack, func at SS    -19.4 ps, 13 of 41,235 endpoints negative      2026-12-25-full-pass
+Flat hold slack, func at FF     -22.3 ps, 5 of 41,233 endpoints negative       2026-12-25-full-pass
+Flat hold slack, shift at FF    -0.04 ps, 1 endpoint negative                  2026-12-25-full-pass
+Static drop, fbr_band           VDD 0.54%, VSS 0.58%, at the gain memory       2026-12-25-full-pass
+Static drop, fbr_synth          VDD 1.01%, at history bank 2                   2026-12-25-full-pass
+Static drop, fbr_top            VDD 4.84%, VSS 3.94%, at ``u_band1``           2026-12-25-full-pass
+=============================== ============================================== ====================
+
+Standard-cell power at TT, from the bench's runs on the final netlists with
+their parasitics (memories left out, since their power is an assumed
+figure of 1.5 or 3 mW each):
+
+============ ============ ============ ====================
+Level        Workload     Idle         Run
+============ ============ ============ ====================
+top's own    9.79 mW      1.64 mW      2026-12-25-full-pass
+each band    9.89 to      0.08 mW      2026-12-25-full-pass
+             9.91 mW
+fbr_synth    42.73 mW     0.98 mW      2026-12-25-full-pass
+whole copy   92.13 mW     2.95 mW      2026-12-25-full-pass
+============ ============ ============ ====================
+
+In mode shift the flat run times only 574 endpoints: OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1, so the
+registers behind the gates are timed in mode shift only by each level's
+sign-off. The block is not signed off in run 2026-12-25-full-pass, and its
+open items are listed in ``signoff/pending``.

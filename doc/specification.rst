@@ -244,6 +244,40 @@ and closes one edge after the conditions above. Clock
 gates inside the partitions come from synthesis, and their test-enable pins
 are tied to ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge between band 1 and band 2, and a BUFx12
+root buffer stands beside the pin. Each root clock gate stands beside its
+partition's clock pin, with the register of its enable beside it, and the
+partition hangs straight on the gate's output. The top's registers are
+grouped into leaves no wider than 30 um, each leaf buffer is moved to the
+middle of its registers, and each leaf is delayed on its own to the latest
+mean arrival at SS. A partition is delayed between its gate and its clock
+pin by the difference between that arrival and its own tree's latency, so
+that its registers meet the top's. The partitions' own trees keep their
+leaves to 16 sinks with the buffer in the middle.
+
+The clock arrival at SS, in ps:
+
+=================================== ========== ========== ========== ====================
+Sinks                               Earliest   Mean       Latest     Run
+=================================== ========== ========== ========== ====================
+fbr_band, from its own clock pin    202.1      233.4      273.1      2026-12-25-full-pass
+fbr_synth, from its own clock pin   239.3      259.4      303.5      2026-12-25-full-pass
+top's registers, from ``clk``       635.9      681.1      733.6      2026-12-25-full-pass
+bands' registers, from ``clk``      625.6      658.5 to   722.7      2026-12-25-full-pass
+                                               680.0
+synthesis registers, from ``clk``   632.3      654.0      701.0      2026-12-25-full-pass
+=================================== ========== ========== ========== ====================
+
+The means of the levels lie within about 27 ps of each other, but the
+spread over all 20,043 register and memory clock pins is 108.0 ps at SS
+against the 100-ps limit above: the latest of the top's own leaves (733.6
+ps) stands that far behind the earliest registers of band 2 (625.6 ps). The insertion delay at the ``clk`` pin that a
+chip's tree balances is given in the integration notes (Dewas-FBR
+integration notes, section Clock).
+
 Sizes
 -----
 
@@ -261,8 +295,17 @@ fbr_top, own logic          8,000         10,171            1,584 um2
 
 The synthesis partition is more than twice its planned size. Its 26 real
 multipliers of 16 to 20 bits, which the function needs at two output
-samples per cycle, take about 1,000 cells each in ASAP7. The floorplan below
-is sized from these counts.
+samples per cycle, take about 1,000 cells each in ASAP7. Its planned size
+is therefore corrected to 64,000 cells. The floorplan below is sized from
+these counts.
+
+The locked cells figures of the sign-off configuration, 38,000 for the band
+partition, 56,000 for the synthesis partition and 16,000 for the top, are
+the specification's ceiling basis. Each is twice the first size estimate
+(19,000, 28,000 and 8,000 cells), because the synthesis settings alone move
+the count by half. The size check allows 1.5 times the locked figure, which
+for the synthesis partition is 84,000 cells and still covers its corrected
+64,000.
 
 Floorplan
 ---------
@@ -292,6 +335,31 @@ Top die                     385.78 x 193.22 um   four bands and three 11.66-um c
 The plan before the first synthesis had 78 x 78 um, 136 x 90 um and 396 x
 198 um. Every figure is rounded to the placement grid, so that partition
 pins fall on the top's tracks.
+
+Every partition origin lies on a grid of 0.432 um in x (9 M5 pitches and 8
+sites) and 2.16 um in y (45 M4 pitches and 8 rows). The synthesis
+partition's y lies on 8.64 um, which also holds 135 M6 pitches for its west
+pins. The margins and the south strip are rounded up to that grid from
+24 um and 10 um. The band pitch is rounded down from 87.6 um (a band and a
+12-um channel), because a plain channel may be at most 12 um wide, and the
+synthesis partition's y is rounded down from the band row's top plus 12 um.
+
+=========== ============== ==========================================================
+Instance    Origin (um)    Derivation
+=========== ============== ==========================================================
+u_band0     24.192, 10.8   margin 56 x 0.432, south strip 5 x 2.16
+u_band1     111.456, 10.8  band pitch 87.264 (202 x 0.432), a channel of 11.664
+u_band2     198.72, 10.8
+u_band3     285.984, 10.8  east margin 24.192, as the west one
+u_synth     76.896, 95.04  centred within 0.162 um; 11 x 8.64, a channel of 8.64 above
+                           the band row
+=========== ============== ==========================================================
+
+The die is then 2 x 24.192 + 3 x 87.264 + 75.6 = 385.776 um wide and 10.8 +
+75.6 + 8.64 + 90.18 + 8 = 193.22 um high. The core is 1.08 um (four rows)
+inside the die. Rows are cut under the partitions with a 2-um halo and
+removed from the channels between bands, so that these hold no cells.
+Taps stand every 25 um.
 
 The south strip holds each band's input register and alignment buffer,
 directly under its own band. The band-to-synthesis registers stand in the
@@ -348,6 +416,51 @@ partition port is checked against an almost immediate arrival. The top's
 own ports take the specification's budgets: band inputs 360 ps, configuration
 and acknowledge 400 ps in both directions, wideband output 445 ps.
 
+The budgets split the cycle as follows. Of the 888-ps period, the 25 ps of
+setup uncertainty leave 863 ps from the launching register's clock to the
+capturing register's. An input budget of 250 ps leaves the partition 613 ps
+from its pin to its first register. An output budget of 300 ps asks the
+band partition to reach its pin within 563 ps of its mean clock arrival,
+and 250 ps asks the synthesis partition to do so within 613 ps. A
+registered output needs about 110 ps of that inside the partition, the
+clock to output of its register and a short wire (108 ps at
+``u_band1/sub_i[6]`` at SS, run 2026-12-25-full-pass). The top was planned
+to take about 150 ps, so both sides have a margin of 100 ps or more.
+
+The hand-off (``make handoff``) measures what the top takes in the
+assembled design at SS: the data arrival at an input pin, and the part of
+the cycle needed after an output pin, both from the partition's mean clock
+arrival. It writes each partition's budgets as constraints
+(``PARTITION.budgets.sdc``) and the measured figures beside them. The worst
+port groups, in ps:
+
+=========== ======= ============ ======= ======== ====================
+Partition   Side    Ports        Top     Budget   Run
+=========== ======= ============ ======= ======== ====================
+fbr_band    input   ``smp_*``    218.0   250      2026-12-25-full-pass
+fbr_band    input   ``cfg_*``    606.9   250      2026-12-25-full-pass
+fbr_band    output  ``sub_*``    563.6   300      2026-12-25-full-pass
+fbr_band    output  ``cfg_*``    596.6   300      2026-12-25-full-pass
+fbr_synth   input   ``sub*``     303.0   250      2026-12-25-full-pass
+fbr_synth   input   ``cfg_*``    302.9   250      2026-12-25-full-pass
+fbr_synth   output  ``syn_*``    437.0   250      2026-12-25-full-pass
+fbr_synth   output  ``cfg_*``    646.0   250      2026-12-25-full-pass
+=========== ======= ============ ======= ======== ====================
+
+The top takes more than its planned 150 ps on most groups, for two
+reasons. The configuration buses run from the decoder on the west edge to
+every band, up to about 300 um, which is outside the 100-um assumption
+above. The band-to-synthesis buses carry the hold buffers of the top's hold
+repair (three HB4xp67 cells, 330 ps, behind ``u_band1/sub_i[6]``), because
+the channel registers are clocked later than the bands' output registers
+(26 ps at SS and 66 ps at FF for that pair). Most of these paths still meet
+setup in the assembled design, because a registered port uses far less
+than its share inside the partition. The worst of them, from the decoder
+to ``u_band3/cfg_data[26]``, misses by 8.9 ps at SS. The budgets are
+therefore kept as the partitions' constraints, and the assembled design is
+judged by its flat timing, in which a partition that used its whole share
+would fail.
+
 The band-to-synthesis path has four registers for every band: the band's
 gain output register, the top's channel register, the synthesis input
 register and the register after the synthesis partition's first adder. Every
@@ -365,6 +478,48 @@ supply pins on M6. The top joins them from the straps above. The static drop
 limit of 2.5% per rail is split into 1.5% for the top and 1.0% for each
 partition, because the drops add. Each 128x64 and 64x64 macro draws 3 mW and
 each 64x28 macro 1.5 mW in the drop analysis.
+
+The grid as built:
+
+========== ================================= =================================
+Layer      Top                               Partitions
+========== ================================= =================================
+M1, M2     rails of 0.018 um on the rows     the same
+           (0.54-um pitch)
+M5         straps of 0.12 um, 5.4-um pitch   the same; the band's supply pins
+M6         straps of 0.288 um, 5.4-um pitch  synthesis partition only; its
+                                             supply pins
+M7         straps of 0.544 um, 5.4-um pitch  none
+M8, M9     mesh of 1.6 um, 12.5-um pitch     none
+========== ================================= =================================
+
+The top joins the band partitions' M5 pins from its M6 straps and the
+synthesis partition's M6 pins from its M7 straps, with a 2-um halo around
+each partition. The memories' M4 supply pins are joined to the partition's
+M5 straps above them.
+
+The bump sites form the largest 50-um array that keeps 20 um from the die's
+edges, centred on the die: 7 columns and 4 rows, since (385.776 - 40) / 50
+and (193.22 - 40) / 50 round down to 6 and 3 pitches. The first site is
+therefore at (385.776 - 300) / 2 = 42.888 um and (193.22 - 150) / 2 = 21.61
+um, and VDD and VSS alternate in a checkerboard, 14 sites each. Each net is
+fed at its own M9 strap under each of its sites. A strap of each net recurs
+every 12.5 um, so one always lies within 6.25 um of a site, inside the
+8-um half width of a pad. The placement of the copies against this array is
+given in the integration notes (Dewas-FBR integration notes, section
+Placement). The drop at the sign-off workload:
+
+=========== ================== ================== ========== ====================
+Level       VDD                VSS                Limit      Run
+=========== ================== ================== ========== ====================
+fbr_band    0.54%              0.58%              1.0%       2026-12-25-full-pass
+fbr_synth   1.01%              not listed         1.0%       2026-12-25-full-pass
+fbr_top     4.84%              3.94%              1.5%       2026-12-25-full-pass
+=========== ================== ================== ========== ====================
+
+The band partition's worst drop is at its gain memory, the synthesis
+partition's at history bank 2, and the top's at ``u_band1``, where the
+joins from the top's M6 straps to the band's M5 pins are too sparse.
 
 RTL freeze
 ----------
