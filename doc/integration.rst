@@ -204,7 +204,7 @@ Flat setup slack, func at SS    -19.4 ps, 13 of 41,235 endpoints negative      2
 Flat hold slack, func at FF     -22.3 ps, 5 of 41,233 endpoints negative       2026-12-25-full-pass
 Flat hold slack, shift at FF    -0.04 ps, 1 endpoint negative                  2026-12-25-full-pass
 Static drop, fbr_band           VDD 0.54%, VSS 0.58%, at the gain memory       2026-12-25-full-pass
-Static drop, fbr_synth          VDD 1.01%, at history bank 2                   2026-12-25-full-pass
+Static drop, fbr_synth          VDD 1.01% at history bank 2, VSS 0.96%         2026-12-25-full-pass
 Static drop, fbr_top            VDD 4.84%, VSS 3.94%, at ``u_band1``           2026-12-25-full-pass
 =============================== ============================================== ====================
 

@@ -448,9 +448,12 @@ fbr_synth   output  ``cfg_*``    646.0   250      2026-12-25-full-pass
 =========== ======= ============ ======= ======== ====================
 
 The top takes more than its planned 150 ps on most groups, for two
-reasons. The configuration buses run from the decoder on the west edge to
-every band, up to about 300 um, which is outside the 100-um assumption
-above. The band-to-synthesis buses carry the hold buffers of the top's hold
+reasons. The bands' configuration and control inputs (``cfg_*``,
+``band_en``, ``coef_set``, ``gain_profile``, ``smp_first``, 345 to 607 ps)
+come from the top's decoder and frame timer, which feed all four bands and
+lie up to about 300 um from band 3, well beyond the 100-um wire assumed
+above. The configuration handshakes back to the decoder (``cfg_ready``,
+``cfg_done``) cross the same distance. The band-to-synthesis buses carry the hold buffers of the top's hold
 repair (three HB4xp67 cells, 330 ps, behind ``u_band1/sub_i[6]``), because
 the channel registers are clocked later than the bands' output registers
 (26 ps at SS and 66 ps at FF for that pair). Most of these paths still meet
@@ -513,7 +516,7 @@ Placement). The drop at the sign-off workload:
 Level       VDD                VSS                Limit      Run
 =========== ================== ================== ========== ====================
 fbr_band    0.54%              0.58%              1.0%       2026-12-25-full-pass
-fbr_synth   1.01%              not listed         1.0%       2026-12-25-full-pass
+fbr_synth   1.01%              0.96%              1.0%       2026-12-25-full-pass
 fbr_top     4.84%              3.94%              1.5%       2026-12-25-full-pass
 =========== ================== ================== ========== ====================
 

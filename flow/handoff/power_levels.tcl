@@ -19,6 +19,7 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0"] {
   }
 }
 
+file mkdir [file dirname $::env(POWER_REPORT)]
 set handle [open $::env(POWER_REPORT) w]
 puts $handle "# standard-cell power at TT in mW, activity $activity, memories left out"
 puts $handle [format "%-8s %10s %10s %10s %10s" group internal switching leakage total]
