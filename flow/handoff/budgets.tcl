@@ -101,8 +101,9 @@ dict for {instance level} $partitions {
       if {$direction eq "input"} {
         lappend times [expr {$arrival - $mean}]
       } else {
-        set required [expr {$arrival + [get_property $leaf slack_max]}]
-        lappend times [expr {$mean + [dict get $budget period] - [dict get $budget setup] - $required}]
+        set slack [get_property $leaf slack_max]
+        if {abs($slack) > 1e20} continue
+        lappend times [expr {$mean + [dict get $budget period] - [dict get $budget setup] - $arrival - $slack}]
       }
     }
     if {![llength $times]} {

@@ -43,8 +43,9 @@ for item in check["items"]:
     if not average or not power:
         fail(f"{log} has no average drop or total power")
     status = "PASS" if item["status"] == "pass" else "FAIL"
+    partial = " (a partial run)" if report.get("verdict") == "PARTIAL" else ""
     lines.append(f"{status}  ir/{level}/{net}  {item['text']}; average "
-                 f"{float(average.group(1)) * 1e3:.2f} mV at {float(power.group(1)) * 1e3:.1f} mW")
+                 f"{float(average.group(1)) * 1e3:.2f} mV at {float(power.group(1)) * 1e3:.1f} mW{partial}")
 for note in check.get("notes", []):
     lines.append(f"note: {note}")
 out_file.parent.mkdir(parents=True, exist_ok=True)

@@ -27,13 +27,17 @@ fi
   echo "Paths are under build/handoff. One SPEF per level serves the slow, typical and fast corners,"
   echo "because ASAP7 has one extraction rule set. The SDC files source /opt/signoff/sdc.tcl (at_mean_arrival)."
   echo
-  sort -t $'\t' -k 1,1 "$notes" | awk -F '\t' '{ printf "%s\n    %s\n    %s\n", $1, $2, $3 }'
+  sort -t $'\t' -k 2,2 -k 1,1 "$notes" | awk -F '\t' '
+    $2 != command { printf "\n%s\n  at %s\n", $2, $3; command = $2 }
+    { printf "  %s\n", $1 }'
   echo
   echo "Verdicts"
-  cat "$handoff"/reports/flat_timing/summary.txt "$handoff"/reports/clock_skew/*/summary.txt
-  grep -h '^\(PASS\|FAIL\)' "$handoff"/reports/ir/*.rpt
-  awk '/^#/ || NR == 2 { next } { verdict = $6 < 0 ? "FAIL" : "PASS"; print verdict "  budget/" $1 "/" $2 "/" $3 "  " $4 " ps used of " $5 }' \
-    "$handoff"/reports/budgets.rpt
+  grep -h '^\(PASS\|FAIL\)' "$handoff"/reports/flat_timing/summary.txt "$handoff"/reports/clock_skew/*/summary.txt \
+    "$handoff"/reports/ir/*.rpt
+  awk '/^#/ || NR == 2 { next }
+    { key = $1 "/" $2; if (!(key in worst) || $6 < worst[key]) { worst[key] = $6; line[key] = $3 " " $4 " ps used of " $5 } }
+    END { for (key in worst) printf "%s  budget/%s  worst %s\n", worst[key] < 0 ? "FAIL" : "PASS", key, line[key] }' \
+    "$handoff"/reports/budgets.rpt | sort -k 2
 } > "$manifest"
 rm -f "$notes"
 echo "manifest: $# files in $manifest"
