@@ -1,0 +1,367 @@
+# Timing ECO on a routed level
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+cd $project_dir
+
+# Take the level, paths and margins from the environment
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set level $::env(LEVEL)
+set variant [setting FLOW_VARIANT base]
+set results_dir build/$level/results/asap7/$level/$variant
+set reports_dir build/$level/reports/asap7/$level/$variant
+set input_db [setting ECO_DATABASE $results_dir/6_route.odb]
+set output [setting ECO_OUTPUT $results_dir/7_eco]
+set report_file [setting ECO_REPORT $reports_dir/7_eco.rpt]
+set drc_file [file rootname $report_file]_drc.rpt
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+set hold_margin [setting ECO_HOLD_MARGIN 5]
+file mkdir [file dirname $output] [file dirname $report_file]
+file delete -force $output.odb $output.failed.odb $drc_file
+puts "eco: $level from $input_db to $output.odb, margins setup $setup_margin ps and hold $hold_margin ps"
+
+# Read both corners and the database
+# The top reads the partitions' views of each corner from its own set-up.
+if {$level eq "fbr_top"} {
+  set view_dirs [dict create fbr_band $::env(BAND_VIEW_DIR) fbr_synth $::env(SYNTH_VIEW_DIR)]
+  source flow/fbr_top/corners.tcl
+  read_db $input_db
+  read_flavour_lefs
+  set signal_layers M2-M7
+  set clock_layers M4-M7
+  set displacement {1000 400}
+} else {
+  source $flow_dir/$level/plan.tcl
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[012\]*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach master [lsort -unique [lmap entry $macros {lindex $entry 0}]] {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+  read_db $input_db
+  set displacement 0
+}
+set block [ord::get_db_block]
+set fillers [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Read mode func on the built tree
+set ::clock_tree_built 1
+read_sdc flow/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Write the input's DEF and netlist, which stand if nothing is repaired
+write_def $output.def
+write_verilog -remove_cells $fillers $output.v
+
+# Extract and read the parasitics into each corner
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Extract the input in a session of its own
+# Extraction drops the router's patches from the database in memory (33,800
+# in the band partition), and the detailed route after the repair then
+# counted over 380,000 violations in its first pass. The input's parasitics
+# therefore come from a second session.
+proc extract_apart {database spef} {
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec openroad -no_init -exit -threads 1 $script >@ stdout 2>@ stderr
+  file delete $script
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Measure setup at SS, hold at FF and the endpoints under each margin
+proc figures {} {
+  set under_setup 0
+  set under_hold 0
+  foreach pin [sta::endpoints] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup ne "INF" && $setup < $::setup_margin} { incr under_setup }
+    if {$hold ne "INF" && $hold < $::hold_margin} { incr under_hold }
+  }
+  dict create \
+    setup_wns [sta::worst_slack -max -scene slow] \
+    setup_tns [sta::total_negative_slack -max -scene slow] \
+    hold_wns_fast [sta::worst_slack -min -scene fast] \
+    hold_tns_fast [sta::total_negative_slack -min -scene fast] \
+    hold_wns_slow [sta::worst_slack -min -scene slow] \
+    setup_violations [sta::endpoint_violation_count max] \
+    hold_violations [sta::endpoint_violation_count min] \
+    under_setup $under_setup \
+    under_hold $under_hold
+}
+
+proc report_paths {} {
+  report_checks -path_delay max -scenes slow -format full_clock_expanded
+  report_checks -path_delay min -scenes fast -format full_clock_expanded
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Report timing as routed
+set start [clock seconds]
+extract_apart $input_db $output.spef
+report_paths
+set before [figures]
+puts "eco: before [dict get $before under_setup] endpoints under the setup margin,\
+  [dict get $before under_hold] under the hold margin"
+
+proc write_report {lines} {
+  set channel [open $::report_file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+set header [list \
+  "ECO of $level" \
+  "Input           $input_db" \
+  "Output          $output.odb" \
+  "Margins         setup $setup_margin ps, hold $hold_margin ps" \
+  ""]
+
+# Keep the input as it is when no endpoint is under a margin
+if {![dict get $before under_setup] && ![dict get $before under_hold]} {
+  file copy -force $input_db $output.odb
+  file mtime $output.odb [clock seconds]
+  set lines $header
+  lappend lines "Nothing to repair: every endpoint meets both margins, so $output.odb is a copy of the input." ""
+  lappend lines [format "%-32s %10s" Figure Routed]
+  foreach {key label} {
+    setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
+    hold_wns_fast "Hold WNS at FF (ps)" hold_tns_fast "Hold TNS at FF (ps)"
+    hold_wns_slow "Hold WNS at SS (ps)"
+    setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
+  } {
+    set value [dict get $before $key]
+    lappend lines [format "%-32s %10s" $label [expr {[string is integer $value] ? $value : [format %.2f $value]}]]
+  }
+  lappend lines "" "Run time        [expr {[clock seconds] - $start}] s"
+  write_report $lines
+  exit
+}
+
+# Record every cell and net as routed
+remove_fillers
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] {
+    string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
+  }]
+  lappend pins {*}[lmap port [$net getBTerms] {$port getName}]
+  lsort $pins
+}
+array set cells_before {}
+foreach inst [$block getInsts] {
+  set cells_before([$inst getName]) [cell_state $inst]
+}
+array set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set nets_before([$net getName]) [net_pins $net]
+}
+
+# Repair setup, then hold, with scan_en free
+# scan_en is freed as at placement, so that the shift paths into the scan
+# inputs get hold repair too. Its own paths are static in either mode.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$displacement eq 0} {
+  detailed_placement
+} else {
+  detailed_placement -max_displacement $displacement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Count the changed cells
+set changed_cells {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cells_before($name)]} {
+    incr added
+    dict set changed_cells $name 1
+    continue
+  }
+  lassign $cells_before($name) master x y orient
+  set state [cell_state $inst]
+  if {$state eq $cells_before($name)} continue
+  dict set changed_cells $name 1
+  if {[lindex $state 0] ne $master} {
+    incr resized
+  } else {
+    incr moved
+  }
+}
+set removed [expr {[array size cells_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+
+# Remove the wires of every net whose pins changed or moved
+# The database already drops the wires of a net whose connections change,
+# but not of one whose cells moved or were resized.
+proc clear_wires {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]}]
+  if {!$touched} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $changed_cells [[$pin getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    clear_wires $net
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file [file rootname $report_file]_congestion.rpt
+
+# Route in detail
+# The router can stop on a pin without an access point (DRT-1231), on nets
+# that the ECO did not touch. The wires of those pins' nets are removed
+# and the route is run again.
+proc count_markers {} {
+  if {![file exists $::drc_file]} {
+    return 0
+  }
+  regexp -all -line {^\s*violation type} [exec cat $::drc_file]
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    set name
+  }]]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach pin_name $pins {
+    set pin [$block findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      set pin [$block findBTerm $pin_name]
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, which has no net"
+    }
+    if {[clear_wires [$pin getNet]]} {
+      incr rerouted
+      puts "eco: removed the wires of [[$pin getNet] getName] for DRT-1231 at $pin_name"
+    }
+  }
+}
+set markers [count_markers]
+puts "Detailed route left $markers violations"
+if {$markers} {
+  write_db $output.failed.odb
+  error "eco: detailed route left $markers violations, see $drc_file"
+}
+
+# Fill every row
+# Fillers only, no decaps, as in the routing stage.
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Write the database ahead of extraction, which drops the router's patches
+write_db $output.odb
+write_def $output.def
+write_verilog -remove_cells $fillers $output.v
+
+# Report the repaired timing
+extract $output.spef
+report_paths
+set after [figures]
+
+set lines $header
+lappend lines [format "%-32s %10s %10s" Figure Before After]
+foreach {key label} {
+  setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
+  hold_wns_fast "Hold WNS at FF (ps)" hold_tns_fast "Hold TNS at FF (ps)"
+  hold_wns_slow "Hold WNS at SS (ps)"
+} {
+  lappend lines [format "%-32s %10.2f %10.2f" $label [dict get $before $key] [dict get $after $key]]
+}
+foreach {key label} {
+  setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
+  under_setup "Endpoints under setup margin" under_hold "Endpoints under hold margin"
+} {
+  lappend lines [format "%-32s %10d %10d" $label [dict get $before $key] [dict get $after $key]]
+}
+lappend lines "" \
+  "Cells added     $added" \
+  "Cells resized   $resized" \
+  "Cells moved     $moved" \
+  "Cells removed   $removed" \
+  "Nets rerouted   $rerouted" \
+  "Route attempts  $attempt" \
+  "DRC after route $markers" \
+  "Run time        [expr {[clock seconds] - $start}] s"
+write_report $lines
