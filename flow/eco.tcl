@@ -161,7 +161,10 @@ if {![dict get $before under_setup] && ![dict get $before under_hold]} {
     setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
   } {
     set value [dict get $before $key]
-    lappend lines [format "%-32s %10s" $label [expr {[string is integer $value] ? $value : [format %.2f $value]}]]
+    if {![string is integer $value]} {
+      set value [format %.2f $value]
+    }
+    lappend lines [format "%-32s %10s" $label $value]
   }
   lappend lines "" "Run time        [expr {[clock seconds] - $start}] s"
   write_report $lines
