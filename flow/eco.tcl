@@ -31,6 +31,8 @@ puts "eco: $level from $input_db to $output.odb, margins setup $setup_margin ps 
 if {$level eq "fbr_top"} {
   set view_dirs [dict create fbr_band $::env(BAND_VIEW_DIR) fbr_synth $::env(SYNTH_VIEW_DIR)]
   source flow/fbr_top/corners.tcl
+  # Restore the level, which the corner set-up takes as its loop variable
+  set level fbr_top
   read_db $input_db
   read_flavour_lefs
   set signal_layers M2-M7
