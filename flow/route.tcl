@@ -45,13 +45,14 @@ report_tns -min
 # Repairs inside the incremental window overflowed the router's edge count
 # in the synthesis partition (GRT-0229, usage 65535), so they run ahead of
 # it. The slew margin covers extracted wires, which put 26 pins of the band
-# partition up to 18 ps over the 320-ps limit without it.
+# partition up to 18 ps over the 320-ps limit without it. The hold margin
+# covers extraction too, which took up to 11 ps off a 10-ps margin at FF.
 repair_design -slew_margin 20 -cap_margin 20
 if {![info exists repair_tns_percent]} {
   set repair_tns_percent 100
 }
 repair_timing -setup -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
