@@ -115,7 +115,18 @@ proc figures {} {
     setup_violations [sta::endpoint_violation_count max] \
     hold_violations [sta::endpoint_violation_count min] \
     under_setup $under_setup \
-    under_hold $under_hold
+    under_hold $under_hold \
+    slew_violations [slew_violations]
+}
+
+# Count slew misses with scan_en free
+# Held by case analysis, the scan enable tree has no slew to judge, so its
+# misses at FF on routed wires show only with the port free.
+proc slew_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
 }
 
 proc report_paths {} {
@@ -133,7 +144,8 @@ extract_apart $input_db $output.spef
 report_paths
 set before [figures]
 puts "eco: before [dict get $before under_setup] endpoints under the setup margin,\
-  [dict get $before under_hold] under the hold margin"
+  [dict get $before under_hold] under the hold margin,\
+  [dict get $before slew_violations] pins over their slew limit"
 
 proc write_report {lines} {
   set channel [open $::report_file w]
@@ -150,17 +162,19 @@ set header [list \
   ""]
 
 # Keep the input as it is when no endpoint is under a margin
-if {![dict get $before under_setup] && ![dict get $before under_hold]} {
+if {![dict get $before under_setup] && ![dict get $before under_hold]
+    && ![dict get $before slew_violations]} {
   file copy -force $input_db $output.odb
   file mtime $output.odb [clock seconds]
   set lines $header
-  lappend lines "Nothing to repair: every endpoint meets both margins, so $output.odb is a copy of the input." ""
+  lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit, so $output.odb is a copy of the input." ""
   lappend lines [format "%-32s %10s" Figure Routed]
   foreach {key label} {
     setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
     hold_wns_fast "Hold WNS at FF (ps)" hold_tns_fast "Hold TNS at FF (ps)"
     hold_wns_slow "Hold WNS at SS (ps)"
     setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
+    slew_violations "Pins over their slew limit"
   } {
     set value [dict get $before $key]
     if {![string is integer $value]} {
@@ -203,6 +217,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -357,6 +372,7 @@ foreach {key label} {
 foreach {key label} {
   setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
   under_setup "Endpoints under setup margin" under_hold "Endpoints under hold margin"
+  slew_violations "Pins over their slew limit"
 } {
   lappend lines [format "%-32s %10d %10d" $label [dict get $before $key] [dict get $after $key]]
 }
