@@ -33,10 +33,10 @@ modes = ["func"]
 reason = "an outside pin, released by the two-flop reset synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_synth/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL passes the partitions' chains only"
+reason = "scan chains are stitched after placement. The RTL joins each band chain straight to the synthesis partition's scan input, where the layout passes it through an eighth of the top's flops and two lockup latches, so those partition pins are rewired too. With scan_en low the partition ignores them."
 
 [[macro]]
 name = "fbr_band"
