@@ -10,12 +10,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps of the top's own cells
+# M6 and M7 run at a pitch of 2.7 um, half the cells' strap pitch, because
+# they carry the bands' current down to the bands' M5 pins.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -25,21 +27,33 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Supply mesh on M8 and M9, fed from the bumps
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 12.5 -offset 2.0
+# The straps are as wide as the deck allows with the 1-um spacing of long
+# M8 and M9 edges. The M9 pitch of 5.556 um is a ninth of the bump pitch,
+# and its offset puts a VDD and a VSS strap 1.38 um either side of every
+# bump column, so that each pad covers three straps of its own net.
+add_pdn_stripe -grid top -layer M8 -width 1.76 -spacing 1.0 -pitch 5.556 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.76 -spacing 1.0 -pitch 5.556 -offset 4.316
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Cuts between M8 and M9 are spread to 114 nm, since the default arrays
 # fail the GDS wire check.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Band partitions, supply pins on M5, joined from the M6 straps above
+# Band partitions, supply pins on M5, joined at every crossing from the M6
+# straps above
 define_pdn_grid -name band -macro -cells fbr_band -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid band -layers {M5 M6}
 
-# Synthesis partition, supply pins on M6, joined from the M7 straps above
+# Synthesis partition, supply pins on M6, joined at every crossing from M7
+# straps at a pitch of 1.35 um
+# The partition draws 48 mW, four times a band, through its M6 pins, and
+# the drop analysis feeds its current in along the middle of each pin. At
+# the top grid's pitch the VSS pins reached their nearest strap only after
+# 1 um of pin, and the drop at the partition was 1.8%.
 define_pdn_grid -name synth -macro -cells fbr_synth -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid synth -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid synth -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid synth -layers {M7 M8}
 
 pdngen
 
