@@ -5,7 +5,6 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set view_dirs [dict create fbr_band $::env(BAND_VIEW_DIR) fbr_synth $::env(SYNTH_VIEW_DIR)]
 source flow/fbr_top/corners.tcl
-set_thread_count 6
 
 read_db $build_dir/place.odb
 read_flavour_lefs
@@ -219,21 +218,22 @@ foreach partition $partitions {
   }
 }
 
-# Mean, earliest or latest register arrival of an item at a corner
+# Earliest, mean, middle or latest register arrival of an item at a corner
 proc item_arrival {item corner statistic} {
   global latency
   lassign $item kind net loads registers
   if {$kind eq "partition"} {
     set base [clock_arrival [get_pins $registers/clk] $corner]
-    set index [dict get {min 0 mean 1 max 2} $statistic]
-    return [expr {$base + [lindex [dict get $latency($registers) $corner] $index]}]
+    lassign [dict get $latency($registers) $corner] low mean high
+  } else {
+    set base 0.0
+    set times [lmap pin $registers {clock_arrival $pin $corner}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  set times [lmap pin $registers {clock_arrival $pin $corner}]
-  switch $statistic {
-    min {return [tcl::mathfunc::min {*}$times]}
-    max {return [tcl::mathfunc::max {*}$times]}
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set value [dict get [dict create min $low mean $mean mid [expr {($low + $high) / 2}] max $high] $statistic]
+  return [expr {$base + $value}]
 }
 
 proc item_name {item} {
@@ -259,10 +259,17 @@ proc delay_item {item stages cell} {
   }
 }
 
+# Cell that drives the net of a pin. insert_buffer appends a number to the
+# names that it is given.
+proc driver_of {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
 # Drive each register branch from a strong buffer beside the gate or the
 # root buffer. The tree builder puts the head of a gated tree at the middle
 # of its registers, and a gate alone drives that wire with a slew of 250 ps.
 set chains 0
+set heads {}
 foreach item $register_items {
   lassign $item kind net loads registers
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -271,7 +278,24 @@ foreach item $register_items {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clk_delay_$chains -net_name clk_delay_net_$chains
+  lappend heads [driver_of [lindex $loads 0]]
 }
+
+# Drive each partition's clock pin from a strong buffer beside it
+# The pin's wire then no longer loads the gate, which held back the gate's
+# own register branch by up to 100 ps until the partition's delay went in,
+# and the partition sees the sharp edge that its views were written with.
+set driven {}
+foreach item $partition_items {
+  lassign $item kind name pin partition
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  incr chains
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name clk_pin_$chains -net_name clk_pin_net_$chains
+  lappend driven [list $kind $name [get_pins -of_objects [driver_of $pin] -filter "direction == input"] $partition]
+}
+set partition_items $driven
 detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 
@@ -298,42 +322,123 @@ proc leaf_branches {net} {
   return $leaves
 }
 
+# Input pin of the buffer that drives a leaf's registers and nothing else
+# A leaf whose registers share their net with other loads gets a buffer of
+# its own in the middle of its registers.
+proc leaf_driver {net registers} {
+  global chains
+  set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[string match BUF* [get_property $cell ref_name]] && [llength $loads] == [llength $registers]} {
+    return [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $registers {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr chains
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $registers \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_leaf_$chains -net_name clk_leaf_net_$chains
+  return [get_pins -of_objects [driver_of [lindex $registers 0]] -filter "direction == input"]
+}
+
 # Balance the register branches leaf by leaf
 # Within one branch the registers spread over up to 140 ps at SS, where a
 # leaf reaches registers far from the rest, such as the decoder's outputs
-# under the bands. Each leaf is therefore delayed on its own.
+# under the bands. Each leaf is therefore delayed on its own, ahead of its
+# driver. A chain between the driver and the registers left a BUFx2
+# driving up to 30 registers, with a clock slew of 133 ps at typical.
+set branches {}
 set leaf_items {}
-foreach item $register_items {
+foreach item $register_items head $heads {
   lassign $item kind net loads registers
-  lappend leaf_items {*}[leaf_branches [get_nets -of_objects [lindex $loads 0]]]
+  set leaves {}
+  foreach leaf [leaf_branches [get_nets -of_objects [lindex $loads 0]]] {
+    lassign $leaf kind net pins registers
+    lappend leaves [list register $net [leaf_driver $net $registers] $registers]
+  }
+  lappend branches $head $leaves
+  lappend leaf_items {*}$leaves
 }
 puts "cts: [llength $register_items] register branches have [llength $leaf_items] leaves"
 set register_items $leaf_items
+detailed_placement -max_displacement {1000 400}
+estimate_parasitics -placement
 
-# Delay each item to the latest mean arrival at SS
+# The path iterators below read arrivals only after a timing update
+report_worst_slack -max
+
+# Take the target from the latest arrival at SS, each item counted at the
+# middle of its registers' arrivals
+# The flat skew is the spread of every register, so the items are aligned
+# on the middle of their spread. A partition's registers spread over 64 to
+# 71 ps at SS, most of the skew that the hierarchy allows. The top's own
+# registers are aligned 25 ps after the partitions' middle, which keeps
+# them inside the partitions' spread and gives that much more time to the
+# paths from a partition's outputs across the die, such as u_band3's
+# cfg_done into the acknowledge queue.
+set register_offset 25.0
+proc item_target {item} {
+  global target register_offset
+  expr {[lindex $item 0] eq "register" ? $target + $register_offset : $target}
+}
+set items [concat $partition_items $register_items]
+set target 0.0
+foreach item $items {
+  set arrival [item_arrival $item slow mid]
+  if {[lindex $item 0] eq "register"} {
+    set arrival [expr {$arrival - $register_offset}]
+  }
+  if {$arrival > $target} {
+    set target $arrival
+    set target_item [item_name $item]
+  }
+}
+puts "cts: target arrival [format %.1f $target] ps at slow, from $target_item"
+
+# Delay each register branch at its head by most of what all its leaves lack
+# Separate chains of 15 to 18 stages on every leaf left up to 300 ps of each
+# register's clock path outside the common part, where the derates pull the
+# leaves of one branch apart. Four fifths of the smallest shortfall go ahead
+# of the branch's head buffer, and each leaf takes the rest on its own.
+set delay_cell BUFx2_ASAP7_75t_L
+set stage_delay 19.0
+foreach {head leaves} $branches {
+  set shortfall [tcl::mathfunc::min {*}[lmap item $leaves {expr {[item_target $item] - [item_arrival $item slow mid]}}]]
+  set stages [expr {max(0, int(floor(0.8 * $shortfall / $stage_delay)))}]
+  puts [format "cts:   branch of %-39s %d leaves, %6.1f ps short, %d stages" [get_full_name $head] \
+    [llength $leaves] $shortfall $stages]
+  if {$stages > 0} {
+    delay_item [list register {} [get_pins -of_objects $head -filter "direction == input"] {}] $stages $delay_cell
+  }
+}
+detailed_placement -max_displacement {1000 400}
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Delay each item to the target
 # A partition is delayed between its gate and its clock pin. Delayed ahead
 # of the gate, it took the gate's own registers with it, and the synthesis
 # gate's registers ended 130 ps after the rest. The gate's enable comes from
-# a register, so it keeps enough of the cycle either way. A register branch
-# is delayed at its head, so that its registers share the delay. The first
-# pass stays short of the target, and the later ones take the stage delay
-# from what the first one added. The target stays that of the first pass,
-# so that an item that overshoots does not pull the others after it.
-set delay_cell BUFx2_ASAP7_75t_L
-set stage_delay 19.0
+# a register, so it keeps enough of the cycle either way. The first pass
+# stays short of the target, and the later ones take the stage delay from
+# what the first one added. The target stays that of the first pass, so
+# that an item that overshoots does not pull the others after it.
 set measured {}
-report_worst_slack -max
-set items [concat $partition_items $register_items]
-set target [tcl::mathfunc::max {*}[lmap item $items {item_arrival $item slow mean}]]
-puts "cts: target arrival [format %.1f $target] ps at slow"
 for {set pass 1} {$pass <= 3} {incr pass} {
   puts "cts: pass $pass"
   set added 0
   foreach group [list $partition_items $register_items] {
     set before {}
     foreach item $group {
-      set arrival [item_arrival $item slow mean]
-      set steps [expr {($target - $arrival) / $stage_delay}]
+      set arrival [item_arrival $item slow mid]
+      set steps [expr {([item_target $item] - $arrival) / $stage_delay}]
       set stages [expr {$pass == 1 ? int(floor($steps)) : int(round($steps))}]
       puts [format "cts:   %-50s %7.1f ps, %d stages" [item_name $item] $arrival [expr {max($stages, 0)}]]
       if {$stages > 0} {
@@ -346,7 +451,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     report_worst_slack -max
     foreach {item arrival stages} $before {
-      lappend measured [expr {[item_arrival $item slow mean] - $arrival}] $stages
+      lappend measured [expr {[item_arrival $item slow mid] - $arrival}] $stages
     }
   }
   if {!$added} break
@@ -360,6 +465,65 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set stage_delay [expr {$total_delay / $total_stages}]
   }
   puts "cts: pass $pass added $added stages, [format %.1f $stage_delay] ps each"
+}
+
+# Stages of an item's own delay chain, from its load upward
+proc chain_stages {item} {
+  lassign $item kind net loads registers
+  set stages {}
+  set pin [lindex $loads 0]
+  while {1} {
+    set cell [driver_of $pin]
+    if {![string match clk_delay_* [get_full_name $cell]] || ![string match BUFx2_* [get_property $cell ref_name]]} break
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} break
+    lappend stages [sta::sta_to_db_inst $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $stages
+}
+
+# Trim each item to the target with the threshold voltage of its stages
+# Whole stages leave the items up to half a stage apart. A stage in SLVT is
+# a few ps faster than in LVT and one in RVT a few ps slower, so stages are
+# swapped from the load upward until the item is within a step of the
+# target. Each step is measured on the first swap of each kind.
+set trim_step [dict create BUFx2_ASAP7_75t_SL -4.0 BUFx2_ASAP7_75t_R 5.0]
+set trimmed 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set swaps {}
+  foreach item [concat $partition_items $register_items] {
+    set error [expr {[item_target $item] - [item_arrival $item slow mid]}]
+    set cell [expr {$error > 0 ? "BUFx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL"}]
+    set count [expr {int(round($error / [dict get $trim_step $cell]))}]
+    if {$count <= 0} continue
+    set master [[ord::get_db] findMaster $cell]
+    set swapped 0
+    foreach inst [chain_stages $item] {
+      if {$swapped == $count} break
+      if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+      $inst swapMaster $master
+      incr swapped
+    }
+    if {$swapped} {
+      lappend swaps $item $error $cell $swapped
+      incr trimmed $swapped
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set moves {}
+  foreach {item error cell swapped} $swaps {
+    dict lappend moves $cell [expr {($error - ([item_target $item] - [item_arrival $item slow mid])) / $swapped}]
+  }
+  if {$pass == 1} {
+    dict for {cell steps} $moves {
+      dict set trim_step $cell [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    }
+  }
+  puts [format "cts: trim pass %d swapped %d stages, steps %.1f ps (SLVT) and %.1f ps (RVT)" $pass \
+    [tcl::mathop::+ 0 {*}[lmap {item error cell swapped} $swaps {set swapped}]] \
+    [dict get $trim_step BUFx2_ASAP7_75t_SL] [dict get $trim_step BUFx2_ASAP7_75t_R]]
 }
 set items [concat $partition_items $register_items]
 
@@ -380,6 +544,23 @@ foreach corner {slow fast} {
   set skew [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
   puts $balance_report [format "Flat skew at %s: %.1f ps\n" $corner $skew]
 }
+
+# Report the worst clock slew at the top's registers, over both corners
+set worst_slew 0.0
+set over 0
+set clock_pins [concat {*}[lmap item $register_items {lindex $item 3}]]
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > 60} {
+    incr over
+  }
+}
+puts $balance_report [format "Worst register clock slew: %.1f ps at %s, %d of %d pins over 60 ps" \
+  $worst_slew $worst_pin $over [llength $clock_pins]]
 puts $balance_report "Clock buffers added for the balance: $chains"
 close $balance_report
 puts [exec cat $report_dir/cts_balance.rpt]
@@ -400,12 +581,20 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Repair setup, then hold at both corners
+# Rebuffer scan_en, then repair setup and hold at both corners
+# scan_en is freed as at placement. Its buffers no longer reach the gates'
+# enable registers that the tree stage moved, and the shift paths from one
+# register's output to the next register's scan input need hold repair
+# like the functional ones.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 global_connect
+set_case_analysis 0 [get_ports scan_en]
 
 # Report the repaired tree
 estimate_parasitics -placement
