@@ -5,7 +5,6 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set view_dirs [dict create fbr_band $::env(BAND_VIEW_DIR) fbr_synth $::env(SYNTH_VIEW_DIR)]
 source flow/fbr_top/corners.tcl
-set_thread_count 6
 
 # Read the tree database and mode func on the built tree
 read_db $build_dir/cts.odb
@@ -30,11 +29,16 @@ if {[catch {global_route -verbose -congestion_report_file $report_dir/route_cong
 # Repair slew and capacitance, then setup and hold, on the global routes,
 # and route again only the nets that the legalizer moves
 # As in the partitions, the repairs run ahead of the incremental window,
-# and the slew margin covers the extracted wires.
+# and the slew margin covers the extracted wires. scan_en is freed as in
+# the tree stage, so that its net is repaired and the shift paths get hold
+# repair.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
