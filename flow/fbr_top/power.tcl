@@ -44,16 +44,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name band -macro -cells fbr_band -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid band -layers {M5 M6}
 
-# Synthesis partition, supply pins on M6, joined at every crossing from M7
-# straps at a pitch of 1.35 um
-# The partition draws 48 mW, four times a band, through its M6 pins, and
-# the drop analysis feeds its current in along the middle of each pin. At
-# the top grid's pitch the VSS pins reached their nearest strap only after
-# 1 um of pin, and the drop at the partition was 1.8%.
+# Synthesis partition, supply pins on M6, joined at every crossing from the
+# M7 straps above
+# M7 straps at a pitch of 1.35 um over the partition took the drop there
+# from 1.8% to 1.44%, but left too few M7 tracks across it: a clock net of
+# the synthesis gate's registers went 260 um around the partition on M4
+# and M5, and its leaves ended 90 ps after the rest.
 define_pdn_grid -name synth -macro -cells fbr_synth -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid synth -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid synth -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid synth -layers {M7 M8}
 
 pdngen
 
