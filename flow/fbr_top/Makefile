@@ -21,7 +21,7 @@ VIEWS := $(foreach level,fbr_band fbr_synth,$(BUILD)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/views/$(level)_$(corner).lib))
 SYNTH_DB := $(BUILD)/orfs/results/asap7/fbr_top/$(FLOW_VARIANT)/1_synth.odb
 
-.PHONY: all standin views synth floorplan power bumps place drop cts route final clean FORCE
+.PHONY: all standin views synth floorplan power bumps place drop cts route final wells clean FORCE
 all: place bumps
 
 # Partition stand-ins
@@ -140,6 +140,10 @@ $(FINAL)/final.gds: $(BUILD)/route.odb $(FLOW_DIR)/gds.py $(wildcard $(BAND_GDS)
 $(FINAL)/final.%: $(BUILD)/route.odb
 	mkdir -p $(FINAL)
 	cp $(BUILD)/route.$* $@
+
+# N-well taps of the streamed design, partitions included
+wells: $(FINAL)/final.gds
+	$(PYTHON_EXE) $(FLOW_DIR)/wells.py $(FINAL)/final.gds 2>&1 | tee $(LOGS)/wells.log
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/views $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
