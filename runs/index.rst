@@ -29,6 +29,7 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-full-pass            fbr_top   GDS          -22.8      -28          -22.3   none       0     1,766        2026-12-25-full-pass
 2026-12-25-eco-stage            fbr_band  ECO, copy    +14.8      0            +8.0    none       0     3,520        2026-12-25-eco-stage
 2026-12-25-synth-closure        fbr_synth GDS          -3.2       -6           +8.2    none       0     10,725       2026-12-25-synth-closure
+2026-12-25-top-closure          fbr_top   GDS          -21.5      -64          -29.6   none       0     1,762        2026-12-25-top-closure
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
