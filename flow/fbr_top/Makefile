@@ -21,7 +21,7 @@ VIEWS := $(foreach level,fbr_band fbr_synth,$(BUILD)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/views/$(level)_$(corner).lib))
 SYNTH_DB := $(BUILD)/orfs/results/asap7/fbr_top/$(FLOW_VARIANT)/1_synth.odb
 
-.PHONY: all standin views synth floorplan power bumps place drop cts route final wells clean FORCE
+.PHONY: all standin views synth floorplan power bumps place drop cts route eco final wells clean FORCE
 all: place bumps
 
 # Partition stand-ins
@@ -112,6 +112,15 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# Repair what is left of setup, hold and slew on the routed top. With
+# nothing to repair, eco.odb is a copy of route.odb.
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(PROJECT_DIR)/flow/eco.tcl $(CORNER_FILES) \
+    $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
+	mkdir -p $(BUILD)/reports
+	cd $(PROJECT_DIR) && LEVEL=fbr_top ECO_DATABASE=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco \
+	  ECO_REPORT=$(BUILD)/reports/eco.rpt $(BACK_END_OPENROAD) $(PROJECT_DIR)/flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
 # The assembled design, streamed with the kit's cells and the partitions'
 # own GDS. EMPTY_PARTITIONS=1 streams a partition whose GDS is missing as an
 # empty cell, and the GDS is then incomplete.
@@ -122,7 +131,7 @@ SYNTH_GDS ?= $(PROJECT_DIR)/build/fbr_synth/final/final.gds
 EMPTY_PARTITIONS ?= 0
 MEMORIES := fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64
 final: $(FINAL)/final.gds $(FINAL)/final.odb $(FINAL)/final.def $(FINAL)/final.v $(FINAL)/final.spef
-$(FINAL)/final.gds: $(BUILD)/route.odb $(FLOW_DIR)/gds.py $(wildcard $(BAND_GDS) $(SYNTH_GDS))
+$(FINAL)/final.gds: $(BUILD)/eco.odb $(FLOW_DIR)/gds.py $(wildcard $(BAND_GDS) $(SYNTH_GDS))
 	mkdir -p $(FINAL)
 	klayout -zz -r $(FLOW_DIR)/gds.py \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -130,16 +139,16 @@ $(FINAL)/final.gds: $(BUILD)/route.odb $(FLOW_DIR)/gds.py $(wildcard $(BAND_GDS)
 	    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(BUILD)/views/fbr_band.lef $(BUILD)/views/fbr_synth.lef" \
 	  -rd kit_gds="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd def_file=$(BUILD)/route.def \
+	  -rd def_file=$(BUILD)/eco.def \
 	  -rd design=fbr_top \
 	  -rd partitions="fbr_band=$(BAND_GDS) fbr_synth=$(SYNTH_GDS)" \
 	  -rd empty_partitions=$(EMPTY_PARTITIONS) \
 	  -rd empty_cells="$(MEMORIES)" \
 	  -rd out_file=$@ 2>&1 | tee $(LOGS)/gds.log
 
-$(FINAL)/final.%: $(BUILD)/route.odb
+$(FINAL)/final.%: $(BUILD)/eco.odb
 	mkdir -p $(FINAL)
-	cp $(BUILD)/route.$* $@
+	cp $(BUILD)/eco.$* $@
 
 # N-well taps of the streamed design, partitions included
 wells: $(FINAL)/final.gds
