@@ -100,8 +100,9 @@ and M7 at 1.35 um over the synthesis partition   1.40%       1.44%
 ================================================ =========== ===========
 
 The rows after the first were read on the grid alone, without the top's
-cells, which move them by less than 0.01 points. M8 and M9 may not be wider than 2 um,
-and long edges need 1 um between them, so the mesh is at its densest. The run used the last grid, and
+cells, which move them by less than 0.01 points. M8 and M9 may not be
+wider than 2 um, and long edges need 1 um between them, so the mesh is at
+its densest. The run used the last grid, and
 sign-off read the same as the flow::
 
     Percentage drop  : 1.41 %     (VDD, sign-off)
@@ -147,7 +148,7 @@ Results
 =============================== ============================== ==============================
 Figure                          Full pass                      This run
 =============================== ============================== ==============================
-Clock slew at typical           132.9 ps, 1,843 pins over      see sign-off below
+Clock slew at typical           132.9 ps, 1,843 pins over      45.0 ps, none over
 Flat skew, SS / FF              108.0 / 119.9 ps               186.4 / 184.8 ps (detour)
 Hold at FF                      -22.3 ps, 4 endpoints          -29.6 ps, 8 endpoints
 Hold in mode shift, flat        -0.04 ps at FF                 -11.9 ps at FF
@@ -181,12 +182,18 @@ lvs                     open: wells, the 707 partition n-wells
 electrical              open: 0.437 ns at the detoured tree net's loads
 slack                   open: setup -21.5 ps at SS, hold -29.6 ps at FF
 levels                  open: the synthesis partition is OPEN at its own level
-drc                     see the last line below
+drc                     pass in 4,341 s, 0 violations (520,599 stock markers, 137,082 before)
+record                  fail: cell area 1,647.4 um2 against the recorded 1,766.1 um2
 ======================= ======================================================================
 
-The other checks passed. The last line::
+The other checks passed. The cell area fell with the 705 balance buffers
+that the tree no longer needs, and the figure was not recorded again. The
+last line::
 
-    SIGNOFF_VERDICT_LINE
+    SIGNOFF FAIL fbr_top (not signed off): 23 passed; failed: ir, clocks, record; open: lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+ir and clocks failed only on their stale pending rows, which are now
+updated.
 
 Not run
 -------

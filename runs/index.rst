@@ -27,7 +27,7 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-full-pass            fbr_band  GDS          +14.8      0            +8.0    none       0     3,520        2026-12-25-full-pass
 2026-12-25-full-pass            fbr_synth GDS          -20.8      -89          -1.3    none       0     10,626       2026-12-25-full-pass
 2026-12-25-full-pass            fbr_top   GDS          -22.8      -28          -22.3   none       0     1,766        2026-12-25-full-pass
-2026-12-25-top-closure          fbr_top   GDS          -21.5      -64          -29.6   none       0     1,762        2026-12-25-top-closure
+2026-12-25-top-closure          fbr_top   GDS          -21.5      -64          -29.6   none       0     1,647        2026-12-25-top-closure
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
