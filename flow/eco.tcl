@@ -209,6 +209,40 @@ foreach net [$block getNets] {
   set nets_before([$net getName]) [net_pins $net]
 }
 
+# Give the pins that stay over their slew limit a buffer of their own
+# On extracted wires repair_design can leave a net as it is (EST-0027), as
+# it did with a scan enable net of 61 pins behind a BUFx24. The pins over
+# the limit are moved to a new buffer in their middle.
+proc split_slew_loads {} {
+  set file [file rootname $::report_file]_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set groups [dict create]
+  foreach line [split [exec cat $file] \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  dict for {net_name loads} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+      -load_pins $loads -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts "eco: moved [llength $loads] loads of $net_name over their slew limit to eco_slew_$index"
+    incr index
+  }
+  puts "eco: $index nets split for slew"
+}
+
 # Repair setup, then hold, with scan_en free
 # scan_en is freed as at placement, so that the shift paths into the scan
 # inputs get hold repair too. Its own paths are static in either mode.
@@ -218,6 +252,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+split_slew_loads
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
