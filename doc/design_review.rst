@@ -196,9 +196,11 @@ changed plan was reviewed again against the requirements.
        so the four recombiners side by side see the bump grid at four
        different offsets, and one drop analysis covers only one of them.
      - Minor
-     - Open. Make the recombiner pitch 400 um, or run the drop analysis at
-       all four offsets.
-     - Sign-off drop analysis of ``fbr_top`` (not yet run)
+     - The four recombiners stand on the die at a 400-um pitch, eight bump
+       pitches, so every copy sees the bump grid at the same offset and one
+       drop analysis covers all four. The bump sites of the analysis are
+       placed on that grid (integration notes, section Placement).
+     - Sign-off drop analysis of ``fbr_top`` with the bump sites as sources
    * - C5
      - The specification still gave the planned sizes.
      - Minor
