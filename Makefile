@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: all model-test cases bench partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final top-views top-final signoff signoff-levels signoff-scripts \
-  flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state handoff gds-picture clean
+  flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells handoff gds-picture clean
 all: bench place
 
 # Reference model and bench
@@ -76,7 +76,7 @@ top-views: partitions-final
 	$(MAKE) -C flow/fbr_top views $(TOP_DATABASES)
 
 top-final: top-views
-	$(MAKE) -C flow/fbr_top final $(TOP_DATABASES)
+	$(MAKE) -C flow/fbr_top final bumps $(TOP_DATABASES)
 
 final: top-final
 
@@ -99,7 +99,7 @@ signoff-levels:
 	exit $$failed
 
 # Project checks of the assembled design, which signoff does not make
-signoff-scripts: flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state
+signoff-scripts: flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells
 
 # Flat timing of the assembled design, both modes at SS and FF
 flat-timing:
@@ -131,6 +131,10 @@ scan-shift:
 # Standard-cell power of the idle run against the workload run
 idle-power:
 	bash tests/idle_power.sh
+
+# N-well taps of the merged top GDS, partitions included
+wells:
+	$(MAKE) -C flow/fbr_top wells
 
 # No control output unknown after reset
 four-state:
