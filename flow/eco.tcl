@@ -212,7 +212,8 @@ foreach net [$block getNets] {
 # Give the pins that stay over their slew limit a buffer of their own
 # On extracted wires repair_design can leave a net as it is (EST-0027), as
 # it did with a scan enable net of 61 pins behind a BUFx24. The pins over
-# the limit are moved to a new buffer in their middle.
+# the limit, or the farther half of the loads of a driver over it, are
+# moved to a new buffer in their middle.
 proc split_slew_loads {} {
   set file [file rootname $::report_file]_slew.rpt
   report_check_types -max_slew -violators > $file
@@ -220,12 +221,29 @@ proc split_slew_loads {} {
   foreach line [split [exec cat $file] \n] {
     if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend groups [get_full_name $net] $pin
+      continue
+    }
+
+    # A driver over its limit hands the farther half of its loads over
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    foreach entry [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+      dict lappend groups [get_full_name $net] [lindex $entry 1]
+    }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set index 0
   dict for {net_name loads} $groups {
+    set loads [lsort -unique $loads]
     set xs {}
     set ys {}
     foreach pin $loads {
