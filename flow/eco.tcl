@@ -369,7 +369,24 @@ for {set attempt 1} {1} {incr attempt} {
     detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
   } message]
   set log [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed && (![count_markers] || $attempt == 3)} break
+
+  # Route the nets of the violations again from their guides
+  # On the top, the router left spacing violations and shorts on M2 around
+  # the repaired nets, which a second round on those nets alone can clear.
+  if {!$failed} {
+    foreach entry [lsort -unique [regexp -all -inline {net:\S+} [exec cat $drc_file]]] {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} [string range $entry 4 end]]]
+      }
+      if {$net ne "NULL" && [clear_wires $net]} {
+        incr rerouted
+      }
+    }
+    puts "eco: [count_markers] violations, their nets are routed again"
+    continue
+  }
   set pins [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
     set name
   }]]
