@@ -1,34 +1,34 @@
 name,figure,value
-fbr_band,bench_cycles,3126
+fbr_band,bench_cycles,2998
 fbr_band,bench_impulse_latency,138
 fbr_band,bench_output_samples_per_cycle,2
-fbr_band,cell_area_um2,3047.23
+fbr_band,cell_area_um2,3030.41
 fbr_band,core_area_um2,5393.43
 fbr_band,die_area_um2,5715.36
 fbr_band,excepted_endpoints,0
 fbr_band,exceptions,2
-fbr_band,hold_slack_ns,0.008042
+fbr_band,hold_slack_ns,0.003405
 fbr_band,period_ns,0.888
-fbr_band,power_mw,12.6302
-fbr_band,setup_slack_ns,0.014802
+fbr_band,power_mw,12.9982
+fbr_band,setup_slack_ns,0.022997
 fbr_band,synth_cells,18851
 fbr_band,timed_endpoints,12718
-fbr_band,wire_length_um,74199.2
-fbr_synth,bench_cycles,3126
+fbr_band,wire_length_um,72808
+fbr_synth,bench_cycles,2998
 fbr_synth,bench_impulse_latency,138
 fbr_synth,bench_output_samples_per_cycle,2
-fbr_synth,cell_area_um2,9145.01
+fbr_synth,cell_area_um2,9245
 fbr_synth,core_area_um2,20200.6
 fbr_synth,die_area_um2,20891.1
 fbr_synth,excepted_endpoints,0
 fbr_synth,exceptions,2
-fbr_synth,hold_slack_ns,-0.001328
+fbr_synth,hold_slack_ns,0.008007
 fbr_synth,period_ns,0.888
-fbr_synth,power_mw,48.1756
-fbr_synth,setup_slack_ns,-0.020828
+fbr_synth,power_mw,49.7227
+fbr_synth,setup_slack_ns,0.003597
 fbr_synth,synth_cells,63453
 fbr_synth,timed_endpoints,23838
-fbr_synth,wire_length_um,278785
+fbr_synth,wire_length_um,279236
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2

@@ -110,6 +110,9 @@ runs, and the target fails at the end if any of them failed.
 | `make four-state` | four-state reset simulation in Icarus |
 | `make floorplan-check-final` | every routed level against its floorplan and scan plan |
 | `make early` | `signoff --early` on every placed level |
+| `make wells` | n-well taps of the merged top GDS, the partitions' own taps included |
+| `make handoff` | hand-off views, budgets, pin plans and reports of every level in `build/handoff` |
+| `make gds-picture RUN=NAME` | picture of the routed top from its merged GDS, into `runs/NAME` |
 
 Build output goes to `build/`. Make it a link to a folder outside the
 checkout if you want results to survive a fresh checkout.
