@@ -134,7 +134,7 @@ idle-power:
 
 # N-well taps of the merged top GDS, partitions included
 wells:
-	$(MAKE) -C flow/fbr_top wells
+	$(PYTHON_EXE) flow/fbr_top/wells.py build/fbr_top/final/final.gds
 
 # No control output unknown after reset
 four-state:

@@ -30,6 +30,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-eco-stage            fbr_band  ECO, copy    +14.8      0            +8.0    none       0     3,520        2026-12-25-eco-stage
 2026-12-25-synth-closure        fbr_synth GDS          -3.2       -6           +8.2    none       0     10,725       2026-12-25-synth-closure
 2026-12-25-top-closure          fbr_top   GDS          -21.5      -64          -29.6   none       0     1,647        2026-12-25-top-closure
+2026-12-25-closure              fbr_band  GDS          +23.0      0            +5.2    none       0     3,503        2026-12-25-closure
+2026-12-25-closure              fbr_synth ECO, GDS     +3.6       0            +8.0    none       0     10,725       2026-12-25-closure
+2026-12-25-closure              fbr_top   GDS, no ECO  -19.9      -588         -8.0    none       0     1,715        2026-12-25-closure
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a

@@ -9,42 +9,46 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-25-full-pass/fbr_top_route.png)
+![Routed top level](runs/2026-12-25-closure/fbr_top_gds.png)
 
-*Routed top level: the four band partitions along the south edge and the
-synthesis partition above them, drawn as their abstracts (run
-2026-12-25-full-pass).*
+*Routed top level drawn from its merged GDS, with the partitions' own cells
+and wires: the four band partitions along the south edge and the synthesis
+partition above them, memories outlined in red (run 2026-12-25-closure).*
 
 ## Status
 
 The design is **not signed off**. Every level is routed to a GDS, and the
-top's GDS holds the partitions' own. The band partition passes sign-off
-(`SIGNOFF PASS`). The synthesis partition and the top are `SIGNOFF OPEN`:
-each miss is listed with its figure and cause in `signoff/pending`. The RTL is frozen
-(see below).
+top's GDS holds the partitions' own. Both partitions pass sign-off
+(`SIGNOFF PASS`, run 2026-12-25-closure, recorded in `runs/signoff.csv`).
+The top does not: its setup, hold, slew and flat-timing misses are listed
+with their figures and causes in `signoff/pending`, as is one fault of the
+sign-off command (the `lvs` well check does not count the partitions' own
+taps at the top; `make wells` stands in for it). The figures below come from
+stage-by-stage runs on the flow at commit b68255e and later, not from one
+clean `make signoff`, which has not been run.
 
-| Target | Specification | Measured | Run (flow at commit 2b36d97) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +14.8 ps, synthesis -20.8 ps, top -22.8 ps; flat -19.4 ps | 2026-12-25-full-pass |
-| Hold at SS and FF, routed | slack at least 0 | band +8.0 ps, synthesis -1.3 ps, top -22.3 ps; flat -22.3 ps | 2026-12-25-full-pass |
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis OPEN, top OPEN | 2026-12-25-full-pass |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top not passed (drc not run on its last layout) | 2026-12-25-closure |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +23.0 ps, synthesis +3.6 ps, top -19.9 ps; flat -143.0 ps | 2026-12-25-closure |
+| Hold at SS and FF, routed | slack at least 0 | band +5.2 ps, synthesis +8.0 ps, top -8.0 ps; flat -8.0 ps | 2026-12-25-closure |
 | Output samples per cycle | 2.0 | 2.000 | bench `workload` |
 | Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
 | Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | 21.8% over all levels, bands counted four times | 2026-12-25-full-pass |
-| Skew through the hierarchy | 100 ps | 108.0 ps at SS, 119.9 ps at FF | 2026-12-25-full-pass |
-| Clock slew at typical | 60 ps | band pass, synthesis 81.4 ps, top 132.9 ps | 2026-12-25-full-pass |
+| SLVT share | at most 25% of cells | 21.4% over all levels, bands counted four times | 2026-12-25-closure |
+| Skew through the hierarchy | 100 ps | 113.2 ps at SS, 105.3 ps at FF | 2026-12-25-closure |
+| Clock slew at typical | 60 ps | pass at every level | 2026-12-25-closure |
 | Idle power ratio | at most 15% | 3.2% (idle 2.95 mW against workload 92.1 mW of standard cells at typical) | 2026-12-25-full-pass |
-| Static IR drop | top 1.5%, partitions 1.0% | band pass, synthesis 1.01%, top 4.84% | 2026-12-25-full-pass |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,240 | 2026-12-25-full-pass |
+| Static IR drop | top 1.5%, partitions 1.0% | pass at every level | 2026-12-25-closure |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,631 | 2026-12-25-full-pass, top 2026-12-25-closure |
 
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run record `runs/2026-12-25-full-pass.rst` gives the worst paths and the
-causes of every miss, and `runs/index.rst` the table of runs. Open findings
-of the design review (doc/design_review.rst) are C1, the alignment phase bit
-chosen per band, and C4, the die width against the bump pitch.
+run records `runs/2026-12-25-closure.rst`, `runs/2026-12-25-synth-closure.rst`,
+`runs/2026-12-25-top-closure.rst` and `runs/2026-12-25-eco-stage.rst` give
+the causes and fixes, and `runs/index.rst` the table of runs. Every finding
+of the design review (doc/design_review.rst) has a fix and a test or run.
 
 ### RTL freeze
 
@@ -100,7 +104,7 @@ runs, and the target fails at the end if any of them failed.
 | `make bench` | bench cases and all runs, also from random initial states |
 | `make fbr_band`, `make fbr_synth` | one partition through placement |
 | `make top` | both partitions, their views and the top through placement |
-| `make final` | every level to GDS, with the hand-off files in `build/LEVEL/final` and `build/fbr_top/views` |
+| `make final` | every level to GDS through the ECO stage, with the final files in `build/LEVEL/final` and `build/fbr_top/views` |
 | `make signoff-levels` | `signoff` on every level, in `build/signoff/LEVEL` |
 | `make flat-timing` | flat timing of the assembled design, both modes at SS and FF |
 | `make clock-skew` | clock arrival over every register and memory of the flat design |
