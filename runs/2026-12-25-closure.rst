@@ -141,7 +141,9 @@ The top's own timing through the band's view reads the same path without
 this stage. The band's input hold buffers and the top's buffering of the
 long configuration nets need to be read together; this was not done.
 
-The project's checks on this layout: the four-state run passes (15 passed),
+The project's checks on this layout: the scan shift passes through every
+chain of every level (the top's eight chains of 2,508 and 2,509 cells), the
+four-state run passes (15 passed),
 ``make wells`` passes on all 1,384 n-wells of the merged GDS (9,125 taps),
 ``make slvt-share`` passes at 21.4%, and the routed floorplan checks pass at
 every level. A stray ``make -C flow/fbr_top wells`` rewrote the band
