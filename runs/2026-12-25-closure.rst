@@ -143,7 +143,8 @@ long configuration nets need to be read together; this was not done.
 
 The project's checks on this layout: the scan shift passes through every
 chain of every level (the top's eight chains of 2,508 and 2,509 cells), the
-four-state run passes (15 passed),
+four-state run passes (15 passed), the idle power ratio is 3.08% (idle
+2.82 mW against workload 91.6 mW of standard cells at typical, limit 15%),
 ``make wells`` passes on all 1,384 n-wells of the merged GDS (9,125 taps),
 ``make slvt-share`` passes at 21.4%, and the routed floorplan checks pass at
 every level. A stray ``make -C flow/fbr_top wells`` rewrote the band

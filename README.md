@@ -38,7 +38,7 @@ clean `make signoff`, which has not been run.
 | SLVT share | at most 25% of cells | 21.4% over all levels, bands counted four times | 2026-12-25-closure |
 | Skew through the hierarchy | 100 ps | 113.2 ps at SS, 105.3 ps at FF | 2026-12-25-closure |
 | Clock slew at typical | 60 ps | pass at every level | 2026-12-25-closure |
-| Idle power ratio | at most 15% | 3.2% (idle 2.95 mW against workload 92.1 mW of standard cells at typical) | 2026-12-25-full-pass |
+| Idle power ratio | at most 15% | 3.08% (idle 2.82 mW against workload 91.6 mW of standard cells at typical) | 2026-12-25-closure |
 | Static IR drop | top 1.5%, partitions 1.0% | pass at every level | 2026-12-25-closure |
 | Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,631 | 2026-12-25-full-pass, top 2026-12-25-closure |
 
