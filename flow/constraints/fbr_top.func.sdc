@@ -59,3 +59,13 @@ set_false_path -to [get_ports {scan_out[*]}]
 # synchronizer, so its wire is bounded to one period and has no hold check.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Configuration writes to the partitions
+# The decoder loads a write's select, address and data with the packet's
+# last data word, one edge before it raises a partition's cfg_valid, and
+# holds them while cfg_valid is high. A partition takes them at the second
+# edge at the earliest, so they are timed over two cycles, with the hold
+# check kept at the launch edge. The testbench asserts this at every edge.
+set part_cfg_registers [get_cells {u_decoder.part_cfg_sel* u_decoder.part_cfg_addr* u_decoder.part_cfg_data*}]
+set_multicycle_path 2 -setup -from $part_cfg_registers
+set_multicycle_path 1 -hold -from $part_cfg_registers

@@ -92,6 +92,7 @@ module fbr_top_decoder #(
   logic [1:0]        synth_set_q;
   logic [3:0]        band_open_q;
   logic              synth_open_q;
+  logic [3:0]        band_done_q;
   logic              phase_q;
   logic              refuse_q;
 
@@ -149,7 +150,7 @@ module fbr_top_decoder #(
                       && !band_en_q[cfg_data[15:14]];
 
   assign handshake  = |({synth_cfg_valid_q, band_cfg_valid_q} & {synth_cfg_ready, band_cfg_ready});
-  assign write_done = |({synth_open_q, band_open_q} & {synth_cfg_done, band_cfg_done});
+  assign write_done = (synth_open_q && synth_cfg_done) || |band_done_q;
   assign apply      = state_q == BOUNDARY && frame_update && wait_q == '0;
 
   // Step the packet state
@@ -265,19 +266,33 @@ module fbr_top_decoder #(
   end
 
   // Select the memory and address of a write
+  // Select, address and data are loaded with the last data word, one edge before DECIDE
+  // raises cfg_valid, and are held while it is high. Their paths to the partitions are
+  // timed over two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_q  <= 1'b0;
       addr_q <= '0;
-    end else if (state_q == DECIDE && packet_type == COEF_WRITE) begin
+    end else if (state_q == DATA && take && words_left_q == 4'd1 && packet_type == COEF_WRITE) begin
       sel_q  <= 1'b0;
       addr_q <= header_q[13:7];
-    end else if (state_q == DECIDE && packet_type == GAIN_WRITE) begin
+    end else if (state_q == DATA && take && words_left_q == 4'd1 && packet_type == GAIN_WRITE) begin
       sel_q  <= 1'b1;
       addr_q <= {1'b0, header_q[13:8]};
-    end else if (state_q == DECIDE && packet_type == SYNTH_WRITE) begin
+    end else if (state_q == DATA && take && words_left_q == 4'd1 && packet_type == SYNTH_WRITE) begin
       sel_q  <= header_q[15];
       addr_q <= header_q[14:8];
+    end
+  end
+
+  // Register the bands' write completion
+  // A band stands up to 350 um from the decoder, too far for cfg_done to reach the
+  // acknowledge queue in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_done_q <= '0;
+    end else begin
+      band_done_q <= band_open_q & band_cfg_done;
     end
   end
 
