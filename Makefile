@@ -8,7 +8,8 @@ PARTITIONS := fbr_band fbr_synth
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all model-test cases bench partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
-  final partitions-final top-views top-final signoff signoff-levels signoff-scripts \
+  final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
+  $(addprefix signoff-,$(LEVELS)) signoff-scripts \
   flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells handoff gds-picture clean
 all: bench place
 
@@ -69,8 +70,10 @@ ci: model-test bench ci-signoff layout-checks
 TOP_DATABASES := BAND_DB=$(CURDIR)/build/fbr_band/final/final.odb \
   SYNTH_PART_DB=$(CURDIR)/build/fbr_synth/final/final.odb
 
-partitions-final:
-	for level in $(PARTITIONS); do $(MAKE) -C flow -f backend.mk LEVEL=$$level final || exit 1; done
+partitions-final: $(addsuffix -final,$(PARTITIONS))
+
+$(addsuffix -final,$(PARTITIONS)):
+	$(MAKE) -C flow -f backend.mk LEVEL=$(@:-final=) final
 
 top-views: partitions-final
 	$(MAKE) -C flow/fbr_top views $(TOP_DATABASES)
@@ -80,26 +83,29 @@ top-final: top-views
 
 final: top-final
 
-# Full sign-off of every level, the hand-off files, then the project's own
-# checks. Every step runs, and the target fails at the end if any of them
-# failed. The hand-off comes after the levels' sign-off, whose drop reports
-# it takes.
-signoff: final
+# Full sign-off of every level, the project's own checks, then the hand-off
+# files. With make -j the partitions' sign-off runs while the top is built,
+# and the top's beside the project's checks. Every step runs, and the target
+# fails at the end if any of them failed. The hand-off comes last, because
+# it takes the levels' drop reports.
+SIGNOFF_PARALLEL ?= 4
+signoff:
 	failed=0; \
-	$(MAKE) signoff-levels || failed=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-levels signoff-scripts || failed=1; \
 	$(MAKE) handoff || failed=1; \
-	$(MAKE) -k signoff-scripts || failed=1; \
 	exit $$failed
 
-signoff-levels:
-	failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) || failed=1; \
-	done; \
-	exit $$failed
+signoff-levels: $(addprefix signoff-,$(LEVELS))
+
+signoff-fbr_band: fbr_band-final
+signoff-fbr_synth: fbr_synth-final
+signoff-fbr_top: top-final
+$(addprefix signoff-,$(LEVELS)):
+	signoff run signoff/$(@:signoff-=).toml --out build/signoff/$(@:signoff-=) -j $(SIGNOFF_JOBS)
 
 # Project checks of the assembled design, which signoff does not make
-signoff-scripts: flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells
+signoff-scripts: top-final
+	$(MAKE) -k flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells
 
 # Flat timing of the assembled design, both modes at SS and FF
 flat-timing:

@@ -188,8 +188,8 @@ Command                         Result
 ``make handoff``                the files above, from whatever ``make final`` left last
 ``make handoff SIGNOFF_RUNS=D`` the same, with the drop reports of the sign-off runs in
                                 ``D/LEVEL`` in place of ``build/signoff/LEVEL``
-``make signoff``                ``make final``, the sign-off of every level, ``make handoff``
-                                and the checks of the assembled design
+``make signoff``                ``make final``, the sign-off of every level and the checks
+                                of the assembled design, then ``make handoff``
 ``make gds-picture RUN=NAME``   a picture of the routed top from its GDS, into ``runs/NAME``
 =============================== ==============================================================
 

@@ -138,8 +138,8 @@ Checks of the assembled design
 ``signoff`` judges each level on its own. The project's own scripts cover
 what it does not: the design assembled from every level's final netlist and
 parasitics, and the targets of the specification that it does not measure.
-``make signoff`` runs them after the sign-off of every level, and each one
-fails when it cannot run.
+``make signoff`` runs them once the top is built, beside the top's sign-off,
+and each one fails when it cannot run.
 
 =========================== ========================================= ==================================================
 Command                     What it runs                              Fails when

@@ -95,9 +95,11 @@ against its floorplan, and runs `signoff --early` on every placed level.
 From an empty `build/` it takes about 16 minutes on 15 cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
-final`), runs `signoff` on each level, and then the project's own checks of
-the assembled design. It takes several hours and runs outside CI. Each step
-runs, and the target fails at the end if any of them failed.
+final`), runs `signoff` on each level and the project's own checks of the
+assembled design, and then writes the hand-off files. The partitions' sign-off
+runs while the top is built, and the top's beside the project's checks
+(`SIGNOFF_PARALLEL`, 4 by default). It takes several hours and runs outside
+CI. Each step runs, and the target fails at the end if any of them failed.
 
 | Command | Result |
 |---|---|
