@@ -15,6 +15,8 @@ FIRST_PORT_TAKE = 3
 BUFFER_WORDS = 2
 HANDOVER_WAIT = 2
 SYNTH_WRITE_DONE = 3
+# the decoder registers a band's cfg_done, so a band write is acknowledged one edge after its write ends
+BAND_ACK_LAG = 1
 SELECT_WAIT = 3
 ENABLE_WAIT = 25
 ALIGN_LEAD = 8
@@ -589,11 +591,13 @@ class _Run:
             address = ((fields >> 11) & 7) * 16 + ((fields >> 7) & 15)
             value = packet.data[0] | (packet.data[1] << 32)
             self._write(epoch, packet, ("coefficient", band, address), value, immediate)
+            done = (immediate[0] + BAND_ACK_LAG, immediate[1] + BAND_ACK_LAG)
         elif kind == 2:
             status = DONE
             band = (fields >> 14) & 3
             address = ((fields >> 12) & 3) * 16 + ((fields >> 8) & 15)
             self._write(epoch, packet, ("gain", band, address), packet.data[0] & 0xFFFFFFF, immediate)
+            done = (immediate[0] + BAND_ACK_LAG, immediate[1] + BAND_ACK_LAG)
         elif kind == 3:
             if any(epoch.enabled(band) for band in range(4)):
                 status = REJECTED

@@ -262,7 +262,9 @@ class Scenario:
                     self.coefficients[band, coefficient_set, branch] = fm.coefficient_word(values, taps)
                     self.add(edge, fm.coefficient_packet(
                         band, coefficient_set, branch, self.coefficients[band, coefficient_set, branch]))
-                    edge += 9
+                    # The decoder takes the next header 11 edges after this one, and the
+                    # next packet's last word enters the input buffer only after that.
+                    edge += 10
             for subchannel in range(16):
                 self.gains[band, 0, subchannel] = fm.gain_word(self.rng.randint(-4096, 4095),
                                                                self.rng.randint(-4096, 4095))
@@ -703,6 +705,32 @@ def test_short_enable_and_untimed_boundary():
                  ["make it exact"])
 
 
+def test_band_write_acknowledge():
+    # A band write is written within 6 edges of its last word and acknowledged one edge
+    # later, because the decoder registers the band's cfg_done. A wrong length is not.
+    scenario = Scenario(200, seed=19)
+    scenario.add(20, fm.coefficient_packet(1, 2, 3, 0x1234, tag=1))
+    scenario.words.append((20, 0, fm.header(9, 0, 2, 0)))
+    scenario.add(60, fm.gain_packet(2, 1, 4, 0x5678, tag=3))
+    scenario.words.append((60, 0, fm.header(9, 0, 4, 0)))
+    scenario.add(100, [fm.header(1, 1, 5, 0), 0])
+    scenario.words.append((100, 0, fm.header(9, 0, 6, 0)))
+    cycles = scenario.cycles()
+    print("running band write scenario")
+    run = fm._Run(Recombiner(taps=4), cycles, scenario.words)
+    result = run.execute()
+    coefficient, _, gain, _, wrong, _ = result.packets
+    windows = [(packet.take, packet.done, packet.ack) for packet in (coefficient, gain, wrong)]
+    check("band writes are acknowledged one edge after their write window",
+          windows == [((23, 23), (25, 30), (26, 31)), ((62, 62), (64, 69), (65, 70)),
+                      ((102, 102), (103, 108), (104, 109))], str(windows))
+    writes = [run.memory[key][0][1:3] for key in (("coefficient", 1, 35), ("gain", 2, 20))]
+    check("band write windows stay six edges", writes == [(24, 29), (63, 68)], str(writes))
+    decoder = [result.decoder_windows[index] for index in (3, 6, 9)]
+    check("decoder takes the next header after the acknowledge", decoder == [(26, 31), (65, 70), (104, 109)],
+          str(decoder))
+
+
 def test_case_files(cycles, words):
     result = Recombiner(taps=4).run(cycles, words)
     with tempfile.TemporaryDirectory() as folder:
@@ -755,6 +783,7 @@ def main():
     test_errors(scenario, cycles)
     test_untimed_and_queue()
     test_short_enable_and_untimed_boundary()
+    test_band_write_acknowledge()
     test_case_files(cycles, scenario.words)
     print(f"{RESULTS['passed']} passed, {RESULTS['failed']} failed")
     return 1 if RESULTS["failed"] else 0
