@@ -19,11 +19,14 @@ RESET_LENGTH = 10
 MASK32 = 0xFFFFFFFF
 
 # Port and decoder timing in edges: first word at the port after release, the decoder one
-# edge behind the port, free again after a write (done within 6 edges of its last word)
-# and after a boundary packet, and a held synthesis write from its hand-over to its end.
+# edge behind the port, free again after a packet acknowledged at once and after a band
+# write (written within 6 edges of its last word, acknowledged one edge after the band's
+# cfg_done) and after a boundary packet, and a held synthesis write from its hand-over to
+# its end.
 FIRST_TAKE = 3
 DECODER_LAG = 1
 WRITE_WAIT = 7
+BAND_WRITE_WAIT = 8
 BOUNDARY_WAIT = 1
 SELECT_LEAD = 3
 ENABLE_LEAD = 25
@@ -172,13 +175,13 @@ class Scenario:
         word = pack(taps, TAP_BITS)
         fields = (band << 14) | (aset << 11) | (branch << 7) | self.junk(7)
         last = self.packet(COEF, fields, (word & MASK32, word >> 32))
-        self.free = last + WRITE_WAIT
+        self.free = last + BAND_WRITE_WAIT
 
     def write_gain(self, band, profile, subchannel, gain):
         gi, gq = gain
         fields = (band << 14) | (profile << 12) | (subchannel << 8) | self.junk(8)
         last = self.packet(GAIN, fields, ((gi & 0x3FFF) | ((gq & 0x3FFF) << 14),))
-        self.free = last + WRITE_WAIT
+        self.free = last + BAND_WRITE_WAIT
 
     def write_synth(self, bank, sset, pair, taps):
         word = pack(taps, 16)
