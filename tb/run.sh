@@ -20,6 +20,8 @@ sources=(
   rtl/fbr_pkg.sv rtl/common/*.sv rtl/macros/*.sv rtl/band/*.sv rtl/synth/*.sv rtl/top/*.sv
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   tb/fbr_tb.sv
+  # bound into fbr_tb: the partition write bus check, which reads the partitions' ports
+  tb/fbr_tb_cfg_bus.sv
 )
 
 # build into a folder, with extra Verilator options
