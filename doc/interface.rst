@@ -194,7 +194,8 @@ falls once two more words wait in the buffer.
 Packet                       Carried out, then acknowledged
 ============================ =========================================================================================
 Coefficient or gain write    In the band's next cycle without a memory read, after at most one cycle of waiting. The
-                             acknowledge follows the band's ``cfg_done``. The band's gate stays open until then
+                             decoder registers the band's ``cfg_done`` and queues the acknowledge at the edge after
+                             the one at which ``cfg_done`` is high. The band's gate stays open until then
 Synthesis coefficient write  Rejected at once if any band is enabled. Otherwise held until the synthesis partition
                              has drained, then written at the edges given in section Drain
 Profile select               At the first boundary ``E(j)`` with ``E(j) ≥ e + 3``, where ``e`` is the edge at which
