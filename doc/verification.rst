@@ -16,7 +16,7 @@ Running the checks
 ================================ ===========================================================
 Command                          What it runs
 ================================ ===========================================================
-``make model-test``              The model's own test (80 checks, under two seconds)
+``make model-test``              The model's own test (83 checks, under two seconds)
 ``make bench``                   Regenerates the cases, runs the twelve runs in Verilator, then
                                  each run again from two random initial states
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
@@ -74,6 +74,23 @@ logic behind them is in reset. An acknowledge whose edge the model knows
 exactly must be taken at that edge: that of every packet carried out at a
 boundary and of every synthesis write. The edges of band writes and of
 rejected packets are left free.
+
+The partition write bus has a check of its own, ``tb/fbr_tb_cfg_bus.sv``,
+which ``tb/run.sh`` binds into the bench. The top's functional SDC times
+``cfg_sel``, ``cfg_addr`` and ``cfg_data`` from the decoder to the partitions
+over two cycles (section "Configuration writes to the partitions"), and a
+multicycle path inside one clock needs a proof or a testbench assertion. Just
+before every edge of every run, the check reads ``cfg_valid`` and the bus at
+the ports of ``u_band0`` to ``u_band3`` and ``u_synth``, and fails the run
+when a partition's ``cfg_valid`` is high and the bus differs from that of the
+edge before. Each run prints its count as ``FIGURE cfg_bus_checks`` (128 to
+352). The check was seen to fail at edge 28 of every case on a copy of the
+decoder that loads select and address in state DECIDE again, as before commit
+7b2dbc6. No run holds a ``cfg_valid`` high for a second edge, so the bus's
+hold while ``cfg_valid`` stays high is asserted but never exercised. The check
+is not in ``tb/fbr_tb.sv``, because ``signoff``'s design check forbids the
+bench's own files to reach inside ``dut``, so ``signoff``'s own bench runs do
+not make it.
 
 Every run with a delay follows the rule for delays in the interface document
 (section Frame boundaries). The impulse, enable, reset, profile and
