@@ -230,7 +230,9 @@ run on the ungated clock. A gate is enabled:
 
 * while its partition is active, and for a band from the second edge after
   a band-enable packet for it is taken,
-* from a configuration write to it until its ``cfg_done``,
+* from a configuration write to it until the decoder has taken its
+  ``cfg_done``, one edge later for a band, whose ``cfg_done`` the decoder
+  registers,
 * while reset is asserted, so that the synchronous reset reaches every
   register,
 * while ``scan_en`` is high, through the gate's test-enable pin.

@@ -1,13 +1,4 @@
-// Configuration write bus check for fbr_tb
-//
-// The top's functional SDC times cfg_sel, cfg_addr and cfg_data from the decoder to the
-// partitions over two cycles (set_multicycle_path 2 -setup, 1 -hold). That holds only if,
-// whenever a partition's cfg_valid is high at an edge, the bus at that edge equals the bus
-// at the edge before. This checker asserts it at every edge of every run, reading the
-// partitions' ports (u_band0 to u_band3 and u_synth), which the synthesized netlists keep.
-//
-// It is bound into fbr_tb from this file, which tb/run.sh adds to the bench's sources,
-// because signoff's bench rules forbid the bench's own files to reach inside dut.
+// Partition write bus check
 
 `timescale 1ns/1ps
 
@@ -40,7 +31,9 @@ module fbr_tb_cfg_bus;
     return p < 4 ? $sformatf("u_band%0d", p) : "u_synth";
   endfunction
 
-  // Check edge n from the values just before edges n - 1 and n.
+  // Check edge n against the bus just before edge n - 1
+  // The two-cycle path of the top's SDC holds only while a partition's
+  // cfg_valid finds the bus as it was one edge earlier.
   task automatic check(input int n);
     sample();
     if (n >= FIRST_EDGE && |valid) begin
@@ -67,7 +60,7 @@ module fbr_tb_cfg_bus;
     valid_q = valid;
   endtask
 
-  // Sample where the bench samples the outputs, just before each rising edge.
+  // Sample just before each rising edge, as the bench does
   initial begin
     #(fbr_tb.period_ns / 2.0 - fbr_tb.SAMPLE_LEAD_NS);
     for (int n = 0; ; n++) begin
@@ -77,7 +70,7 @@ module fbr_tb_cfg_bus;
     end
   end
 
-  // Print the count as figures, which tb/run.sh reads past for the run's last line.
+  // Report the counts
   final begin
     $display("FIGURE cfg_bus_checks %0d", checks);
     $display("FIGURE cfg_bus_held_checks %0d", held_checks);
@@ -85,4 +78,7 @@ module fbr_tb_cfg_bus;
 
 endmodule
 
+// Bind the check from its own file
+// signoff's bench rules forbid the bench's own files to reach inside dut, so
+// tb/run.sh adds this file and signoff's bench runs leave it out.
 bind fbr_tb fbr_tb_cfg_bus u_cfg_bus ();
