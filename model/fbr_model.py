@@ -210,7 +210,18 @@ def subchannel_bin(subchannel):
     return (subchannel + 8) % 16
 
 
-def synth_frame(subframes, valid):
+def ifft16_terms(b):
+    # first stage of one 16-point inverse transform: d[q2][r1], the terms that the last
+    # stage sums over q2
+    d = [[None] * 4 for _ in range(4)]
+    for q2 in range(4):
+        for r1 in range(4):
+            c = cexact(csum(rotate(b[4 * q1 + q2], q1 * r1) for q1 in range(4)), 20)
+            d[q2][r1] = csat(cround(cmul(c, U16[q2 * r1]), 14), 20)
+    return d
+
+
+def synth_bins(subframes, valid):
     # gather bins, zero for a band without a valid frame
     y = [[(0, 0)] * 4 for _ in range(16)]
     for band in range(4):
@@ -225,20 +236,25 @@ def synth_frame(subframes, valid):
         for k2 in range(16):
             a = cexact(csum(rotate(y[k2][k1], n1 * k1) for k1 in range(4)), 18)
             b[n1][k2] = csat(cround(cmul(a, U64[n1 * k2]), 14), 18)
+    return b
+
+
+def ifft16_output(s):
+    return csat(cround(s, 6), 16)
+
+
+def synth_frame(subframes, valid):
+    b = synth_bins(subframes, valid)
 
     # run one 16-point inverse transform per n1
     u = [None] * 64
     for n1 in range(4):
-        d = [[None] * 4 for _ in range(4)]
-        for q2 in range(4):
-            for r1 in range(4):
-                c = cexact(csum(rotate(b[n1][4 * q1 + q2], q1 * r1) for q1 in range(4)), 20)
-                d[q2][r1] = csat(cround(cmul(c, U16[q2 * r1]), 14), 20)
+        d = ifft16_terms(b[n1])
         for r1 in range(4):
             for r2 in range(4):
                 s = cexact(csum(rotate(d[q2][r1], q2 * r2) for q2 in range(4)), 22)
                 n2 = r1 + 4 * r2
-                u[n1 + 4 * n2] = csat(cround(s, 6), 16)
+                u[n1 + 4 * n2] = ifft16_output(s)
     return u
 
 
