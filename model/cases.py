@@ -8,6 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
+import fbr_model as fm
 from fbr_model import Recombiner, read_package, write_case
 
 CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -434,6 +435,43 @@ def check_impulse(scenario, expect):
     print(f"{scenario.name}: impulse peaks at cycles {peaks}", flush=True)
 
 
+# The last stage of each 16-point inverse transform in the synthesis partition sums
+# even = d[0] + d[2] and odd = d[1] + d[3] (q2 = 3, to outputs r2 = 0 and 2) and
+# even = d[0] - d[2] and odd = d[1] - d[3] (q2 = 1, to outputs r2 = 1 and 3, odd turned by
+# +j). A wrong low bit of odd moves the 22-bit sum by 1 or 2, which the rounding to 16 bits
+# and then to the 12-bit output word hides unless the sum lies next to a rounding step of
+# both. Return which of the wanted cases (n1, q2, part, value of the bit, bit) the frame
+# shows at an output word.
+def ifft_edges(subframes, valid, synthesis_taps, wanted):
+    def word(u):
+        y = fm.synth_branch([u, (0, 0), (0, 0)], synthesis_taps)
+        return (fm.saturate(fm.round_shift(y[0], 4), 12), fm.saturate(fm.round_shift(y[1], 4), 12))
+
+    b = fm.synth_bins(subframes, valid)
+    shown = set()
+    for n1 in sorted({case[0] for case in wanted}):
+        d = fm.ifft16_terms(b[n1])
+        for q2, sign in ((3, 1), (1, -1)):
+            if not any(case[:2] == (n1, q2) for case in wanted):
+                continue
+            for r1 in range(4):
+                even = (d[0][r1][0] + sign * d[2][r1][0], d[0][r1][1] + sign * d[2][r1][1])
+                odd = (d[1][r1][0] + sign * d[3][r1][0], d[1][r1][1] + sign * d[3][r1][1])
+                for turn in (0, 2) if q2 == 3 else (1, 3):
+                    before = word(fm.ifft16_output(fm.csum((even, fm.rotate(odd, turn)))))
+                    for part in range(2):
+                        for bit in range(2):
+                            case = (n1, q2, part, (odd[part] >> bit) & 1, bit)
+                            if case not in wanted or case in shown:
+                                continue
+                            moved = list(odd)
+                            moved[part] ^= 1 << bit
+                            after = fm.csum((even, fm.rotate(tuple(moved), turn)))
+                            if word(fm.ifft16_output(after)) != before:
+                                shown.add(case)
+    return shown
+
+
 # runs
 
 def workload():
@@ -834,6 +872,63 @@ def phase_flip():
     return s
 
 
+def ifft_round():
+    s = Scenario("ifft_round", 113)
+
+    # Two bands on one-tap filters with a rotating gain, so that the sums of every
+    # transform fall anywhere between two rounding steps, and a one-tap synthesis branch,
+    # so that a frame's output words follow from its own input frame alone.
+    analysis_taps = [23170] + [0] * (TAPS - 1)
+    gain = (5793, 5793)
+    synthesis_taps = [32767, 0, 0]
+    bands = (0, 1)
+    delays = (5, 12)
+    for band in bands:
+        s.write_analysis_set(band, 0, lambda branch: analysis_taps)
+        s.write_profile(band, 0, lambda subchannel: gain)
+    s.write_synth_set(0, lambda bank, pair: synthesis_taps)
+    for band, delay in zip(bands, delays):
+        frame = s.enable(band, delay)
+
+    # Draw input frames and keep those that show a case not shown yet, until a low bit at
+    # either value, in either part of the odd input of both last-stage butterflies of all
+    # four transforms, has reached an output word.
+    coefficient_words = [fm.coefficient_word(analysis_taps, TAPS)] * 16
+    gain_words = [fm.gain_word(*gain)] * 16
+    silent = [(0, 0)] * 16
+    left = {(n1, q2, part, value, bit) for n1 in range(4) for q2 in (1, 3)
+            for part in range(2) for value in range(2) for bit in range(2)}
+    first = frame + TAPS - 1
+    tables = [{} for _ in bands]
+    chosen = 0
+    for _ in range(4000):
+        if not left:
+            break
+        samples = s.rng.integers(-512, 512, size=(len(bands), 16, 2))
+        subframes = [None] * 4
+        for k, band in enumerate(bands):
+            frame_samples = [tuple(int(v) for v in x) for x in samples[k]]
+            subframes[band] = fm.band_frame([frame_samples, silent, silent], coefficient_words,
+                                            gain_words, TAPS)
+        valid = [subframe is not None for subframe in subframes]
+        shown = ifft_edges(subframes, valid, synthesis_taps, left)
+        if not shown:
+            continue
+        left -= shown
+        for k, (band, delay) in enumerate(zip(bands, delays)):
+            for index in range(16):
+                edge = s.sample_edge(band, first + chosen, index, delay)
+                tables[k][edge] = tuple(int(v) for v in samples[k][index])
+        chosen += 1
+    if left:
+        raise RuntimeError(f"ifft_round: {len(left)} last-stage cases never reach an output word")
+    print(f"ifft_round: {chosen} input frames chosen", flush=True)
+    for k, band in enumerate(bands):
+        s.source(band, 0, "frames", tables[k])
+    s.finish(s.boundary(first + chosen) + FRAME_LATENCY + FRAME)
+    return s
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -847,6 +942,7 @@ RUNS = {
     "phase": phase,
     "align": align,
     "phase_flip": phase_flip,
+    "ifft_round": ifft_round,
 }
 
 
