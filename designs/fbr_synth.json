@@ -67,7 +67,7 @@
       "+test=fullscale",
       "+test=idle",
       "+test=impulse",
-      "+test=phase",
+      "+test=phase,ifft_round",
       "+test=profile",
       "+test=reset",
       "+test=synth_write",

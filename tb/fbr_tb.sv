@@ -67,6 +67,15 @@ module fbr_tb;
   logic [31:0] meta [META_WORDS];
   bit          quiet [MAX_CYCLES];
 
+  // +test=NAME runs one case; +test=NAME,NAME,... runs the cases back to back in one
+  // simulation, each from its own reset, and passes only if every one passes
+  localparam int MAX_CHAIN = 4;
+
+  string test_list = "";
+  string test_names [MAX_CHAIN];
+  int    test_total = 0;
+  int    total_cycles = 0;
+  realtime deadline = 0;
   string test_name = "";
   string case_dir = "";
   real   period_ns = clock_period();
@@ -126,13 +135,49 @@ module fbr_tb;
     end
   end
 
-  // watchdog
+  // watchdog, armed anew by each case
   initial begin
     #1;
-    wait (cycle_count > 0);
-    #((cycle_count + 256) * period_ns);
-    fail($sformatf("watchdog: run did not end within %0d cycles", cycle_count + 256));
+    wait (deadline > 0);
+    forever begin
+      #(64 * period_ns);
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: case %s did not end within %0d cycles", test_name, cycle_count + 256));
+      end
+    end
   end
+
+  // Split the +test list at its commas.
+  task automatic split_tests();
+    int start;
+
+    start = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        if (k == start || test_total == MAX_CHAIN) begin
+          fail($sformatf("+test=%s is not a list of at most %0d case names", test_list, MAX_CHAIN));
+          return;
+        end
+        test_names[test_total] = test_list.substr(start, k - 1);
+        test_total++;
+        start = k + 1;
+      end
+    end
+  endtask
+
+  // Clear the counts of the case before.
+  task automatic clear_counts();
+    word_index = 0;
+    ack_index = 0;
+    output_checks = 0;
+    quiet_checks = 0;
+    exact_words = 0;
+    exact_acks = 0;
+    repeat_checks = 0;
+    window_valid = 0;
+    episode_count = 0;
+    last_nonzero = -1;
+  endtask
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -434,50 +479,39 @@ module fbr_tb;
       samples_per_cycle = 2.0 * window_valid / (window_last - window_first + 1);
       $display("FIGURE output_samples_per_cycle %0.3f", samples_per_cycle);
     end
-    $display("FIGURE cycles %0d", cycle_count);
-    $display("BENCH PASS");
   endtask
 
-  // main sequence
-  initial begin
-    for (int b = 0; b < 4; b++) begin
-      band_i[b] = '0;
-      band_q[b] = '0;
-      band_valid[b] = 1'b0;
+  // Run one case, which starts in reset. The inputs of its edge 0 are driven half a
+  // cycle before that edge, as at time 0 for the first case.
+  task automatic run_one();
+    clear_counts();
+    load_case();
+    if (failed) begin
+      return;
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test=NAME given");
-    end
+    mark_quiet_edges();
+    $display("test %s: %0d cycles, %0d cfg words, %0d acknowledges, clock %0.3f ns",
+             test_name, cycle_count, word_count, ack_count, period_ns);
+    deadline = $realtime + (cycle_count + 256) * period_ns;
 
-    if (!failed) begin
-      load_case();
-    end
-    if (!failed) begin
-      mark_quiet_edges();
-      $display("test %s: %0d cycles, %0d cfg words, %0d acknowledges, clock %0.3f ns",
-               test_name, cycle_count, word_count, ack_count, period_ns);
-    end
-
-    if (!failed) begin
-      drive_inputs(0);
-      for (int n = 0; n < cycle_count && !failed; n++) begin
-        if (n > 0) begin
-          @(negedge clk);
-          drive_inputs(n);
-        end
-        #(period_ns / 2.0 - SAMPLE_LEAD_NS);
-        if (n > 0) begin
-          check_outputs(n - 1);
-        end
-        if (!failed) begin
-          take_handshakes(n);
-        end
-        if (n > 0 && n % PROGRESS_STEP == 0 && !failed) begin
-          $display("cycle %0d of %0d: %0d output checks, %0d cfg words, %0d acknowledges",
-                   n, cycle_count, output_checks, word_index, ack_index);
-        end
-        @(posedge clk);
+    drive_inputs(0);
+    for (int n = 0; n < cycle_count && !failed; n++) begin
+      if (n > 0) begin
+        @(negedge clk);
+        drive_inputs(n);
       end
+      #(period_ns / 2.0 - SAMPLE_LEAD_NS);
+      if (n > 0) begin
+        check_outputs(n - 1);
+      end
+      if (!failed) begin
+        take_handshakes(n);
+      end
+      if (n > 0 && n % PROGRESS_STEP == 0 && !failed) begin
+        $display("cycle %0d of %0d: %0d output checks, %0d cfg words, %0d acknowledges",
+                 n, cycle_count, output_checks, word_index, ack_index);
+      end
+      @(posedge clk);
     end
 
     if (!failed) begin
@@ -487,6 +521,34 @@ module fbr_tb;
     end
     if (!failed) begin
       finish_run();
+    end
+    total_cycles += cycle_count;
+  endtask
+
+  // main sequence
+  initial begin
+    for (int b = 0; b < 4; b++) begin
+      band_i[b] = '0;
+      band_q[b] = '0;
+      band_valid[b] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_list)) begin
+      fail("no +test=NAME given");
+    end
+    if (!failed) begin
+      split_tests();
+    end
+
+    for (int t = 0; t < test_total && !failed; t++) begin
+      test_name = test_names[t];
+      if (t > 0) begin
+        @(negedge clk);
+      end
+      run_one();
+    end
+    if (!failed) begin
+      $display("FIGURE cycles %0d", total_cycles);
+      $display("BENCH PASS");
     end
     $finish;
   end
