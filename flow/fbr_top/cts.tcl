@@ -98,6 +98,30 @@ foreach partition $partitions {
   $pin disconnect
 }
 
+# Give the output packing a net of its own behind the synthesis gate
+# The gate clocks the band-to-synthesis registers in the channel and the
+# output packing in the north strip, 100 um apart across the synthesis
+# partition. In one tree the builder stood its upper buffers in the north
+# strip, and once routed the channel's registers were clocked 70 ps after
+# the rest of the top at FF. The buffer is not the tree's own cell, so
+# that the builder still builds a tree on each net.
+set pack_pins {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$gate(u_synth) getName]/GCLK]] \
+    -filter "direction == input"] {
+  if {[string match u_pack.* [get_full_name $pin]]} {
+    lappend pack_pins $pin
+  }
+}
+if {![llength $pack_pins]} {
+  error "cts: no output packing register on the synthesis gate"
+}
+lassign [$gate(u_synth) getLocation] x y
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pack_pins \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  -buffer_name clk_pack_split -net_name clk_pack_net
+puts "cts: [llength $pack_pins] output packing registers split from the synthesis gate's net"
+detailed_placement -max_displacement {1000 400}
+
 # Build the tree to the clock slew limit at SS
 # The tree builder's own delay buffers are left out, because they hold back
 # the gates. The register groups are balanced against the partitions below
