@@ -16,6 +16,11 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# Keep the cells that the tree stage bars
+# Without this, hold repair took HB4xp67 delay cells, which took 100 to 120
+# ps each at SS and left a synthesis output 22 ps short of setup.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_R}
+
 # Route globally on M2 to M7 and stop on overflow. M8 and M9 carry the
 # supply mesh only.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -31,13 +36,15 @@ if {[catch {global_route -verbose -congestion_report_file $report_dir/route_cong
 # As in the partitions, the repairs run ahead of the incremental window,
 # and the slew margin covers the extracted wires. scan_en is freed as in
 # the tree stage, so that its net is repaired and the shift paths get hold
-# repair.
+# repair. Long nets along the south strip came out of extraction with 35%
+# more slew than on the global routes, so the margin is 40%. The hold
+# margin is that of the partitions, which covers extraction at FF.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
