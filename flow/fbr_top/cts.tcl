@@ -403,11 +403,11 @@ report_worst_slack -max
 # The flat skew is the spread of every register, so the items are aligned
 # on the middle of their spread. A partition's registers spread over 64 to
 # 71 ps at SS, most of the skew that the hierarchy allows. The top's own
-# registers are aligned 25 ps after the partitions' middle, which keeps
-# them inside the partitions' spread and gives that much more time to the
-# paths from a partition's outputs across the die, such as u_band3's
-# cfg_done into the acknowledge queue.
-set register_offset 25.0
+# registers are aligned 10 ps after the partitions' middle, which gives the
+# paths from a partition's outputs across the die a little more time. At 25
+# ps, routing left band 0's alignment registers 623 ps late at SS against
+# the synthesis partition's earliest 522 ps (100.8 ps of flat skew).
+set register_offset 10.0
 proc item_target {item} {
   global target register_offset
   expr {[lindex $item 0] eq "register" ? $target + $register_offset : $target}
