@@ -44,7 +44,23 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+
+# Repair once more after legalization
+# Legalizing the repairs moved cells up to 38 um and took setup from 0 to
+# -43.7 ps on the global routes. Routed hold at FF came out 13 ps under its
+# global-route figure, so the hold margin is 25 ps.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 25 -setup_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
