@@ -37,8 +37,7 @@ if {[catch {global_route -verbose -congestion_report_file $report_dir/route_cong
 # and the slew margin covers the extracted wires. scan_en is freed as in
 # the tree stage, so that its net is repaired and the shift paths get hold
 # repair. Long nets along the south strip came out of extraction with 35%
-# more slew than on the global routes, so the margin is 40%. The hold
-# margin is that of the partitions, which covers extraction at FF.
+# more slew than on the global routes, so the margin is 40%.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
