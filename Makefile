@@ -102,7 +102,7 @@ signoff-fbr_synth: fbr_synth-final
 signoff-fbr_top: top-final
 # Each level's figures go to runs/signoff.csv
 $(addprefix signoff-,$(LEVELS)):
-	signoff run signoff/$(@:signoff-=).toml --out build/signoff/$(@:signoff-=) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml --out build/signoff/$(patsubst signoff-%,%,$@) -j $(SIGNOFF_JOBS) --record
 
 # Project checks of the assembled design, which signoff does not make
 signoff-scripts: top-final
