@@ -108,25 +108,20 @@ Every run with a delay follows the rule for delays in the interface document
 (section Frame boundaries). The impulse, enable, reset, profile and
 fullscale runs changed their delays for it.
 
-On the RTL with the shared phase bit and the input buffer, every run passes,
-and the runs that the design's file does not yet list (``align`` and
-``phase_flip``) pass in ``make bench`` only:
+On the RTL with the registered ``cfg_done`` and the early write bus (commit
+7b2dbc6) and the bench of commit e9a2c0c, every check passes:
 
 =================================================== ==========================================================
 Check                                               Result
 =================================================== ==========================================================
-``make model-test``                                 ``80 passed, 0 failed``
-``make bench``                                      ``36 passed, 0 failed``: twelve runs, each also from two
+``make model-test``                                 ``83 passed, 0 failed``
+``make bench``                                      ``39 passed, 0 failed``: thirteen runs, each also from two
                                                     random initial states. The workload prints
-                                                    ``FIGURE output_samples_per_cycle 2.000``, ``align``
-                                                    prints ``output after the second reset: 256 cycles equal
-                                                    to those after the first``
+                                                    ``FIGURE output_samples_per_cycle 2.000``
 ``bash tests/four_state.sh``                        ``15 passed, 0 failed``
-``signoff`` lock, design, bench, coverage, mutants  ``SIGNOFF FAIL``. Lock, design, bench (the ten listed runs)
-                                                    and coverage pass, with 99.4% of lines and 97.6% of
-                                                    branches. Mutants did not run, because Yosys cannot
-                                                    elaborate ``fbr_top`` from the design's file list, which
-                                                    lacks ``rtl/top/fbr_top_cfg_buffer.sv``
+``signoff`` lock, design, bench, coverage, mutants  pass at every level (``SIGNOFF PARTIAL``, as for any
+                                                    ``--only`` run), with the coverage and mutation figures
+                                                    of section Mutants
 =================================================== ==========================================================
 
 The bench was seen to fail on bad input: on the RTL without the input buffer
