@@ -69,6 +69,17 @@ run 2026-12-25-full-pass). The interface document gives the new rules, and
 the bench covers them with the runs `align`, `phase_flip` and
 `synth_write`.
 
+A second batch followed the closure pass. The decoder registers each band's
+`cfg_done` ahead of its packet state and acknowledge queue, because the top
+missed setup by 19.9 ps from band 3's `cfg_done` across the die (run
+2026-12-25-closure), so a band write is now acknowledged one edge later. The
+decoder also loads the partition write bus with a packet's last data word,
+one edge before `cfg_valid`, and the top's SDC times that bus over two
+cycles, because flat timing missed setup by 143.0 ps on it. A check bound
+into the bench asserts the two-cycle rule at every edge. The bench run
+`ifft_round` came with it, for a mutant of the inverse transform that the
+regenerated cases no longer caught.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
