@@ -155,6 +155,7 @@ handoff:
 # Picture of the routed top from its merged GDS, for a run record
 gds-picture:
 	$(if $(RUN),,$(error name the run, as in make gds-picture RUN=2026-12-25-full-pass))
+	mkdir -p runs/$(RUN)
 	$(PYTHON_EXE) flow/handoff/picture_gds.py build/fbr_top/final/final.gds runs/$(RUN)/fbr_top_gds.png
 
 clean:
