@@ -5,7 +5,7 @@ These runs took ``fbr_top`` from synthesis to routing three times against
 the views of the partitions of run 2026-12-25-closure, to remove the top's
 misses of that run at their causes. The partitions were not rebuilt. Each
 run is named by the change that it tested, and the last one fed the clean
-``make signoff`` of run 2026-12-25-release.
+``make signoff`` of run 2026-12-25-clean.
 
 Causes
 ------

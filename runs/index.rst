@@ -33,6 +33,12 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-closure              fbr_band  GDS          +23.0      0            +5.2    none       0     3,503        2026-12-25-closure
 2026-12-25-closure              fbr_synth ECO, GDS     +3.6       0            +8.0    none       0     10,725       2026-12-25-closure
 2026-12-25-closure              fbr_top   GDS, no ECO  -19.9      -588         -8.0    none       0     1,715        2026-12-25-closure
+2026-12-25-top-timing A         fbr_top   route        -22.3      not kept     -2.6    none       0     not kept     2026-12-25-top-timing
+2026-12-25-top-timing B         fbr_top   route        -1.05      -1.05        -2.05   none       0     1,821        2026-12-25-top-timing
+2026-12-25-top-timing C         fbr_top   ECO, copy    +8.75      0            +7.77   none       0     1,888        2026-12-25-top-timing
+2026-12-25-clean                fbr_band  ECO, GDS     +22.0      0            +4.0    none       0     3,554        2026-12-25-clean
+2026-12-25-clean                fbr_synth ECO, GDS     +4.8       0            +8.0    none       0     10,725       2026-12-25-clean
+2026-12-25-clean                fbr_top   ECO, GDS     +20.4      0            +7.7    none       0     1,878        2026-12-25-clean
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a

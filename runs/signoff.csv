@@ -1,47 +1,48 @@
 name,figure,value
-fbr_band,bench_cycles,2998
+fbr_band,bench_cycles,3126
 fbr_band,bench_impulse_latency,138
 fbr_band,bench_output_samples_per_cycle,2
-fbr_band,cell_area_um2,3030.41
+fbr_band,cell_area_um2,3081.44
 fbr_band,core_area_um2,5393.43
 fbr_band,die_area_um2,5715.36
 fbr_band,excepted_endpoints,0
 fbr_band,exceptions,2
-fbr_band,hold_slack_ns,0.003405
+fbr_band,hold_slack_ns,0.003986
 fbr_band,period_ns,0.888
-fbr_band,power_mw,12.9982
-fbr_band,setup_slack_ns,0.022997
+fbr_band,power_mw,12.8303
+fbr_band,setup_slack_ns,0.022022
 fbr_band,synth_cells,18851
 fbr_band,timed_endpoints,12718
-fbr_band,wire_length_um,72808
-fbr_synth,bench_cycles,2998
+fbr_band,wire_length_um,74347.1
+fbr_synth,bench_cycles,3126
 fbr_synth,bench_impulse_latency,138
 fbr_synth,bench_output_samples_per_cycle,2
-fbr_synth,cell_area_um2,9245
+fbr_synth,cell_area_um2,9245.34
 fbr_synth,core_area_um2,20200.6
 fbr_synth,die_area_um2,20891.1
 fbr_synth,excepted_endpoints,0
 fbr_synth,exceptions,2
-fbr_synth,hold_slack_ns,0.008007
+fbr_synth,hold_slack_ns,0.008012
 fbr_synth,period_ns,0.888
-fbr_synth,power_mw,49.7227
-fbr_synth,setup_slack_ns,0.003597
+fbr_synth,power_mw,48.3568
+fbr_synth,setup_slack_ns,0.004842
 fbr_synth,synth_cells,63453
 fbr_synth,timed_endpoints,23838
-fbr_synth,wire_length_um,279236
+fbr_synth,wire_length_um,279220
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2
-fbr_top,cell_area_um2,1766.1
+fbr_top,cell_area_um2,1764.03
 fbr_top,core_area_um2,73228.5
 fbr_top,die_area_um2,74539.6
-fbr_top,excepted_endpoints,24
-fbr_top,exceptions,8
-fbr_top,hold_slack_ns,-0.022343
+fbr_top,excepted_endpoints,1032
+fbr_top,exceptions,10
+fbr_top,hold_slack_ns,0.00772
 fbr_top,max_delays_ns,0.888
+fbr_top,multicycles,3
 fbr_top,period_ns,0.888
-fbr_top,power_mw,104.409
-fbr_top,setup_slack_ns,-0.022785
-fbr_top,synth_cells,9240
-fbr_top,timed_endpoints,9496
-fbr_top,wire_length_um,128059
+fbr_top,power_mw,105.015
+fbr_top,setup_slack_ns,0.020373
+fbr_top,synth_cells,9597
+fbr_top,timed_endpoints,9802
+fbr_top,wire_length_um,127423

@@ -9,45 +9,48 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-25-closure/fbr_top_gds.png)
+![Routed top level](runs/2026-12-25-clean/fbr_top_gds.png)
 
 *Routed top level drawn from its merged GDS, with the partitions' own cells
 and wires: the four band partitions along the south edge and the synthesis
-partition above them, memories outlined in red (run 2026-12-25-closure).*
+partition above them, memories outlined in red (run 2026-12-25-clean).*
 
 ## Status
 
-The design is **not signed off**. Every level is routed to a GDS, and the
-top's GDS holds the partitions' own. Both partitions pass sign-off
-(`SIGNOFF PASS`, run 2026-12-25-closure, recorded in `runs/signoff.csv`).
-The top does not: its setup, hold, slew and flat-timing misses are listed
-with their figures and causes in `signoff/pending`, as is one fault of the
-sign-off command (the `lvs` well check does not count the partitions' own
-taps at the top; `make wells` stands in for it). The figures below come from
-stage-by-stage runs on the flow at commit b68255e and later, not from one
-clean `make signoff`, which has not been run.
+The design is **not signed off**. Run 2026-12-25-clean rebuilt every level
+in a fresh clone and ran `make signoff` at commit 2b295ed (the partitions'
+stages started at commit b4e0973, whose partition inputs are the same, see
+the run's record). Both partitions pass sign-off (`SIGNOFF PASS`, and
+`SIGNOFF PASS` with `--release`), recorded in `runs/signoff.csv`. The top
+fails on one check: static drop on VSS is 1.81% against 1.5% at the
+synthesis partition. Its `lvs` well check stays open on a fault of the
+sign-off command, which does not count the partitions' own taps at the top;
+`make wells` stands in for it. Flat timing of the assembled design misses
+setup by 79.9 ps on three band inputs. Both misses stand in
+`signoff/pending` with their causes. Release 1.0 is not made, because these
+misses have not had the three attempts that would let them stand.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top not passed (drc not run on its last layout) | 2026-12-25-closure |
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +23.0 ps, synthesis +3.6 ps, top -19.9 ps; flat -143.0 ps | 2026-12-25-closure |
-| Hold at SS and FF, routed | slack at least 0 | band +5.2 ps, synthesis +8.0 ps, top -8.0 ps; flat -8.0 ps | 2026-12-25-closure |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top FAIL (ir) | 2026-12-25-clean |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.0 ps, synthesis +4.8 ps, top +20.4 ps; flat -79.9 ps | 2026-12-25-clean |
+| Hold at SS and FF, routed | slack at least 0 | band +4.0 ps, synthesis +8.0 ps, top +7.7 ps; flat +7.7 ps | 2026-12-25-clean |
 | Output samples per cycle | 2.0 | 2.000 | bench `workload` |
 | Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
 | Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | 21.4% over all levels, bands counted four times | 2026-12-25-closure |
-| Skew through the hierarchy | 100 ps | 113.2 ps at SS, 105.3 ps at FF | 2026-12-25-closure |
-| Clock slew at typical | 60 ps | pass at every level | 2026-12-25-closure |
-| Idle power ratio | at most 15% | 3.08% (idle 2.82 mW against workload 91.6 mW of standard cells at typical) | 2026-12-25-closure |
-| Static IR drop | top 1.5%, partitions 1.0% | pass at every level | 2026-12-25-closure |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,631 | 2026-12-25-full-pass, top 2026-12-25-closure |
+| SLVT share | at most 25% of cells | 21.1% over all levels, bands counted four times | 2026-12-25-clean |
+| Skew through the hierarchy | 100 ps | 74.8 ps at SS, 40.7 ps at FF | 2026-12-25-clean |
+| Clock slew at typical | 60 ps | band 37.4 ps, synthesis 31.0 ps, top 45.2 ps | 2026-12-25-clean |
+| Idle power ratio | at most 15% | 3.12% (idle 2.86 mW against workload 91.9 mW of standard cells at typical) | 2026-12-25-clean |
+| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.58/0.59%, top 1.49/1.81% (VDD/VSS) | 2026-12-25-clean |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-25-clean |
 
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-25-closure.rst`, `runs/2026-12-25-synth-closure.rst`,
-`runs/2026-12-25-top-closure.rst` and `runs/2026-12-25-eco-stage.rst` give
-the causes and fixes, and `runs/index.rst` the table of runs. Every finding
+run records `runs/2026-12-25-clean.rst`, `runs/2026-12-25-top-timing.rst`,
+`runs/2026-12-25-closure.rst`, `runs/2026-12-25-synth-closure.rst` and
+`runs/2026-12-25-eco-stage.rst` give the causes and fixes, and `runs/index.rst` the table of runs. Every finding
 of the design review (doc/design_review.rst) has a fix and a test or run.
 
 ### RTL freeze
