@@ -439,32 +439,31 @@ port groups, in ps:
 =========== ======= ============ ======= ======== ====================
 Partition   Side    Ports        Top     Budget   Run
 =========== ======= ============ ======= ======== ====================
-fbr_band    input   ``smp_*``    218.0   250      2026-12-25-full-pass
-fbr_band    input   ``cfg_*``    606.9   250      2026-12-25-full-pass
-fbr_band    output  ``sub_*``    563.6   300      2026-12-25-full-pass
-fbr_band    output  ``cfg_*``    596.6   300      2026-12-25-full-pass
-fbr_synth   input   ``sub*``     303.0   250      2026-12-25-full-pass
-fbr_synth   input   ``cfg_*``    302.9   250      2026-12-25-full-pass
-fbr_synth   output  ``syn_*``    437.0   250      2026-12-25-full-pass
-fbr_synth   output  ``cfg_*``    646.0   250      2026-12-25-full-pass
+fbr_band    input   ``smp_*``    338.8   250      2026-12-25-clean
+fbr_band    input   ``cfg_*``    600.8   250      2026-12-25-clean
+fbr_band    output  ``sub_*``    269.0   300      2026-12-25-clean
+fbr_band    output  ``cfg_*``    671.1   300      2026-12-25-clean
+fbr_synth   input   ``sub*``     259.1   250      2026-12-25-clean
+fbr_synth   input   ``cfg_*``    377.2   250      2026-12-25-clean
+fbr_synth   output  ``syn_*``    552.0   250      2026-12-25-clean
+fbr_synth   output  ``cfg_*``    633.0   250      2026-12-25-clean
 =========== ======= ============ ======= ======== ====================
 
-The top takes more than its planned 150 ps on most groups, for two
-reasons. The bands' configuration and control inputs (``cfg_*``,
-``band_en``, ``coef_set``, ``gain_profile``, ``smp_first``, 345 to 607 ps)
-come from the top's decoder and frame timer, which feed all four bands and
-lie up to about 300 um from band 3, well beyond the 100-um wire assumed
-above. The configuration handshakes back to the decoder (``cfg_ready``,
-``cfg_done``) cross the same distance. The band-to-synthesis buses carry the hold buffers of the top's hold
-repair (three HB4xp67 cells, 330 ps, behind ``u_band1/sub_i[6]``), because
-the channel registers are clocked later than the bands' output registers
-(26 ps at SS and 66 ps at FF for that pair). Most of these paths still meet
-setup in the assembled design, because a registered port uses far less
-than its share inside the partition. The worst of them, from the decoder
-to ``u_band3/cfg_data[26]``, misses by 8.9 ps at SS. The budgets are
-therefore kept as the partitions' constraints, and the assembled design is
-judged by its flat timing, in which a partition that used its whole share
-would fail.
+The top takes more than its planned 150 ps on most groups. The bands'
+configuration and control inputs (``cfg_*``, ``band_en``, ``coef_set``,
+``gain_profile``, ``smp_first``, 339 to 647 ps in run 2026-12-25-clean) come
+from the top's decoder and frame timer, which feed all four bands and lie up
+to about 300 um from band 3, well beyond the 100-um wire assumed above. The
+configuration handshakes back to the decoder (``cfg_ready``, ``cfg_done``)
+cross the same distance, which is why the decoder registers ``cfg_done``.
+Most of these paths still meet setup in the assembled design, because a
+registered port uses far less than its share inside the partition. A hold
+buffer (HB4xp67) right behind a partition's pin is the exception: behind the
+slow edge of the top's wire it takes 420 ps instead of 114 ps, and band 3's
+``coef_set[0]`` misses setup by 79.9 ps in flat timing (run
+2026-12-25-clean). The budgets are therefore kept as the partitions'
+constraints, and the assembled design is judged by its flat timing, in
+which a partition that used its whole share would fail.
 
 The band-to-synthesis path has four registers for every band: the band's
 gain output register, the top's channel register, the synthesis input
