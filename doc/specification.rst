@@ -516,14 +516,15 @@ Placement). The drop at the sign-off workload:
 =========== ================== ================== ========== ====================
 Level       VDD                VSS                Limit      Run
 =========== ================== ================== ========== ====================
-fbr_band    0.54%              0.58%              1.0%       2026-12-25-full-pass
-fbr_synth   1.01%              0.96%              1.0%       2026-12-25-full-pass
-fbr_top     4.84%              3.94%              1.5%       2026-12-25-full-pass
+fbr_band    0.54%              0.59%              1.0%       2026-12-25-clean
+fbr_synth   0.58%              0.59%              1.0%       2026-12-25-clean
+fbr_top     1.49%              1.81%              1.5%       2026-12-25-clean
 =========== ================== ================== ========== ====================
 
-The band partition's worst drop is at its gain memory, the synthesis
-partition's at history bank 2, and the top's at ``u_band1``, where the
-joins from the top's M6 straps to the band's M5 pins are too sparse.
+The top's worst drop is at the synthesis partition, whose 48.4 mW reach
+its M6 supply pins through the top's M7 straps and their vias, and VSS
+misses the top's share. The top's analysis counts every partition's power
+(105.0 mW in all).
 
 RTL freeze
 ----------
