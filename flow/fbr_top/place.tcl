@@ -36,6 +36,44 @@ set_false_path -from [get_ports scan_en]
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
+
+# Drive far partition inputs from a buffer beside the pin
+# A partition's views are written with a sharp edge at every input. Band 3's
+# input hold buffer on coef_set[0] (HB4xp67) took 114 ps so, and 420 ps in
+# flat timing behind 114 ps of slew from the top's 350 um of wire, which the
+# views cannot show. An input whose driver stands more than 30 um from the
+# pin gets a buffer of its own beside the pin, which the repairs keep.
+set far_pins {}
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$pin_box xCenter] - [$driver_box xCenter]) + abs([$pin_box yCenter] - [$driver_box yCenter])}]
+    if {$distance > 30 * $dbu} {
+      lappend far_pins [list [$partition getName]/[[$iterm getMTerm] getName] [$pin_box xCenter] [$pin_box yCenter]]
+    }
+  }
+}
+set pin_nets {}
+foreach entry $far_pins {
+  lassign $entry name x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name partition_input -net_name partition_input_net
+  lappend pin_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+}
+
+# Hold the short nets, so that no repair removes the buffers or loads them
+foreach net $pin_nets {
+  $net setDoNotTouch 1
+}
+puts "place: [llength $pin_nets] partition inputs driven from a buffer beside the pin"
+
 estimate_parasitics -placement
 repair_design
 
