@@ -8,15 +8,14 @@ its north edge. The ports, packets and timing at the ports are given in the
 interface document (Dewas-FBR interface), and the floorplan, grid and clock
 structure in the specification (Dewas-FBR specification).
 
-Every measured figure below names the run that it comes from. The figures
-of run 2026-12-25-full-pass are placeholders until the last run, and are
-refreshed from the reports of ``make handoff`` (section Hand-off files).
+Every measured figure below names the run that it comes from, and comes
+from the reports of ``make handoff`` (section Hand-off files) of that run.
 
-.. figure:: ../runs/2026-12-25-full-pass/fbr_top_gds.png
+.. figure:: ../runs/2026-12-25-clean/fbr_top_gds.png
    :width: 100%
 
    The routed block drawn from its GDS up to M4, with the partitions' own
-   cells and wires and the memories in red (run 2026-12-25-full-pass).
+   cells and wires and the memories in red (run 2026-12-25-clean).
 
 Placement
 ---------
@@ -69,14 +68,13 @@ its arcs, so a chip-level timing run with that view needs no extra latency.
 ======== ========== ========== ========== ========== ====================
 Corner   Earliest   Mean       Latest     Spread     Run
 ======== ========== ========== ========== ========== ====================
-SS       625.6 ps   666.0 ps   733.6 ps   108.0 ps   2026-12-25-full-pass
-TT       458.8 ps   496.3 ps   575.6 ps   116.7 ps   2026-12-25-full-pass
-FF       363.1 ps   398.6 ps   483.0 ps   119.9 ps   2026-12-25-full-pass
+SS       518.2 ps   557.7 ps   593.0 ps   74.8 ps    2026-12-25-clean
+TT       399.3 ps   422.3 ps   449.2 ps   49.9 ps    2026-12-25-clean
+FF       329.6 ps   344.1 ps   370.3 ps   40.7 ps    2026-12-25-clean
 ======== ========== ========== ========== ========== ====================
 
-The figures are over all 20,043 register and memory clock pins of a copy.
-The spread is over the specification's 100 ps at every corner, which is an
-open item of the block and not something your tree can correct.
+The figures are over all 20,119 register and memory clock pins of a copy.
+The spread is within the specification's 100 ps at every corner.
 
 Port budgets
 ------------
@@ -129,12 +127,12 @@ shifts on the rising edge of ``clk``.
 ========= ================ ========== ============ ============ ====================
 Chains    Flops            Band       Top          Synthesis    Run
 ========= ================ ========== ============ ============ ====================
-0         2,498            1,532      251          715          2026-12-25-full-pass
-1 to 7    2,499 or 2,500   1,532      251 or 252   716          2026-12-25-full-pass
+0         2,508            1,532      261          715          2026-12-25-clean
+1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-25-clean
 ========= ================ ========== ============ ============ ====================
 
 Shift at 100 MHz (10 ns), the period of mode shift. A full load of the
-longest chain takes 2,500 cycles, 25 us. ``scan_en`` is held by case
+longest chain takes 2,510 cycles, 25.1 us. ``scan_en`` is held by case
 analysis in both modes and so is not timed: change it only while ``clk`` is
 stopped, or at least one shift period before the next rising edge. Hold it
 low in normal operation, which also lets the root clock gates close.
@@ -196,18 +194,17 @@ Command                         Result
 Results at hand-off
 -------------------
 
-The figures below come from the reports of ``make handoff``. Each must be
-read again from those reports after the last run.
+The figures below come from the reports of ``make handoff``.
 
 =============================== ============================================== ====================
 Figure                          Value                                          Run
 =============================== ============================================== ====================
-Flat setup slack, func at SS    -19.4 ps, 13 of 41,235 endpoints negative      2026-12-25-full-pass
-Flat hold slack, func at FF     -22.3 ps, 5 of 41,233 endpoints negative       2026-12-25-full-pass
-Flat hold slack, shift at FF    -0.04 ps, 1 endpoint negative                  2026-12-25-full-pass
-Static drop, fbr_band           VDD 0.54%, VSS 0.58%, at the gain memory       2026-12-25-full-pass
-Static drop, fbr_synth          VDD 1.01% at history bank 2, VSS 0.96%         2026-12-25-full-pass
-Static drop, fbr_top            VDD 4.84%, VSS 3.94%, at ``u_band1``           2026-12-25-full-pass
+Flat setup slack, func at SS    -79.9 ps, 3 of 41,388 endpoints negative       2026-12-25-clean
+Flat hold slack, func at FF     +7.7 ps                                        2026-12-25-clean
+Flat hold slack, shift at FF    +21.6 ps                                       2026-12-25-clean
+Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-25-clean
+Static drop, fbr_synth          VDD 0.58%, VSS 0.59%, at history banks 2, 1    2026-12-25-clean
+Static drop, fbr_top            VDD 1.49%, VSS 1.81%, at ``u_synth``           2026-12-25-clean
 =============================== ============================================== ====================
 
 Standard-cell power at TT, from the bench's runs on the final netlists with
@@ -217,15 +214,17 @@ figure of 1.5 or 3 mW each):
 ============ ============ ============ ====================
 Level        Workload     Idle         Run
 ============ ============ ============ ====================
-top's own    9.79 mW      1.64 mW      2026-12-25-full-pass
-each band    9.89 to      0.08 mW      2026-12-25-full-pass
-             9.91 mW
-fbr_synth    42.73 mW     0.98 mW      2026-12-25-full-pass
-whole copy   92.13 mW     2.95 mW      2026-12-25-full-pass
+top's own    9.03 mW      1.57 mW      2026-12-25-clean
+each band    10.01 to     0.08 mW      2026-12-25-clean
+             10.04 mW
+fbr_synth    42.78 mW     0.97 mW      2026-12-25-clean
+whole copy   91.92 mW     2.86 mW      2026-12-25-clean
 ============ ============ ============ ====================
 
-In mode shift the flat run times only 574 endpoints: OpenSTA passes no
+In mode shift the flat run times only 717 endpoints: OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1, so the
 registers behind the gates are timed in mode shift only by each level's
-sign-off. The block is not signed off in run 2026-12-25-full-pass, and its
-open items are listed in ``signoff/pending``.
+sign-off. The block is not signed off in run 2026-12-25-clean, and its
+open items are listed in ``signoff/pending``. The flat setup miss has a fix
+in the top's placement that was routed and timed on the top alone after
+that run (flat setup +5.4 ps), but not yet in a clean ``make signoff``.
