@@ -265,18 +265,17 @@ The clock arrival at SS, in ps:
 =================================== ========== ========== ========== ====================
 Sinks                               Earliest   Mean       Latest     Run
 =================================== ========== ========== ========== ====================
-fbr_band, from its own clock pin    202.1      233.4      273.1      2026-12-25-full-pass
-fbr_synth, from its own clock pin   239.3      259.4      303.5      2026-12-25-full-pass
-top's registers, from ``clk``       635.9      681.1      733.6      2026-12-25-full-pass
-bands' registers, from ``clk``      625.6      658.5 to   722.7      2026-12-25-full-pass
-                                               680.0
-synthesis registers, from ``clk``   632.3      654.0      701.0      2026-12-25-full-pass
+fbr_band, from its own clock pin    230.6      241.3      264.8      2026-12-25-clean
+fbr_synth, from its own clock pin   238.4      259.3      292.1      2026-12-25-clean
+top's registers, from ``clk``       539.3      575.7      592.5      2026-12-25-clean
+bands' registers, from ``clk``      539.9      551.1 to   593.0      2026-12-25-clean
+                                               568.0
+synthesis registers, from ``clk``   518.2      540.2      575.5      2026-12-25-clean
 =================================== ========== ========== ========== ====================
 
-The means of the levels lie within about 27 ps of each other, but the
-spread over all 20,043 register and memory clock pins is 108.0 ps at SS
-against the 100-ps limit above: the latest of the top's own leaves (733.6
-ps) stands that far behind the earliest registers of band 2 (625.6 ps). The insertion delay at the ``clk`` pin that a
+The means of the levels lie within about 36 ps of each other, and the
+spread over all 20,119 register and memory clock pins is 74.8 ps at SS,
+within the 100-ps limit above. The insertion delay at the ``clk`` pin that a
 chip's tree balances is given in the integration notes (Dewas-FBR
 integration notes, section Clock).
 

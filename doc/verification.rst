@@ -224,15 +224,15 @@ from a simulation without cell delays, so glitch power is left out. The scan
 simulation checks connectivity, order and polarity, not shift timing, which
 the sign-off times in mode shift.
 
-Results of the full pass
+Results of the clean run
 ------------------------
 
-On the final netlists of run 2026-12-25-full-pass, scan shift passed every
+On the final netlists of run 2026-12-25-clean, scan shift passed every
 chain of both partitions and of the assembled design, from two initial
-states each, and the SLVT share was 21.8%. Flat timing missed setup by
-19.4 ps at SS and hold by 22.3 ps at FF in mode func, and the clock spread
-over the flat design was 108.0 ps at SS and 119.9 ps at FF, against 100 ps.
-The run record gives the paths, and ``signoff/pending`` lists each miss.
+states each, and the SLVT share was 21.1%. Flat timing missed setup by
+79.9 ps at SS in mode func on three band inputs and met hold (+7.7 ps at
+FF), and the clock spread over the flat design was 74.8 ps at SS and 40.7
+ps at FF, against 100 ps. The run record gives the paths, and ``signoff/pending`` lists each miss.
 
 What is not covered
 -------------------
