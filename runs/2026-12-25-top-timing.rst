@@ -80,6 +80,40 @@ Flat skew at SS / FF (ps)       113.2 /   100.8 /   86.3 /    not run
 Hold buffers, tree and routing  not kept  not kept  917, 210  917, 707
 =============================== ========= ========= ========= ========= =========
 
+Partition inputs
+----------------
+
+The clean ``make signoff`` (run 2026-12-25-clean) then missed flat setup by
+79.9 ps on three band inputs, where a band's input hold buffer (HB4xp67)
+took 420 ps behind 114 ps of slew from the top's wire, against 114 ps in the
+band alone with the sharp edge that its timing view assumes. A fourth run
+(D) took the top alone through routing against that run's partitions, with
+a placement step that gives each of the 314 partition inputs whose driver
+stands over 30 um away a BUFx4f beside the pin, on a net that no repair
+touches. Its routing stage ended at +19.55 ps setup and +16.41 ps hold at
+FF, and flat timing of its routed top passed::
+
+    PASS  setup/func/slow  WNS 5.4 ps, TNS 0.0 ps
+    PASS  hold/func/slow  WNS 17.1 ps, TNS 0.0 ps
+    PASS  hold/func/fast  WNS 8.0 ps, TNS 0.0 ps
+    PASS  hold/shift/fast  WNS 23.3 ps, TNS 0.0 ps
+
+Its ECO stage found two scan-enable pins over the slew limit with
+``scan_en`` free, added two buffers and routed again to no violation in 22
+minutes (setup +19.57 ps, hold +15.77 ps at FF after it).
+
+=============================== ==========
+Figure                          D
+=============================== ==========
+Setup WNS at SS, routed (ps)    +19.55
+Hold WNS at FF, routed (ps)     +16.41
+Pins over their slew limit      0 (2 with scan_en free, repaired by the ECO)
+DRC after detailed route        0
+Flat setup at SS (ps)           +5.4
+Flat hold at SS / FF (ps)       +17.1 / +8.0
+Hold buffers, tree and routing  920, 950
+=============================== ==========
+
 Flat timing and skew were not run on C, whose layout the clean ``make
-signoff`` rebuilds on its own partitions. The top's own sign-off was not run
-on A, B or C.
+signoff`` rebuilt on its own partitions. Skew was not run on D. The top's own
+sign-off was not run on A, B or C.

@@ -39,6 +39,7 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-clean                fbr_band  ECO, GDS     +22.0      0            +4.0    none       0     3,554        2026-12-25-clean
 2026-12-25-clean                fbr_synth ECO, GDS     +4.8       0            +8.0    none       0     10,725       2026-12-25-clean
 2026-12-25-clean                fbr_top   ECO, GDS     +20.4      0            +7.7    none       0     1,878        2026-12-25-clean
+2026-12-25-top-timing D         fbr_top   ECO          +19.57     0            +15.77  none       0     1,977        2026-12-25-top-timing
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
