@@ -27,7 +27,11 @@ synthesis partition. Its `lvs` well check stays open on a fault of the
 sign-off command, which does not count the partitions' own taps at the top;
 `make wells` stands in for it. Flat timing of the assembled design misses
 setup by 79.9 ps on three band inputs. Both misses stand in
-`signoff/pending` with their causes. Release 1.0 is not made, because these
+`signoff/pending` with their causes. After that run, the top's placement
+gives each far partition input a buffer beside its pin (commit 9cc9290), and
+flat timing of the top rebuilt alone against the same partitions then
+passes (setup +5.4 ps, run 2026-12-25-top-timing); a clean `make signoff`
+with that change has not been run. Release 1.0 is not made, because these
 misses have not had the three attempts that would let them stand.
 
 | Target | Specification | Measured | Run |
