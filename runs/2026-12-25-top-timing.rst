@@ -102,6 +102,17 @@ Its ECO stage found two scan-enable pins over the slew limit with
 ``scan_en`` free, added two buffers and routed again to no violation in 22
 minutes (setup +19.57 ps, hold +15.77 ps at FF after it).
 
+``signoff`` on D's final files, with the partitions' sign-off runs of run
+2026-12-25-clean, failed only static drop, as in that run, and the record
+of its cell area, which the 314 buffers raise by 100 um2 over the figure
+recorded from that run; ``lvs`` stays open on its pending row::
+
+    FAIL  ir           1 of 2 items passed, 571 s
+            fail drop/VSS: 1.8096 % (at most 1.5), 12.7 mV at u_synth (192.726, 139.833)
+    FAIL  record       18 of 19 items passed, 0 s
+            fail cell_area_um2: 1864.1, recorded as 1764 (within 35.3)
+    SIGNOFF FAIL fbr_top (not signed off): 27 passed; failed: ir, record; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
 =============================== ==========
 Figure                          D
 =============================== ==========
