@@ -43,9 +43,26 @@ partition's power, and the worst node is the synthesis partition, whose
 48.4 mW reach its M6 supply pins through the top's M7 straps and their vias.
 Run 2026-12-25-closure passed the same grid at 0.96% because its analysis
 counted 57.4 mW, the top and the four bands only, without the synthesis
-partition. The miss is listed in ``signoff/pending``. The grid over the
-synthesis partition must carry its current: denser M7 over it, or more cuts
-to its pins, are the next steps, and neither was tried in this session.
+partition. The miss is listed in ``signoff/pending``.
+
+The flow's own drop analysis (``make -C flow/fbr_top drop``) on the placed
+top gives the same 1.81%, so grid changes were judged there, on the top
+placed against this run's partitions, and not routed:
+
+====================================== ========= ========= ==========================
+Top grid                               VDD       VSS       Note
+====================================== ========= ========= ==========================
+M7 0.544 um wide, as in this run       1.49%     1.81%
+M7 0.8 um wide                         1.39%     1.63%
+M7 1.0 um wide                         1.22%     1.47%
+M8 and M9 wider than 1.76 um           not run   not run   PDN-0107 and PDN-0175: the
+                                                           widths and the 5.556-um
+                                                           pitch do not allow it
+====================================== ========= ========= ==========================
+
+M7 is the top's only signal layer over the synthesis partition, so a
+wider strap there takes routing tracks, and no such grid has been routed
+or checked by ``drc``. It is not in the flow.
 
 Flat timing
 -----------
