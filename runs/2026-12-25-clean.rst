@@ -55,14 +55,18 @@ Top grid                               VDD       VSS       Note
 M7 0.544 um wide, as in this run       1.49%     1.81%
 M7 0.8 um wide                         1.39%     1.63%
 M7 1.0 um wide                         1.22%     1.47%
+M7 1.0 um wide, tree and global route  1.22%     1.47%     setup +5.25, hold +24.06 ps
 M8 and M9 wider than 1.76 um           not run   not run   PDN-0107 and PDN-0175: the
                                                            widths and the 5.556-um
                                                            pitch do not allow it
 ====================================== ========= ========= ==========================
 
 M7 is the top's only signal layer over the synthesis partition, so a
-wider strap there takes routing tracks, and no such grid has been routed
-or checked by ``drc``. It is not in the flow.
+wider strap there takes routing tracks. With 1.0-um straps the top went
+through its tree and global routing without overflow, but its detailed
+routing had not finished when the session ended (2,268 violations after
+most of its first pass), and no such grid has been checked by ``drc``. It
+is not in the flow.
 
 Flat timing
 -----------
