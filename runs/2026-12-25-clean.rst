@@ -64,7 +64,7 @@ M8 and M9 wider than 1.76 um           not run   not run   PDN-0107 and PDN-0175
 M7 is the top's only signal layer over the synthesis partition, so a
 wider strap there takes routing tracks. With 1.0-um straps the top went
 through its tree and global routing without overflow, but its detailed
-routing had not finished when the session ended (2,268 violations after
+routing had not finished when this record was written (2,268 violations after
 most of its first pass), and no such grid has been checked by ``drc``. It
 is not in the flow.
 
