@@ -27,8 +27,8 @@ interfaces on the south edge, band 0 to band 3 from west to east. The
 wideband output faces the acquisition memory writer on the north edge, and
 configuration, acknowledge, reset and scan are on the west edge.
 
-The drop analysis fed each copy from bump sites on a 50-um grid, 7 columns
-by 4 rows, with the first site 42.888 um east and 21.610 um north of the
+The drop analysis fed each copy from bump sites on a 50-um grid, 8 columns
+by 4 rows, with the first site 17.888 um east and 21.610 um north of the
 block's lower left corner. VDD and VSS alternate in a checkerboard, with
 VDD on the first site. Place the first copy so that the die's bump grid
 meets these sites. The pitch of 400 um is eight bump pitches, so every copy
@@ -43,8 +43,9 @@ Supplies
 Item         Value
 ============ ================================================================
 Nets         ``VDD`` (0.7 V) and ``VSS``, one supply domain
-Supply pins  the M9 mesh: 31 straps of each net, 1.6 um wide, on a 12.5-um
-             pitch, with the same mesh on M8 below
+Supply pins  the M9 straps: 68 of VDD and 69 of VSS, 1.76 um wide, on a
+             5.556-um pitch, with horizontal straps of the same size on M8
+             below
 Signals      M7 and below. M8 and M9 carry power only
 Drop budget  1.5% of the supply inside the top and 1.0% inside each
              partition, which add to the 2.5% of each rail

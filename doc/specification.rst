@@ -482,35 +482,50 @@ limit of 2.5% per rail is split into 1.5% for the top and 1.0% for each
 partition, because the drops add. Each 128x64 and 64x64 macro draws 3 mW and
 each 64x28 macro 1.5 mW in the drop analysis.
 
-The grid as built:
+The grid as built, with the pitch counted between straps of one net:
 
 ========== ================================= =================================
 Layer      Top                               Partitions
 ========== ================================= =================================
 M1, M2     rails of 0.018 um on the rows     the same
            (0.54-um pitch)
-M5         straps of 0.12 um, 5.4-um pitch   the same; the band's supply pins
-M6         straps of 0.288 um, 5.4-um pitch  synthesis partition only; its
+M5         straps of 0.12 um, 5.4-um pitch   the same, and the band's supply
+                                             pins
+M6         straps of 0.288 um, 2.7-um pitch  synthesis partition only, 0.288
+                                             um on a 5.4-um pitch, and its
                                              supply pins
-M7         straps of 0.544 um, 5.4-um pitch  none
-M8, M9     mesh of 1.6 um, 12.5-um pitch     none
+M7         straps of 0.544 um, 2.7-um pitch, none
+           1.0 um over the synthesis
+           partition
+M8, M9     straps of 1.76 um, 5.556-um       none
+           pitch
 ========== ================================= =================================
 
 The top joins the band partitions' M5 pins from its M6 straps and the
 synthesis partition's M6 pins from its M7 straps, with a 2-um halo around
 each partition. The memories' M4 supply pins are joined to the partition's
-M5 straps above them.
+M5 straps above them. M8 and M9 are as wide as the deck allows with 1 um
+between long edges, and the M9 pitch is a ninth of the bump pitch.
 
-The bump sites form the largest 50-um array that keeps 20 um from the die's
-edges, centred on the die: 7 columns and 4 rows, since (385.776 - 40) / 50
-and (193.22 - 40) / 50 round down to 6 and 3 pitches. The first site is
-therefore at (385.776 - 300) / 2 = 42.888 um and (193.22 - 150) / 2 = 21.61
-um, and VDD and VSS alternate in a checkerboard, 14 sites each. Each net is
-fed at its own M9 strap under each of its sites. A strap of each net recurs
-every 12.5 um, so one always lies within 6.25 um of a site, inside the
-8-um half width of a pad. The placement of the copies against this array is
-given in the integration notes (Dewas-FBR integration notes, section
-Placement). The drop at the sign-off workload:
+The M7 straps over the synthesis partition carry its whole 48.4 mW down to
+its M6 pins, so they are 1.0 um wide there, which leaves 0.7 um of every
+2.7 um for the top's signals over the partition. The drop analysis feeds a
+partition's current into the middle of each of its supply pins, and the
+offset of these straps puts a VDD strap 0.6 um and a VSS strap 0.7 um from
+that middle. With the 0.544-um straps of the rest of the die there, VSS
+dropped 1.81% (run 2026-12-25-clean). The runs that chose the width and
+offset are recorded in run 2026-12-25-grid.
+
+The bump sites stand on the die's 50-um grid as seen by one copy: 8 columns,
+because the copies stand eight bump pitches apart, and 4 rows, the most that
+keep 20 um from the north and south edges. The array is centred on the
+copy, so the first site is at (385.776 - 350) / 2 = 17.888 um and
+(193.22 - 150) / 2 = 21.61 um. VDD and VSS alternate in a checkerboard, 16
+sites each. Each site feeds the three M9 straps of its own net that lie
+under its 16-um pad, since a strap of each net stands 1.38 um either side of
+every bump column. The placement of the copies against this array is given
+in the integration notes (Dewas-FBR integration notes, section Placement).
+The drop at the sign-off workload:
 
 =========== ================== ================== ========== ====================
 Level       VDD                VSS                Limit      Run
