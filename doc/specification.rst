@@ -494,9 +494,7 @@ M5         straps of 0.12 um, 5.4-um pitch   the same, and the band's supply
 M6         straps of 0.288 um, 2.7-um pitch  synthesis partition only, 0.288
                                              um on a 5.4-um pitch, and its
                                              supply pins
-M7         straps of 0.544 um, 2.7-um pitch, none
-           1.0 um over the synthesis
-           partition
+M7         straps of 0.544 um, 2.7-um pitch  none
 M8, M9     straps of 1.76 um, 5.556-um       none
            pitch
 ========== ================================= =================================
@@ -507,14 +505,13 @@ each partition. The memories' M4 supply pins are joined to the partition's
 M5 straps above them. M8 and M9 are as wide as the deck allows with 1 um
 between long edges, and the M9 pitch is a ninth of the bump pitch.
 
-The M7 straps over the synthesis partition carry its whole 48.4 mW down to
-its M6 pins, so they are 1.0 um wide there, which leaves 0.7 um of every
-2.7 um for the top's signals over the partition. The drop analysis feeds a
-partition's current into the middle of each of its supply pins, and the
-offset of these straps puts a VDD strap 0.6 um and a VSS strap 0.7 um from
-that middle. With the 0.544-um straps of the rest of the die there, VSS
-dropped 1.81% (run 2026-12-25-clean). The runs that chose the width and
-offset are recorded in run 2026-12-25-grid.
+The M7 straps carry the synthesis partition's whole 48.4 mW down to its M6
+pins. The drop analysis feeds a partition's current into the middle of each
+of its supply pins, and along the synthesis partition's 0.288-um M6 pins
+the current must reach the nearest M7 strap, so the top misses its share
+there (see the drop table below). Wider M7 straps break the deck's limit of
+0.64 um on M7, and denser ones block the top's M7 routes over the
+partition. The runs that tried them are recorded in run 2026-12-25-grid.
 
 The bump sites stand on the die's 50-um grid as seen by one copy: 8 columns,
 because the copies stand eight bump pitches apart, and 4 rows, the most that

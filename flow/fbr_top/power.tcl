@@ -44,19 +44,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name band -macro -cells fbr_band -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid band -layers {M5 M6}
 
-# Synthesis partition, supply pins on M6, joined at every crossing from
-# M7 straps of its own
-# The partition's 48 mW reach its pins through M7 alone, so its straps are
-# 1.0 um wide, where the top's 0.544-um straps dropped 1.81%. They keep the
-# 2.7-um pitch, because straps at 1.35 um left too few M7 tracks across the
-# partition: a clock net of the synthesis gate's registers went 260 um
-# around it. The drop analysis feeds a partition's current into the middle
-# of each supply pin, and the offset puts a VDD strap 0.6 um and a VSS
-# strap 0.7 um from that middle.
+# Synthesis partition, supply pins on M6, joined at every crossing from the
+# M7 straps above
+# M7 straps at a pitch of 1.35 um over the partition took the drop there
+# from 1.8% to 1.44%, but left too few M7 tracks across it: a clock net of
+# the synthesis gate's registers went 260 um around the partition on M4
+# and M5, and its leaves ended 90 ps after the rest. Wider straps break the
+# deck's 0.64-um limit on M7 (M7.W.2), and 0.64-um straps at a pitch of
+# 1.8 um still dropped 1.5% there.
 define_pdn_grid -name synth -macro -cells fbr_synth -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid synth -layer M7 -width 1.0 -spacing 0.35 -pitch 2.7 -offset 0.45
 add_pdn_connect -grid synth -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid synth -layers {M7 M8}
 
 pdngen
 
