@@ -125,7 +125,52 @@ Offset   VDD     VSS
 ======== ======= =======
 
 VSS rises by 0.08 points between 0.50 and 0.55, a step that the distance
-alone does not explain and that was not traced further, so the flow takes
-0.45, away from it. The straps then stand 0.6 um (VDD) and 0.7 um (VSS) from the
-middle of the partition's pins. Run F was routed at 0.55, and the clean
-``make signoff`` of the release is the first routed run at 0.45.
+alone does not explain and that was not traced further.
+
+Sign-off of run F
+-----------------
+
+``signoff run`` on run F's final files passed the drop on both rails, but
+its DRC failed on the wide straps::
+
+    pass drop/VDD 1.3497 % (at most 1.5), 9.45 mV at u_synth (192.726, 140.217)
+    pass drop/VSS 1.4253 % (at most 1.5), 9.98 mV at u_synth (192.726, 139.833)
+    fail rule/M7.W.2 165 of 'Max. horizontal width of M7 : 640nm' at (77.45, 140.98) in fbr_top,
+      (80.15, 140.98) in fbr_top, (82.85, 140.98) in fbr_top and 162 more; stock blocks have none
+
+The same run failed its record check (run F's figures were not recorded)
+and the drop's pending row, which had nothing left to cover.
+
+The deck allows M7 wires of at most 0.64 um, and rule M7.W.3 also bars
+widths that are an even multiple of 32 nm, so 0.608 um is the widest legal
+strap. Run E's grid breaks the same rule. Flat timing of run F passed
+(setup +5.4 ps at SS, hold +8.0 ps at FF).
+
+The last attempt kept to the rule, with 0.64-um straps over the partition
+at denser pitches, on run F's placement:
+
+=========== ======== ======= =======
+Pitch (um)  Offset   VDD     VSS
+=========== ======== ======= =======
+2.7         1.0      1.50%   1.78%
+2.7         0.5      1.66%   1.63%
+1.98        0.0      1.45%   1.56%
+1.98        0.5      1.54%   1.41%
+1.8         0.0      1.50%   1.50%
+1.8         0.5      1.61%   1.36%
+=========== ======== ======= =======
+
+No legal width and pitch came clearly under 1.5% on both rails, and the
+0.608-um straps that the rule allows carry less metal still. Straps at a
+1.35-um pitch had already blocked the top's M7 routes over the partition in
+an earlier run (a clock net 260 um around it). The flow therefore keeps the
+0.544-um straps at 2.7 um and offset 1.0, as in run 2026-12-25-clean, and
+the miss stands in ``signoff/pending`` after these three attempts: wider
+straps, denser straps, and the widest legal straps at a denser pitch.
+
+The M6 supply pins of the synthesis partition carry the largest share of
+the drop (0.79% with M6 at no resistance). Wider M6 supply straps inside
+that partition are the fix that remains, and need the partition rebuilt.
+None of the grids above was checked against the drop of a copy of the
+partition fed over its whole area, because the analysis takes a hardened
+partition only as its pins.

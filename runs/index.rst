@@ -41,7 +41,7 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-clean                fbr_top   ECO, GDS     +20.4      0            +7.7    none       0     1,878        2026-12-25-clean
 2026-12-25-top-timing D         fbr_top   ECO          +19.57     0            +15.77  none       0     1,977        2026-12-25-top-timing
 2026-12-25-grid E               fbr_top   route        -12.57     -20.06       +18.51  none       0     1,984        2026-12-25-grid
-2026-12-25-grid F               fbr_top   route        +13.80     0            +13.94  none       0     1,975        2026-12-25-grid
+2026-12-25-grid F               fbr_top   ECO, GDS     +13.80     0            +13.94  none       0     1,975        2026-12-25-grid
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
