@@ -11,11 +11,11 @@ structure in the specification (Dewas-FBR specification).
 Every measured figure below names the run that it comes from, and comes
 from the reports of ``make handoff`` (section Hand-off files) of that run.
 
-.. figure:: ../runs/2026-12-25-clean/fbr_top_gds.png
+.. figure:: ../runs/2026-12-25-release/fbr_top_gds.png
    :width: 100%
 
    The routed block drawn from its GDS up to M4, with the partitions' own
-   cells and wires and the memories in red (run 2026-12-25-clean).
+   cells and wires and the memories in red (run 2026-12-25-release).
 
 Placement
 ---------
@@ -69,9 +69,9 @@ its arcs, so a chip-level timing run with that view needs no extra latency.
 ======== ========== ========== ========== ========== ====================
 Corner   Earliest   Mean       Latest     Spread     Run
 ======== ========== ========== ========== ========== ====================
-SS       518.2 ps   557.7 ps   593.0 ps   74.8 ps    2026-12-25-clean
-TT       399.3 ps   422.3 ps   449.2 ps   49.9 ps    2026-12-25-clean
-FF       329.6 ps   344.1 ps   370.3 ps   40.7 ps    2026-12-25-clean
+SS       539.1 ps   568.5 ps   602.9 ps   63.7 ps    2026-12-25-release
+TT       410.2 ps   431.9 ps   465.2 ps   55.0 ps    2026-12-25-release
+FF       328.2 ps   352.8 ps   388.2 ps   60.0 ps    2026-12-25-release
 ======== ========== ========== ========== ========== ====================
 
 The figures are over all 20,119 register and memory clock pins of a copy.
@@ -128,8 +128,8 @@ shifts on the rising edge of ``clk``.
 ========= ================ ========== ============ ============ ====================
 Chains    Flops            Band       Top          Synthesis    Run
 ========= ================ ========== ============ ============ ====================
-0         2,508            1,532      261          715          2026-12-25-clean
-1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-25-clean
+0         2,508            1,532      261          715          2026-12-25-release
+1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-25-release
 ========= ================ ========== ============ ============ ====================
 
 Shift at 100 MHz (10 ns), the period of mode shift. A full load of the
@@ -200,12 +200,12 @@ The figures below come from the reports of ``make handoff``.
 =============================== ============================================== ====================
 Figure                          Value                                          Run
 =============================== ============================================== ====================
-Flat setup slack, func at SS    -79.9 ps, 3 of 41,388 endpoints negative       2026-12-25-clean
-Flat hold slack, func at FF     +7.7 ps                                        2026-12-25-clean
-Flat hold slack, shift at FF    +21.6 ps                                       2026-12-25-clean
-Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-25-clean
-Static drop, fbr_synth          VDD 0.58%, VSS 0.59%, at history banks 2, 1    2026-12-25-clean
-Static drop, fbr_top            VDD 1.49%, VSS 1.81%, at ``u_synth``           2026-12-25-clean
+Flat setup slack, func at SS    +5.4 ps, 0 of 41,388 endpoints negative        2026-12-25-release
+Flat hold slack, func at FF     +8.0 ps                                        2026-12-25-release
+Flat hold slack, shift at FF    +23.3 ps                                       2026-12-25-release
+Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-25-release
+Static drop, fbr_synth          VDD 0.58%, VSS 0.59%, at history banks 2, 1    2026-12-25-release
+Static drop, fbr_top            VDD 1.49%, VSS 1.81%, at ``u_synth``           2026-12-25-release
 =============================== ============================================== ====================
 
 Standard-cell power at TT, from the bench's runs on the final netlists with
@@ -225,7 +225,9 @@ whole copy   91.92 mW     2.86 mW      2026-12-25-clean
 In mode shift the flat run times only 717 endpoints: OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1, so the
 registers behind the gates are timed in mode shift only by each level's
-sign-off. The block is not signed off in run 2026-12-25-clean, and its
-open items are listed in ``signoff/pending``. The flat setup miss has a fix
-in the top's placement that was routed and timed on the top alone after
-that run (flat setup +5.4 ps), but not yet in a clean ``make signoff``.
+sign-off. The block is not signed off in run 2026-12-25-release: the
+top's static drop on VSS misses its share at the synthesis partition, and
+the sign-off command's well check stays open, as listed in
+``signoff/pending``. Setup and hold of paths that touch a memory are
+estimates, because the memory models have a typical view only, and so are
+the drop and power figures, whose memory power is an assumed figure.

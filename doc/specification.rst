@@ -265,16 +265,16 @@ The clock arrival at SS, in ps:
 =================================== ========== ========== ========== ====================
 Sinks                               Earliest   Mean       Latest     Run
 =================================== ========== ========== ========== ====================
-fbr_band, from its own clock pin    230.6      241.3      264.8      2026-12-25-clean
-fbr_synth, from its own clock pin   238.4      259.3      292.1      2026-12-25-clean
-top's registers, from ``clk``       539.3      575.7      592.5      2026-12-25-clean
-bands' registers, from ``clk``      539.9      551.1 to   593.0      2026-12-25-clean
-                                               568.0
-synthesis registers, from ``clk``   518.2      540.2      575.5      2026-12-25-clean
+fbr_band, from its own clock pin    230.6      241.3      264.8      2026-12-25-release
+fbr_synth, from its own clock pin   238.4      259.3      292.1      2026-12-25-release
+top's registers, from ``clk``       552.7      584.7      600.2      2026-12-25-release
+bands' registers, from ``clk``      549.8      561.1 to   602.9      2026-12-25-release
+                                               577.9
+synthesis registers, from ``clk``   539.1      561.1      596.4      2026-12-25-release
 =================================== ========== ========== ========== ====================
 
-The means of the levels lie within about 36 ps of each other, and the
-spread over all 20,119 register and memory clock pins is 74.8 ps at SS,
+The means of the levels lie within about 24 ps of each other, and the
+spread over all 20,119 register and memory clock pins is 63.7 ps at SS,
 within the 100-ps limit above. The insertion delay at the ``clk`` pin that a
 chip's tree balances is given in the integration notes (Dewas-FBR
 integration notes, section Clock).
@@ -438,29 +438,31 @@ port groups, in ps:
 =========== ======= ============ ======= ======== ====================
 Partition   Side    Ports        Top     Budget   Run
 =========== ======= ============ ======= ======== ====================
-fbr_band    input   ``smp_*``    338.8   250      2026-12-25-clean
-fbr_band    input   ``cfg_*``    600.8   250      2026-12-25-clean
-fbr_band    output  ``sub_*``    269.0   300      2026-12-25-clean
-fbr_band    output  ``cfg_*``    671.1   300      2026-12-25-clean
-fbr_synth   input   ``sub*``     259.1   250      2026-12-25-clean
-fbr_synth   input   ``cfg_*``    377.2   250      2026-12-25-clean
-fbr_synth   output  ``syn_*``    552.0   250      2026-12-25-clean
-fbr_synth   output  ``cfg_*``    633.0   250      2026-12-25-clean
+fbr_band    input   ``smp_*``    367.9   250      2026-12-25-release
+fbr_band    input   ``cfg_*``    590.7   250      2026-12-25-release
+fbr_band    output  ``sub_*``    295.6   300      2026-12-25-release
+fbr_band    output  ``cfg_*``    652.3   300      2026-12-25-release
+fbr_synth   input   ``sub*``     331.9   250      2026-12-25-release
+fbr_synth   input   ``cfg_*``    431.5   250      2026-12-25-release
+fbr_synth   output  ``syn_*``    555.4   250      2026-12-25-release
+fbr_synth   output  ``cfg_*``    669.0   250      2026-12-25-release
 =========== ======= ============ ======= ======== ====================
 
 The top takes more than its planned 150 ps on most groups. The bands'
 configuration and control inputs (``cfg_*``, ``band_en``, ``coef_set``,
-``gain_profile``, ``smp_first``, 339 to 647 ps in run 2026-12-25-clean) come
+``gain_profile``, ``smp_first``, 368 to 591 ps in run 2026-12-25-release) come
 from the top's decoder and frame timer, which feed all four bands and lie up
 to about 300 um from band 3, well beyond the 100-um wire assumed above. The
 configuration handshakes back to the decoder (``cfg_ready``, ``cfg_done``)
 cross the same distance, which is why the decoder registers ``cfg_done``.
 Most of these paths still meet setup in the assembled design, because a
 registered port uses far less than its share inside the partition. A hold
-buffer (HB4xp67) right behind a partition's pin is the exception: behind the
-slow edge of the top's wire it takes 420 ps instead of 114 ps, and band 3's
-``coef_set[0]`` misses setup by 79.9 ps in flat timing (run
-2026-12-25-clean). The budgets are therefore kept as the partitions'
+buffer (HB4xp67) right behind a partition's pin was the exception: behind the
+slow edge of the top's wire it took 420 ps, and band 3's ``coef_set[0]``
+missed setup by 79.9 ps in flat timing (run 2026-12-25-clean). The top now
+drives every partition input whose driver stands more than 30 um away from
+a buffer beside the pin, and flat timing meets setup with 5.4 ps to spare
+(run 2026-12-25-release). The budgets are therefore kept as the partitions'
 constraints, and the assembled design is judged by its flat timing, in
 which a partition that used its whole share would fail.
 
@@ -527,9 +529,9 @@ The drop at the sign-off workload:
 =========== ================== ================== ========== ====================
 Level       VDD                VSS                Limit      Run
 =========== ================== ================== ========== ====================
-fbr_band    0.54%              0.59%              1.0%       2026-12-25-clean
-fbr_synth   0.58%              0.59%              1.0%       2026-12-25-clean
-fbr_top     1.49%              1.81%              1.5%       2026-12-25-clean
+fbr_band    0.54%              0.59%              1.0%       2026-12-25-release
+fbr_synth   0.58%              0.59%              1.0%       2026-12-25-release
+fbr_top     1.49%              1.81%              1.5%       2026-12-25-release
 =========== ================== ================== ========== ====================
 
 The top's worst drop is at the synthesis partition, whose 48.4 mW reach

@@ -224,15 +224,16 @@ from a simulation without cell delays, so glitch power is left out. The scan
 simulation checks connectivity, order and polarity, not shift timing, which
 the sign-off times in mode shift.
 
-Results of the clean run
-------------------------
+Results of the release run
+--------------------------
 
-On the final netlists of run 2026-12-25-clean, scan shift passed every
+On the final netlists of run 2026-12-25-release, scan shift passed every
 chain of both partitions and of the assembled design, from two initial
-states each, and the SLVT share was 21.1%. Flat timing missed setup by
-79.9 ps at SS in mode func on three band inputs and met hold (+7.7 ps at
-FF), and the clock spread over the flat design was 74.8 ps at SS and 40.7
-ps at FF, against 100 ps. The run record gives the paths, and ``signoff/pending`` lists each miss.
+states each, and the SLVT share was 21.0%. Flat timing met setup at SS in
+mode func (+5.4 ps) and hold at SS and FF in both modes (+8.0 ps at FF in
+mode func), and the clock spread over the flat design was 63.7 ps at SS
+and 60.0 ps at FF, against 100 ps. The run record gives the figures, and
+``signoff/pending`` lists what stays open.
 
 What is not covered
 -------------------

@@ -32,17 +32,17 @@ fbr_synth,wire_length_um,279220
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2
-fbr_top,cell_area_um2,1764.03
+fbr_top,cell_area_um2,1864.1
 fbr_top,core_area_um2,73228.5
 fbr_top,die_area_um2,74539.6
 fbr_top,excepted_endpoints,1032
 fbr_top,exceptions,10
-fbr_top,hold_slack_ns,0.00772
+fbr_top,hold_slack_ns,0.015595
 fbr_top,max_delays_ns,0.888
 fbr_top,multicycles,3
 fbr_top,period_ns,0.888
-fbr_top,power_mw,105.015
-fbr_top,setup_slack_ns,0.020373
+fbr_top,power_mw,105.088
+fbr_top,setup_slack_ns,0.019573
 fbr_top,synth_cells,9597
 fbr_top,timed_endpoints,9802
-fbr_top,wire_length_um,127423
+fbr_top,wire_length_um,129669

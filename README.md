@@ -9,50 +9,66 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-25-clean/fbr_top_gds.png)
+![Routed top level](runs/2026-12-25-release/fbr_top_gds.png)
 
 *Routed top level drawn from its merged GDS, with the partitions' own cells
 and wires: the four band partitions along the south edge and the synthesis
-partition above them, memories outlined in red (run 2026-12-25-clean).*
+partition above them, memories outlined in red (run 2026-12-25-release).*
 
 ## Status
 
-The design is **not signed off**. Run 2026-12-25-clean rebuilt every level
-in a fresh clone and ran `make signoff` at commit 2b295ed (the partitions'
-stages started at commit b4e0973, whose partition inputs are the same, see
-the run's record). Both partitions pass sign-off (`SIGNOFF PASS`, and
-`SIGNOFF PASS` with `--release`), recorded in `runs/signoff.csv`. The top
-fails on one check: static drop on VSS is 1.81% against 1.5% at the
-synthesis partition. Its `lvs` well check stays open on a fault of the
-sign-off command, which does not count the partitions' own taps at the top;
-`make wells` stands in for it. Flat timing of the assembled design misses
-setup by 79.9 ps on three band inputs. Both misses stand in
-`signoff/pending` with their causes. After that run, the top's placement
-gives each far partition input a buffer beside its pin (commit 9cc9290), and
-flat timing of the top rebuilt alone against the same partitions then
-passes (setup +5.4 ps, run 2026-12-25-top-timing); a clean `make signoff`
-with that change has not been run. Release 1.0 is not made, because these
-misses have not had the three attempts that would let them stand.
+Release 1.0 is made from commit 747af58, in run 2026-12-25-release: `make
+signoff` rebuilt every level in a fresh clone with an empty `build/`, and
+`signoff run --release` ran at every level on the same files. The run's
+record is `runs/2026-12-25-release.rst`, and `runs/signoff.csv` holds its
+figures.
+
+The design is **not signed off**. Both partitions pass sign-off and the
+release bars (`SIGNOFF PASS`). The top ends `SIGNOFF OPEN`: every check
+passes except two, which stand in `signoff/pending`:
+
+- Static drop on VSS is 1.81% against the top's 1.5% at the synthesis
+  partition (VDD 1.49%). The analysis feeds that partition's 48.4 mW into
+  the middle of its 0.288-um M6 supply pins, which carry most of the drop.
+  Three attempts on the top's M7 straps missed (run 2026-12-25-grid): wider
+  straps break the deck's 0.64-um limit on M7, denser ones block the top's
+  routes over the partition, and the widest legal straps at a denser pitch
+  still drop about 1.5%. Wider M6 supply straps inside the synthesis
+  partition remain to be tried, and need that partition rebuilt.
+- The `lvs` well check is a fault of the sign-off command, which does not
+  count the partitions' own taps at the top. `make wells` stands in for it
+  and passes on all 1,384 n-wells of the merged GDS.
+
+The top's `--release` run fails on these two items, because the release
+bars allow no open item. Every check of the assembled design that the
+project runs itself passes: flat timing in both modes at SS and FF, skew
+through the hierarchy, SLVT share, scan shift, four-state reset, idle power,
+the routed floorplan checks and the well taps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top FAIL (ir) | 2026-12-25-clean |
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.0 ps, synthesis +4.8 ps, top +20.4 ps; flat -79.9 ps | 2026-12-25-clean |
-| Hold at SS and FF, routed | slack at least 0 | band +4.0 ps, synthesis +8.0 ps, top +7.7 ps; flat +7.7 ps | 2026-12-25-clean |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (ir, lvs) | 2026-12-25-release |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.0 ps, synthesis +4.8 ps, top +19.6 ps; flat +5.4 ps | 2026-12-25-release |
+| Hold at SS and FF, routed | slack at least 0 | band +4.0 ps, synthesis +8.0 ps, top +15.6 ps; flat +8.0 ps | 2026-12-25-release |
 | Output samples per cycle | 2.0 | 2.000 | bench `workload` |
 | Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
 | Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | 21.1% over all levels, bands counted four times | 2026-12-25-clean |
-| Skew through the hierarchy | 100 ps | 74.8 ps at SS, 40.7 ps at FF | 2026-12-25-clean |
-| Clock slew at typical | 60 ps | band 37.4 ps, synthesis 31.0 ps, top 45.2 ps | 2026-12-25-clean |
-| Idle power ratio | at most 15% | 3.12% (idle 2.86 mW against workload 91.9 mW of standard cells at typical) | 2026-12-25-clean |
-| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.58/0.59%, top 1.49/1.81% (VDD/VSS) | 2026-12-25-clean |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-25-clean |
+| SLVT share | at most 25% of cells | 21.0% over all levels, bands counted four times | 2026-12-25-release |
+| Skew through the hierarchy | 100 ps | 63.7 ps at SS, 60.0 ps at FF | 2026-12-25-release |
+| Clock slew at typical | 60 ps | band 37.4 ps, synthesis 31.0 ps, top 47.5 ps | 2026-12-25-release |
+| Idle power ratio | at most 15% | 3.14% (idle 2.89 mW against workload 92.0 mW of standard cells at typical) | 2026-12-25-release |
+| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.58/0.59%, top 1.49/1.81% (VDD/VSS) | 2026-12-25-release |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-25-release |
+
+Setup and hold of paths that touch a memory are estimates, because the
+kit's memory models have a typical view only, and so are the drop figures,
+whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-25-clean.rst`, `runs/2026-12-25-top-timing.rst`,
+run records `runs/2026-12-25-release.rst`, `runs/2026-12-25-grid.rst`,
+`runs/2026-12-25-clean.rst`, `runs/2026-12-25-top-timing.rst`,
 `runs/2026-12-25-closure.rst`, `runs/2026-12-25-synth-closure.rst` and
 `runs/2026-12-25-eco-stage.rst` give the causes and fixes, and `runs/index.rst` the table of runs. Every finding
 of the design review (doc/design_review.rst) has a fix and a test or run.
