@@ -215,11 +215,11 @@ figure of 1.5 or 3 mW each):
 ============ ============ ============ ====================
 Level        Workload     Idle         Run
 ============ ============ ============ ====================
-top's own    9.03 mW      1.57 mW      2026-12-25-clean
-each band    10.01 to     0.08 mW      2026-12-25-clean
+top's own    9.12 mW      1.60 mW      2026-12-25-release
+each band    10.01 to     0.08 mW      2026-12-25-release
              10.04 mW
-fbr_synth    42.78 mW     0.97 mW      2026-12-25-clean
-whole copy   91.92 mW     2.86 mW      2026-12-25-clean
+fbr_synth    42.78 mW     0.97 mW      2026-12-25-release
+whole copy   92.01 mW     2.89 mW      2026-12-25-release
 ============ ============ ============ ====================
 
 In mode shift the flat run times only 717 endpoints: OpenSTA passes no

@@ -42,6 +42,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-top-timing D         fbr_top   ECO          +19.57     0            +15.77  none       0     1,977        2026-12-25-top-timing
 2026-12-25-grid E               fbr_top   route        -12.57     -20.06       +18.51  none       0     1,984        2026-12-25-grid
 2026-12-25-grid F               fbr_top   ECO, GDS     +13.80     0            +13.94  none       0     1,975        2026-12-25-grid
+2026-12-25-release              fbr_band  ECO, GDS     +22.0      0            +4.0    none       0     3,554        2026-12-25-release
+2026-12-25-release              fbr_synth ECO, GDS     +4.8       0            +8.0    none       0     10,725       2026-12-25-release
+2026-12-25-release              fbr_top   ECO, GDS     +19.6      0            +15.6   none       0     1,978        2026-12-25-release
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
