@@ -6,8 +6,8 @@ synthesis partition::
 
     fail drop/VSS: 1.8096 % (at most 1.5), 12.7 mV at u_synth (192.726, 139.833)
 
-These runs found where the drop arises and changed the top's grid over that
-partition. They were judged with the flow's own drop analysis
+These runs found where the drop arises and tried three changes of the top's
+grid over that partition. They were judged with the flow's own drop analysis
 (``flow/fbr_top/drop.tcl``, which gives the same 1.81% on that run's grid),
 on the placed top of run 2026-12-25-clean with its grid torn up
 (``pdngen -ripup``) and built again, so that only the grid differs. The
