@@ -89,7 +89,21 @@ foreach group $pin_groups {
   lassign $group edge span ports
   set_io_pin_constraint -region $edge:[join $span -] -pin_names $ports
 }
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+
+# Keep the side pins off the rows of the M6 supply straps
+# M6 may not bend, so a pin in a strap's row could leave the edge only
+# through M5 jogs in front of the west memories.
+set exclusions {}
+if {"M6" in $strap_layers} {
+  set half_pitch [expr {$m6_strap_pitch / 2}]
+  set keep_out [expr {$m6_strap_width / 2 + 0.1}]
+  for {set centre [expr {$core_margin + $m6_strap_offset}]} {$centre < $core_top} \
+      {set centre [expr {$centre + $half_pitch}]} {
+    set span [format %.3f-%.3f [expr {$centre - $keep_out}] [expr {$centre + $keep_out}]]
+    lappend exclusions -exclude left:$span -exclude right:$span
+  }
+}
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$exclusions
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -105,7 +119,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 if {"M6" in $strap_layers} {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset $m6_strap_offset
   add_pdn_connect -grid core -layers {M5 M6}
 }
 

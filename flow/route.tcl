@@ -24,6 +24,13 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Bar the cells that the earlier stages bar
+# This session reads the libraries afresh, and without the list hold repair
+# took HB4xp67 delay cells (572 in the band partition of release 1.0). One
+# behind the band's coef_set input took 420 ps at SS and broke setup in
+# flat timing, where the partition's budget had hidden it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
 # Route globally and stop on overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25

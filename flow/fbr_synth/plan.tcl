@@ -40,6 +40,19 @@ set top_layer M6
 set strap_layers {M5 M6}
 set supply_pin_layer M6
 
+# Lay the M6 straps, which are the supply pins, at the widest legal width
+# The top feeds this partition's current through these pins, and at 0.288 um
+# and a 5.4-um pitch they carried over half of the top's VSS drop. 0.608 um
+# is the widest that the deck allows (at most 0.64 um, and not an even
+# multiple of 32 nm). VDD and VSS alternate every 21 M6 tracks (1.344 um),
+# each centred on a track, so that their edges fall on the 32-nm grid.
+# Global routing used 3% of M6, so the straps take no tracks that the
+# signals need.
+set m6_strap_width 0.608
+set m6_strap_pitch 2.688
+set m6_strap_spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}]
+set m6_strap_offset 0.536
+
 # Halve the M5 strap pitch over the memories
 # The history banks draw 9 mA each through their M4 pins, and with the core
 # pitch alone bank 2 dropped 1.01% of VDD.
