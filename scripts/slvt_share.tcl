@@ -1,4 +1,4 @@
-# SLVT share of the standard cells over all levels
+# SLVT share of the standard cells by level
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -53,8 +53,12 @@ dict for {level path} $databases {
     incr count($level,$flavour)
   }
   set total [expr {$count($level,R) + $count($level,L) + $count($level,SL)}]
+  if {!$total} {
+    stop "$level: no standard cells found in $path"
+  }
+  set level_share($level) [expr {100.0 * $count($level,SL) / $total}]
   puts [format "slvt: %-9s %7d cells, %6d SLVT (%.1f%%) from %s" $level $total \
-    $count($level,SL) [expr {100.0 * $count($level,SL) / max($total, 1)}] $path]
+    $count($level,SL) $level_share($level) $path]
   odb::dbDatabase_destroy $db
 }
 
@@ -77,14 +81,19 @@ foreach entry [lsort [dict keys $left_out]] {
   puts [format "slvt: left out %-40s %6d" $entry [dict get $left_out $entry]]
 }
 
-# Judge the share
-if {!$total} {
-  stop "no standard cells found"
+# Judge each level, which is handed over on its own, then the assembled design
+set passed 1
+foreach level {fbr_band fbr_synth fbr_top} {
+  set level_passed [expr {$level_share($level) <= $limit}]
+  puts [format "%-4s  slvt_share %-9s %.1f%% (%d of %d cells), limit %.0f%%" \
+    [expr {$level_passed ? "PASS" : "FAIL"}] $level $level_share($level) $count($level,SL) \
+    [expr {$count($level,R) + $count($level,L) + $count($level,SL)}] $limit]
+  set passed [expr {$passed && $level_passed}]
 }
 set share [expr {100.0 * $slvt / $total}]
-set passed [expr {$share <= $limit}]
+set design_passed [expr {$share <= $limit}]
 puts [format "%-4s  slvt_share  %.1f%% (%d of %d cells, bands counted 4 times), limit %.0f%%" \
-  [expr {$passed ? "PASS" : "FAIL"}] $share $slvt $total $limit]
-if {!$passed} {
+  [expr {$design_passed ? "PASS" : "FAIL"}] $share $slvt $total $limit]
+if {!$passed || !$design_passed} {
   exit 1
 }
