@@ -212,6 +212,27 @@ the input register (1), the longest alignment delay (16) and the band's
 input stage, so that a band's first frame after its enable holds only
 samples taken after the packet.
 
+Writes to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+You do not see this bus at the ports, but its timing rule constrains the
+decoder. A coefficient or gain write reaches its partition over one bus that
+the four bands and the synthesis partition share (``cfg_sel``, a 7-bit
+``cfg_addr`` and a 64-bit ``cfg_data``), with a ``cfg_valid`` and a
+``cfg_ready`` for each partition. The decoder loads the bus with the packet's
+last data word, raises the partition's ``cfg_valid`` one edge later, and
+holds the bus until the partition takes the write. The top's SDC times the
+bus over two cycles on that basis.
+
+A partition takes every write at the first edge at which its ``cfg_valid``
+is high, so ``cfg_valid`` is never high for a second edge. A partition
+lowers ``cfg_ready`` only when it takes a write, and raises it again at the
+latest at the edge at which the decoder takes its ``cfg_done``. Its clock
+gate stays open up to that edge, and the decoder offers the next write only
+after it. The gate of a write passes the first edge at which ``cfg_valid`` is
+high, and after a reset every gate passes the first edge at which the
+partitions run normally, which raises ``cfg_ready``.
+
 Drain
 -----
 

@@ -547,8 +547,10 @@ GDS (run 2026-12-25-full-pass) asked for two last changes, which are in: the
 root gates' enables are registered beside the gates (design review C7), and
 the transforms' delay lines are packed (C8). A later change needs a reason
 from a report, a review finding or a failing test, and the run or finding
-that asked for it is named in its record. Design review C1 is still open and
-is such a reason.
+that asked for it is named in its record. Design review C1 (one phase bit
+for all bands) was such a reason, and its fix came with the first changes
+after the freeze (commit ccafd98), with the bench run ``align`` that covers
+it.
 
 The die is 385.776 x 193.22 um (74,540 um2). The band partition is
 75.6 x 75.6 um and the synthesis partition 231.66 x 90.18 um. Their

@@ -93,16 +93,67 @@ which ``tb/run.sh`` binds into the bench. The top's functional SDC times
 over two cycles (section "Configuration writes to the partitions"), and a
 multicycle path inside one clock needs a proof or a testbench assertion. Just
 before every edge of every run, the check reads ``cfg_valid`` and the bus at
-the ports of ``u_band0`` to ``u_band3`` and ``u_synth``, and fails the run
-when a partition's ``cfg_valid`` is high and the bus differs from that of the
-edge before. Each run prints its count as ``FIGURE cfg_bus_checks`` (128 to
-352). The check was seen to fail at edge 28 of every case on a copy of the
-decoder that loads select and address in state DECIDE again, as before commit
-7b2dbc6. No run holds a ``cfg_valid`` high for a second edge, so the bus's
-hold while ``cfg_valid`` stays high is asserted but never exercised. The check
-is not in ``tb/fbr_tb.sv``, because ``signoff``'s design check forbids the
-bench's own files to reach inside ``dut``, so ``signoff``'s own bench runs do
-not make it.
+the ports of ``u_band0`` to ``u_band3`` and ``u_synth``. It fails the run in
+three cases:
+
+* a partition's ``cfg_valid`` is high and the bus differs from that of the
+  edge before,
+* a partition's ``cfg_valid`` is high at two edges in a row, which the design
+  never does (interface document, section Writes to the partitions),
+* the run ends with no edge checked.
+
+Each run prints its count as ``FIGURE cfg_bus_checks``, from 128 to 352 over
+the 39 runs of ``make bench``.
+
+Only ``make bench`` runs this check, so it covers the RTL and no netlist.
+``signoff``'s design check refuses every ``bind`` in a bench file and every
+name under ``dut``, at every level (item ``bench/inside``). It refused the
+check bound to the ports of ``fbr_band`` and ``fbr_synth`` in the top's
+bench, and at the band level, where the top's RTL is bench code, it refused
+both a ``bind`` to the decoder's ports and a module that reads the top's nets
+(``dut.part_cfg_sel`` and the like). The bench files in the design files of
+the three levels are therefore unchanged.
+
+The check was seen to fail on three copies of the RTL, each made with
+``sed`` in a folder outside the checkout and built with the sources of
+``tb/run.sh``, the copy in place of its original:
+
+================================================= ================== ==============================
+Copy                                              Runs               First failure
+================================================= ================== ==============================
+Decoder that loads select and address in state    every case         bus change, cycle 28
+DECIDE, as before commit 7b2dbc6
+Band configuration port whose ``cfg_ready`` is    config, workload   held ``cfg_valid``, cycle 19
+high only while ``cfg_valid`` is high
+Decoder that never raises a ``cfg_valid``         config             no edge checked, at the end
+================================================= ================== ==============================
+
+The failure lines were these (the first shortened):
+
+.. code-block:: text
+
+   BENCH FAIL cycle 28: cfg bus at u_band0 changed in the cycle before an edge with cfg_valid high (...)
+   BENCH FAIL cycle 19: cfg_valid of u_band0 high for a second edge, so the partition did not take the write at once
+   BENCH FAIL cfg bus check saw no edge with a partition's cfg_valid high
+
+The third run had already failed at cycle 1655 on ``wb_valid``, and the second
+copy also fails every case later on a timed acknowledge when it is built
+without the check.
+
+The first copy, for example, was made and run with:
+
+.. code-block:: sh
+
+   sed 's/state_q == DATA && take && words_left_q == 4'"'"'d1 && packet_type ==/state_q == DECIDE \&\& packet_type ==/' \
+     rtl/top/fbr_top_decoder.sv > $COPY/fbr_top_decoder.sv
+   verilator --binary --timing -Wno-fatal -j 2 --top-module fbr_tb --Mdir $COPY/obj -o fbr_tb \
+     rtl/fbr_pkg.sv rtl/common/*.sv rtl/macros/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     rtl/band/*.sv rtl/synth/*.sv $(ls rtl/top/*.sv | grep -v fbr_top_decoder.sv) \
+     $COPY/fbr_top_decoder.sv tb/fbr_tb.sv tb/fbr_tb_cfg_bus.sv
+   $COPY/obj/fbr_tb +test=config +period_ns=0.888
+
+CI does not build these copies.
 
 Every run with a delay follows the rule for delays in the interface document
 (section Frame boundaries). The impulse, enable, reset, profile and
@@ -238,7 +289,9 @@ and 60.0 ps at FF, against 100 ps. The run record gives the figures, and
 What is not covered
 -------------------
 
-The four-state simulation checks only the control outputs, because the
+The partition write bus check runs on the RTL only, in ``make bench``
+(section Bench runs), so no netlist run checks the two-cycle rule. The
+four-state simulation checks only the control outputs, because the
 memories start unknown. Bands 1 to 3 stay gated after reset there. The
 bench does not check the edges of band-write acknowledges, and it presents
 no word that could still wait in the input buffer when a reset begins.

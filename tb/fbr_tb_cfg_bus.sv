@@ -14,7 +14,6 @@ module fbr_tb_cfg_bus;
   logic [BUS_BITS-1:0] bus [PARTS];
   logic [BUS_BITS-1:0] bus_q [PARTS];
   int checks = 0;
-  int held_checks = 0;
 
   // cfg_valid, then {cfg_sel, cfg_addr, cfg_data}, bands 0 to 3 and the synthesis partition
   task automatic sample();
@@ -33,7 +32,9 @@ module fbr_tb_cfg_bus;
 
   // Check edge n against the bus just before edge n - 1
   // The two-cycle path of the top's SDC holds only while a partition's
-  // cfg_valid finds the bus as it was one edge earlier.
+  // cfg_valid finds the bus as it was one edge earlier. The decoder raises
+  // cfg_valid only when the partition is ready, so a second edge with the same
+  // cfg_valid high is a failure too.
   task automatic check(input int n);
     sample();
     if (n >= FIRST_EDGE && |valid) begin
@@ -51,10 +52,15 @@ module fbr_tb_cfg_bus;
           $finish;
         end
       end
-      checks++;
-      if (|(valid & valid_q)) begin
-        held_checks++;
+      for (int p = 0; p < PARTS; p++) begin
+        if (valid[p] && valid_q[p]) begin
+          $display("BENCH FAIL cycle %0d: cfg_valid of %s high for a second edge, so the partition did not take the write at once",
+                   n, part_name(p));
+          fbr_tb.failed = 1'b1;
+          $finish;
+        end
       end
+      checks++;
     end
     bus_q = bus;
     valid_q = valid;
@@ -70,15 +76,18 @@ module fbr_tb_cfg_bus;
     end
   end
 
-  // Report the counts
+  // Report the count, and fail a run in which no write was checked
   final begin
     $display("FIGURE cfg_bus_checks %0d", checks);
-    $display("FIGURE cfg_bus_held_checks %0d", held_checks);
+    if (checks == 0) begin
+      $display("BENCH FAIL cfg bus check saw no edge with a partition's cfg_valid high");
+    end
   end
 
 endmodule
 
 // Bind the check from its own file
-// signoff's bench rules forbid the bench's own files to reach inside dut, so
-// tb/run.sh adds this file and signoff's bench runs leave it out.
+// signoff's design check refuses every bind and every name under dut in a bench
+// file, at every level, so tb/run.sh adds this file and signoff's bench runs
+// leave it out.
 bind fbr_tb fbr_tb_cfg_bus u_cfg_bus ();
