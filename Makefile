@@ -7,7 +7,7 @@ LEVELS := fbr_band fbr_synth fbr_top
 PARTITIONS := fbr_band fbr_synth
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all model-test cases bench partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
+.PHONY: all model-test cases bench formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
   $(addprefix signoff-,$(LEVELS)) signoff-scripts \
   flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells handoff gds-picture clean
@@ -22,6 +22,18 @@ cases:
 
 bench: cases
 	bash tb/run.sh
+
+# Partition write bus rule, proved on the decoder
+# sby's exit code covers a failed, undecided or timed-out task, and the status
+# files are read as well, so that a task that never ran also fails.
+FORMAL_DIR := build/formal
+formal:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -j 2 --prefix $(FORMAL_DIR)/cfg_bus formal/cfg_bus.sby
+	for task in prove cover; do \
+	  grep -q '^PASS ' $(FORMAL_DIR)/cfg_bus_$$task/status || { echo "FORMAL FAIL cfg_bus $$task"; exit 1; }; \
+	  echo "FORMAL PASS cfg_bus $$task"; \
+	done
 
 # Partitions, through placement
 partitions: fbr_band fbr_synth
@@ -62,7 +74,7 @@ layout-checks: place
 	$(MAKE) early
 
 # Everything that CI runs; with -j the sign-off checks and the layout run side by side
-ci: model-test bench ci-signoff layout-checks
+ci: model-test bench formal ci-signoff layout-checks
 
 # Every level to GDS, partitions first
 # The top's views are written in a make run of their own, because the top's

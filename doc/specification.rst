@@ -466,6 +466,15 @@ a buffer beside the pin, and flat timing meets setup with 5.4 ps to spare
 constraints, and the assembled design is judged by its flat timing, in
 which a partition that used its whole share would fail.
 
+The top's SDC times the partition write bus (``cfg_sel``, ``cfg_addr`` and
+``cfg_data``) over two cycles, because the decoder loads it one edge before
+it raises a partition's ``cfg_valid`` and holds it while ``cfg_valid`` is
+high (Dewas-FBR interface, section Writes to the partitions). An SBY proof
+of the decoder with ABC's PDR shows this for every input sequence in about
+2 s, but not that each partition takes a write only at an edge with its
+``cfg_valid`` high, which depends on the partitions and their clock gates
+(Dewas-FBR verification, section Bench runs).
+
 The band-to-synthesis path has four registers for every band: the band's
 gain output register, the top's channel register, the synthesis input
 register and the register after the synthesis partition's first adder. Every

@@ -19,6 +19,8 @@ Command                          What it runs
 ``make model-test``              The model's own test (83 checks, under two seconds)
 ``make bench``                   Regenerates the cases, runs the thirteen runs in Verilator, then
                                  each run again from two random initial states
+``make formal``                  SBY proof of the partition write bus rule on the decoder,
+                                 about 2 seconds
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
 ``make ci-signoff``              ``signoff`` lock, design, bench, coverage and mutants at
                                  every level
@@ -155,6 +157,55 @@ The first copy, for example, was made and run with:
 
 CI does not build these copies.
 
+``make formal`` proves the decoder's part of the rule for every input
+sequence, which the bench cannot. ``formal/cfg_bus.sby`` runs SBY on the
+decoder alone, with every input free, each partition's ``cfg_ready`` and
+``cfg_done`` included. Reset is asserted in the first step and free after
+it. ``fbr_top`` wires the decoder's ``cfg_valid`` outputs and bus straight
+to the partitions' ``cfg_*`` ports, so ``formal/fbr_formal_cfg_bus.sv``
+checks the bus at the decoder. For each of the five partitions, at every
+edge after the first step:
+
+========================== ===================================================================
+Property                   Rule
+========================== ===================================================================
+``bus_loaded_before``      With the partition's ``cfg_valid`` high, the bus equals that of the
+                           edge before, so it was loaded at least one edge earlier
+``bus_held_over_take``     After an edge with ``cfg_valid`` high and reset released, the bus
+                           is unchanged, so it holds over the edge that takes the write
+``valid_reached``,         Covers: ``cfg_valid`` is reached, also with the bus loaded one edge
+``valid_after_load``       before ``cfg_valid`` rises (two for the synthesis partition)
+========================== ===================================================================
+
+ABC's PDR (``abc pdr``) proves all ten assertions in about 2 s, and
+``smtbmc z3`` reaches every cover by step 7. The target fails unless both
+tasks end in PASS, so a counterexample, an undecided proof or the 900-s
+time-out fails it, and CI runs it. k-induction with ``smtbmc z3`` leaves the
+proof undecided at depth 20, because it needs invariants on the decoder's
+state that PDR finds itself. The proof failed, as it must, on the first copy
+in the table above, made with the same ``sed``, and on a copy that loads
+select and address of a coefficient write at the handshake in state
+WRITE_REQUEST. Each was run with the ``[files]`` entry pointed at the copy:
+
+.. code-block:: sh
+
+   sed "s#^rtl/top/fbr_top_decoder.sv#$COPY/fbr_top_decoder.sv#" formal/cfg_bus.sby > $COPY/cfg_bus.sby
+   sby -f -j 2 --prefix $COPY/cfg_bus $COPY/cfg_bus.sby
+
+.. code-block:: text
+
+   failed assertion fbr_formal_cfg_bus.\g_part[0].bus_loaded_before at fbr_formal_cfg_bus.sv:104.9-104.51 step 6
+   failed assertion fbr_formal_cfg_bus.\g_part[0].bus_held_over_take at fbr_formal_cfg_bus.sv:107.9-107.52 step 7
+
+The proof does not show that a partition takes each write at the first edge
+at which its ``cfg_valid`` is high, or takes nothing while it is low,
+because that depends on the partitions and their clock gates. The bench
+check covers the first on the RTL. ``bus_held_over_take`` leaves out reset
+edges, at which the decoder clears select and address. Note that the SDC's
+exception names no endpoint, so it also relaxes each bus register's own
+load-enable feedback in the decoder, which the proof does not cover and
+which must meet one cycle.
+
 Every run with a delay follows the rule for delays in the interface document
 (section Frame boundaries). The impulse, enable, reset, profile and
 fullscale runs changed their delays for it.
@@ -290,8 +341,10 @@ What is not covered
 -------------------
 
 The partition write bus check runs on the RTL only, in ``make bench``
-(section Bench runs), so no netlist run checks the two-cycle rule. The
-four-state simulation checks only the control outputs, because the
-memories start unknown. Bands 1 to 3 stay gated after reset there. The
-bench does not check the edges of band-write acknowledges, and it presents
-no word that could still wait in the input buffer when a reset begins.
+(section Bench runs), and ``make formal`` proves the decoder's part of the
+two-cycle rule on the RTL. No netlist run checks the rule. The proof reaches
+the netlists only through sign-off's comparison of each netlist with its
+RTL. The four-state simulation checks only the control outputs, because the
+memories start unknown. Bands 1 to 3 stay gated after reset there. The bench
+does not check the edges of band-write acknowledges, and it presents no word
+that could still wait in the input buffer when a reset begins.

@@ -65,7 +65,11 @@ set_false_path -hold -from [get_ports rst_n]
 # last data word, one edge before it raises a partition's cfg_valid, and
 # holds them while cfg_valid is high. A partition takes them at the second
 # edge at the earliest, so they are timed over two cycles, with the hold
-# check kept at the launch edge. The testbench asserts this at every edge.
+# check kept at the launch edge. make formal proves this on the decoder, and
+# the testbench asserts it at every edge. Only paths through the partitions'
+# pins get the second cycle, because each register's hold path back into
+# itself must settle in one.
 set part_cfg_registers [get_cells {u_decoder.part_cfg_sel* u_decoder.part_cfg_addr* u_decoder.part_cfg_data*}]
-set_multicycle_path 2 -setup -from $part_cfg_registers
-set_multicycle_path 1 -hold -from $part_cfg_registers
+set part_cfg_pins [get_pins {u_band*/cfg_sel u_band*/cfg_addr* u_band*/cfg_data* u_synth/cfg_sel u_synth/cfg_addr* u_synth/cfg_data*}]
+set_multicycle_path 2 -setup -from $part_cfg_registers -through $part_cfg_pins
+set_multicycle_path 1 -hold -from $part_cfg_registers -through $part_cfg_pins

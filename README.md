@@ -108,11 +108,11 @@ regenerated cases no longer caught.
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its `SIGNOFF PASS` at every level signs the design
 off. It also needs OpenROAD and its standalone timer `sta` (OpenSTA), Yosys
-(with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform, Verilator 5, Icarus Verilog, KLayout with its Python module
-(`$PYTHON_EXE`) and Python 3 with NumPy. The flat timing, skew and idle
-power checks link the levels in `sta`, because OpenROAD's hierarchical link
-left the partitions' port nets without parasitics.
+(with `read_slang`), SBY with Z3, OpenROAD-flow-scripts in `$FLOW_HOME` with
+its ASAP7 platform, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`) and Python 3 with NumPy. The flat timing, skew and
+idle power checks link the levels in `sta`, because OpenROAD's hierarchical
+link left the partitions' port nets without parasitics.
 
 ## Running
 
@@ -123,10 +123,11 @@ make -j 3 ci
 ```
 
 It runs the model's own test, regenerates the bench cases and runs the
-bench, runs `signoff` (lock, design, bench, coverage and mutants) at every
-level, takes every level through placement, checks every placed level
-against its floorplan, and runs `signoff --early` on every placed level.
-From an empty `build/` it takes about 16 minutes on 15 cores.
+bench, proves the partition write bus rule on the decoder, runs `signoff`
+(lock, design, bench, coverage and mutants) at every level, takes every
+level through placement, checks every placed level against its floorplan,
+and runs `signoff --early` on every placed level. From an empty `build/` it
+takes about 16 minutes on 15 cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
 final`), runs `signoff` on each level and the project's own checks of the
@@ -138,6 +139,7 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | Command | Result |
 |---|---|
 | `make bench` | bench cases and all runs, also from random initial states |
+| `make formal` | SBY proof of the partition write bus rule on the decoder, in `build/formal` |
 | `make fbr_band`, `make fbr_synth` | one partition through placement |
 | `make top` | both partitions, their views and the top through placement |
 | `make final` | every level to GDS through the ECO stage, with the final files in `build/LEVEL/final` and `build/fbr_top/views` |
