@@ -20,7 +20,7 @@ $(RESULTS)/6_route.odb: $(RESULTS)/5_cts.odb $(FLOW_DIR)/route.tcl $(STAGE_FILES
 # Repair what is left of setup and hold on the routed database. With
 # nothing under the margins, 7_eco.odb is a copy of 6_route.odb.
 eco: $(RESULTS)/7_eco.odb
-$(RESULTS)/7_eco.odb: $(RESULTS)/6_route.odb $(FLOW_DIR)/eco.tcl $(STAGE_FILES) \
+$(RESULTS)/7_eco.odb: $(RESULTS)/6_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/vt_recovery.tcl $(STAGE_FILES) \
     $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 

@@ -147,6 +147,26 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
   [dict get $before under_hold] under the hold margin,\
   [dict get $before slew_violations] pins over their slew limit"
 
+# Swap SLVT cells with setup slack to LVT
+# Synthesis and the repairs reach for SLVT on the multipliers' paths, and
+# the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
+# over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
+# at SS go over, the worst slack stays at 20 ps or where it was, and the
+# swaps stop at 22%, which leaves room under the limit for later repairs.
+source $flow_dir/vt_recovery.tcl
+set vt_slack [setting ECO_VT_SLACK 40]
+set vt_target [setting ECO_SLVT_TARGET 22]
+set slvt_before [slvt_share $block]
+set vt_floor [expr {min([dict get $before setup_wns], 20.0)}]
+set vt_swapped [recover_slvt $block $vt_slack $vt_floor $vt_target]
+set slvt_after [slvt_share $block]
+set recovered [figures]
+proc share_text {counts} {
+  lassign $counts slvt cells
+  format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]
+}
+puts "eco: SLVT $slvt_before before, $slvt_after after, setup WNS [format %.2f [dict get $recovered setup_wns]] ps"
+
 proc write_report {lines} {
   set channel [open $::report_file w]
   puts $channel [join $lines \n]
@@ -159,15 +179,28 @@ set header [list \
   "Input           $input_db" \
   "Output          $output.odb" \
   "Margins         setup $setup_margin ps, hold $hold_margin ps" \
+  "SLVT before     [share_text $slvt_before]" \
+  "SLVT swapped    $vt_swapped cells to LVT with at least $vt_slack ps of setup slack, towards $vt_target%, worst slack held at [format %.2f $vt_floor] ps" \
+  "SLVT after      [share_text $slvt_after]" \
   ""]
 
-# Keep the input as it is when no endpoint is under a margin
-if {![dict get $before under_setup] && ![dict get $before under_hold]
-    && ![dict get $before slew_violations]} {
-  file copy -force $input_db $output.odb
-  file mtime $output.odb [clock seconds]
+# Keep the input's wires when no endpoint is under a margin
+# A swap between flavours keeps every pin shape, so the routing and the
+# parasitics of the input stand.
+if {![dict get $recovered under_setup] && ![dict get $recovered under_hold]
+    && ![dict get $recovered slew_violations]} {
   set lines $header
-  lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit, so $output.odb is a copy of the input." ""
+  if {$vt_swapped} {
+    write_db $output.odb
+    write_def $output.def
+    write_verilog -remove_cells $fillers $output.v
+    lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit. Only the SLVT swaps changed the input, so its wires and parasitics stand." ""
+  } else {
+    file copy -force $input_db $output.odb
+    file mtime $output.odb [clock seconds]
+    lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit, so $output.odb is a copy of the input." ""
+  }
+  set before $recovered
   lappend lines [format "%-32s %10s" Figure Routed]
   foreach {key label} {
     setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"

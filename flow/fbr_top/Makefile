@@ -115,7 +115,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
 # Repair what is left of setup, hold and slew on the routed top. With
 # nothing to repair, eco.odb is a copy of route.odb.
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(PROJECT_DIR)/flow/eco.tcl $(CORNER_FILES) \
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/vt_recovery.tcl $(CORNER_FILES) \
     $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
 	mkdir -p $(BUILD)/reports
 	cd $(PROJECT_DIR) && LEVEL=fbr_top ECO_DATABASE=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco \

@@ -1,0 +1,93 @@
+# SLVT recovery on a timed database
+
+# Swap SLVT cells to their LVT twins where setup allows
+# The two flavours share the footprint and pin shapes, so a swap needs no new
+# routing. Cells go over in chunks, those with the most setup slack at SS
+# first, until the SLVT share reaches the target. A chunk that takes the
+# worst slack below the floor goes back and is tried again in halves. Clock
+# cells stay as they are, so that the tree keeps its arrivals. Hold can only
+# gain, because every swap slows a cell.
+proc recover_slvt {block min_slack floor target} {
+  set db [ord::get_db]
+  set candidates {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]
+        || [$inst isDoNotTouch]} continue
+    set twin [$db findMaster [string range $name 0 end-2]L]
+    if {$twin eq "NULL"} continue
+    set slack 1e6
+    set clock 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "INF" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {$clock || $slack < $min_slack} continue
+    lappend candidates [list $slack $inst $twin [$inst getMaster]]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  lassign [slvt_share $block] slvt cells
+  set needed [expr {max(0, $slvt - int(floor($target / 100.0 * $cells)))}]
+  puts "vt: [llength $candidates] SLVT cells with at least $min_slack ps of setup slack,\
+    $needed to swap to reach $target% SLVT"
+
+  # Swap chunk by chunk and keep the worst slack at or above the floor
+  set queue [list $candidates]
+  set chunk_size 512
+  set swapped 0
+  set kept 0
+  set rounds 0
+  while {[llength $queue] && $swapped < $needed} {
+    if {[incr rounds] % 10 == 0} {
+      puts "vt: round $rounds, $swapped swapped, $kept kept"
+    }
+    set group [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set size [expr {min($chunk_size, $needed - $swapped)}]
+    if {[llength $group] > $size} {
+      set queue [linsert $queue 0 [lrange $group $size end]]
+      set group [lrange $group 0 [expr {$size - 1}]]
+    }
+    foreach entry $group {
+      [lindex $entry 1] swapMaster [lindex $entry 2]
+    }
+    set worst [sta::worst_slack -max -scene slow]
+    if {$worst >= $floor} {
+      incr swapped [llength $group]
+      continue
+    }
+    foreach entry $group {
+      [lindex $entry 1] swapMaster [lindex $entry 3]
+    }
+    if {[llength $group] <= 4} {
+      incr kept [llength $group]
+      continue
+    }
+    set half [expr {[llength $group] / 2}]
+    set queue [linsert $queue 0 [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]]
+  }
+  puts "vt: $swapped cells swapped to LVT, $kept kept as SLVT to hold the worst slack at [format %.2f $floor] ps"
+  return $swapped
+}
+
+# Count the SLVT share of the standard cells
+proc slvt_share {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $slvt $cells
+}
