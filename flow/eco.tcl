@@ -151,13 +151,15 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
 # Synthesis and the repairs reach for SLVT on the multipliers' paths, and
 # the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
 # over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
-# at SS go over, the worst slack stays at 20 ps or where it was, and the
-# swaps stop at 22%, which leaves room under the limit for later repairs.
+# at SS go over, the worst slack stays within 1 ps of 20 ps or of where it
+# was, and the swaps stop at 22%, which leaves room under the limit for later
+# repairs. The 1 ps lets a swap change the load on a critical net slightly,
+# which at an exact floor refused nearly every chunk.
 source $flow_dir/vt_recovery.tcl
 set vt_slack [setting ECO_VT_SLACK 40]
 set vt_target [setting ECO_SLVT_TARGET 22]
 set slvt_before [slvt_share $block]
-set vt_floor [expr {min([dict get $before setup_wns], 20.0)}]
+set vt_floor [expr {min([dict get $before setup_wns], 20.0) - 1.0}]
 set vt_swapped [recover_slvt $block $vt_slack $vt_floor $vt_target]
 set slvt_after [slvt_share $block]
 set recovered [figures]
