@@ -224,6 +224,215 @@ foreach {check side} {setup max hold min} {
 close $handle
 puts "flat: endpoint counts and slack histogram in $out_dir/endpoints.rpt"
 
+# Find the clock gates that pass no rising edge
+# A constant that disables an ICG's unconditional CLK to GCLK arc leaves it
+# only its conditional arc, which passes the falling edge alone, so every
+# register behind it loses its clock.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set blocked_gates {}
+foreach gate $gates {
+  set name [get_full_name $gate]
+  set rising 0
+  set edges [[lindex [[get_pins $name/CLK] vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[get_full_name [$edge to_pin]] ne "$name/GCLK" || [$edge is_disabled_constant]
+        || [$edge is_disabled_constraint]} continue
+    foreach arc [$edge timing_arcs] {
+      if {[$arc from_edge_name] eq "rise" && [$arc to_edge_name] eq "rise"} {
+        set rising 1
+      }
+    }
+  }
+  $edges finish
+  if {!$rising} {
+    lappend blocked_gates $name
+  }
+}
+
+# Sort the untimed endpoints into classes
+# An endpoint is untimed for setup or hold when it has no slack of that
+# kind. The class follows from the cell and pin. Some classes are judged in
+# a mode: in mode func every register's data input (flop and latch data,
+# asynchronous set and clear, clock-gate enables, memory inputs), in mode
+# shift every scan chain (scan flops' scan inputs, the lockup latches and
+# the scan_out ports). A judged endpoint may stay untimed only under an
+# exception below, which the mode's SDC must state. A pin held at a constant
+# has nothing to time and is not judged.
+set classes {
+  scan_input     {shift}      "scan input of a scan flop"
+  scan_out       {shift}      "scan_out port"
+  latch_data     {func shift} "data input of a latch (the scan lockup latches)"
+  flop_data      {func}       "data input of a flop"
+  async          {func}       "asynchronous set or clear pin of a flop"
+  gate_enable    {func}       "enable of a clock gate"
+  memory_input   {func}       "input of a memory"
+  scan_enable    {}           "scan enable of a scan flop"
+  gate_test      {}           "test enable of a clock gate"
+  memory_clock   {}           "memory clock pin with no check of its own (the regfiles' wclk)"
+  output_port    {}           "functional output port"
+  unloaded       {}           "output pin without loads (dummy clock-tree loads, unused outputs)"
+  other          {}           "other"
+}
+set cell_pins {
+  SDF* {D flop_data SI scan_input SE scan_enable}
+  DFF* {D flop_data RESETN async SETN async}
+  DLL* {D latch_data}
+  DHL* {D latch_data}
+  ICG* {ENA gate_enable SE gate_test}
+}
+
+# The exceptions: check, endpoint pattern and the SDC statement that leaves
+# them untimed. The reason is the comment over that statement in the SDC.
+set exceptions {
+  hold {u_reset.u_sync.*/RESETN} {set_false_path -hold -from [get_ports rst_n]}
+}
+set handle [open $sdc]
+set sdc_lines [split [read $handle] \n]
+close $handle
+set stated {}
+foreach {check pattern statement} $exceptions {
+  set index [lsearch -exact [lmap line $sdc_lines {string trim $line}] $statement]
+  if {$index < 0} continue
+  # Take the comment lines of the statement's paragraph
+  set first $index
+  while {$first > 0 && [string trim [lindex $sdc_lines [expr {$first - 1}]]] ne ""} {
+    incr first -1
+  }
+  set comments [lmap line [lrange $sdc_lines $first $index] {
+    expr {[regexp {^\s*#\s?(.*)$} $line -> text] ? $text : [continue]}
+  }]
+  if {[llength $comments] > 1 && [llength [lindex $comments 0]] < 5} {
+    lset comments 0 "[lindex $comments 0]:"
+  }
+  set reason [join $comments " "]
+  lappend stated [list $check $pattern $statement $reason]
+}
+
+proc pin_class {pin} {
+  global cell_pins
+  if {[$pin is_top_level_port]} {
+    return [expr {[string match {scan_out*} [get_full_name $pin]] ? "scan_out" : "output_port"}]
+  }
+  set port [get_name [$pin port]]
+  set cell [[$pin instance] liberty_cell]
+  if {[sta::pin_direction $pin] ne "input"} {
+    return unloaded
+  }
+  if {[get_property $cell is_memory]} {
+    return [expr {$port in {clk wclk rclk} ? "memory_clock" : "memory_input"}]
+  }
+  foreach {pattern pins} $cell_pins {
+    if {[string match $pattern [get_name $cell]] && [dict exists $pins $port]} {
+      return [dict get $pins $port]
+    }
+  }
+  return other
+}
+
+# List the judged pins from the netlist, so that a pin that is no endpoint
+# counts as untimed too
+set judged_classes [lmap {class modes description} $classes {expr {$mode in $modes ? $class : [continue]}}]
+set candidates {}
+foreach pin $endpoints {
+  dict set candidates [get_full_name $pin] $pin
+}
+foreach {pattern pins} $cell_pins {
+  foreach {port class} $pins {
+    if {$class ni $judged_classes} continue
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+      set pin [get_pins -quiet [get_full_name $cell]/$port]
+      if {[llength $pin]} {
+        dict set candidates [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+if {"memory_input" in $judged_classes} {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -quiet [get_full_name $cell]/*] {
+      if {[sta::pin_direction $pin] eq "input"} {
+        dict set candidates [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+if {"scan_out" in $judged_classes} {
+  foreach port [get_ports -quiet scan_out*] {
+    set pin [[sta::top_instance] find_pin [get_full_name $port]]
+    dict set candidates [get_full_name $port] $pin
+  }
+}
+
+# Judge them
+set untimed {}
+set failing {}
+set judged_count 0
+dict for {name pin} $candidates {
+  set class [pin_class $pin]
+  set judged [expr {$class in $judged_classes}]
+  set constant [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+  incr judged_count [expr {$judged && !$constant}]
+  foreach {check side} {setup max hold min} {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && abs($slack) < 1e20} continue
+    set verdict [expr {$judged ? "FAIL" : "-"}]
+    set key $class
+    if {$constant} {
+      set verdict "-"
+      set key "$class, held constant"
+    } elseif {$judged} {
+      foreach exception $stated {
+        lassign $exception ex_check pattern statement
+        if {$ex_check eq $check && [string match $pattern $name]} {
+          set verdict "excepted"
+          set key "$class, by '$statement'"
+        }
+      }
+    }
+    if {$verdict eq "FAIL"} {
+      dict set failing $name 1
+    }
+    dict set untimed $key verdict $verdict
+    dict set untimed $key class $class
+    dict set untimed $key $check [expr {[dict exists $untimed $key $check] ? [dict get $untimed $key $check] + 1 : 1}]
+    if {![dict exists $untimed $key names] || ([llength [dict get $untimed $key names]] < 3
+        && $name ni [dict get $untimed $key names])} {
+      dict set untimed $key names [concat [expr {[dict exists $untimed $key names] ? [dict get $untimed $key names] : {}}] [list $name]]
+    }
+  }
+}
+set failing [dict size $failing]
+
+# Write the classes
+set handle [open $out_dir/untimed.rpt w]
+puts $handle "# mode $mode, corner $corner: endpoints with no setup or no hold slack, by class"
+set descriptions {}
+foreach {class modes description} $classes {
+  dict set descriptions $class $description
+}
+puts $handle "# judged in mode $mode: [join [lmap class $judged_classes {dict get $descriptions $class}] {, }]"
+puts $handle "# exceptions stated in [file tail $sdc]:"
+foreach exception $stated {
+  lassign $exception check pattern statement reason
+  puts $handle "#   $check of $pattern: '$statement', because: $reason"
+}
+puts $handle [format "\n%-9s %7s %7s  %s" verdict setup hold class]
+foreach key [lsort -command {apply {{a b} {
+    upvar untimed untimed
+    set order {FAIL excepted -}
+    expr {[lsearch $order [dict get $untimed $a verdict]] - [lsearch $order [dict get $untimed $b verdict]]}
+  }}} [lsort [dict keys $untimed]]] {
+  set entry [dict get $untimed $key]
+  set setup [expr {[dict exists $entry setup] ? [dict get $entry setup] : 0}]
+  set hold [expr {[dict exists $entry hold] ? [dict get $entry hold] : 0}]
+  set label [string map [list [dict get $entry class] [dict get $descriptions [dict get $entry class]]] $key]
+  puts $handle [format "%-9s %7d %7d  %s" [dict get $entry verdict] $setup $hold $label]
+  puts $handle "                           e.g. [join [dict get $entry names] {, }]"
+}
+close $handle
+puts "flat: untimed endpoints by class in $out_dir/untimed.rpt"
+
 # Judge setup at SS, hold at both corners
 set results {}
 lappend results [list [expr {![llength $loaded] && !$partial}] parasitics \
@@ -244,6 +453,10 @@ foreach {check side} {setup max hold min} {
   }
   lappend results [list [expr {$wns >= 0}] $check $detail]
 }
+lappend results [list [expr {![llength $blocked_gates]}] clock_gates \
+  [expr {[llength $blocked_gates] ? "[llength $blocked_gates] of [llength $gates] pass no rising edge: [lrange $blocked_gates 0 2]" : "all [llength $gates] pass the rising edge"}]]
+lappend results [list [expr {!$failing}] untimed \
+  "$failing of $judged_count judged endpoints untimed ([join $judged_classes {, }]), classes in untimed.rpt"]
 foreach check {setup hold} {
   lassign [dict get $endpoint_counts $check] timed violating
   lappend results [list info endpoints "$check: $timed timed, $violating negative"]
