@@ -145,6 +145,102 @@ set handle [open $out_dir/constraints.sdc]
 set written [read $handle]
 close $handle
 
+# Keep constants off the clock gates' enables
+# OpenSTA disables an ICG's unconditional CLK to GCLK arc when ENA or SE is
+# held at 1, and the gate keeps only its conditional arc, which passes the
+# falling edge alone. Mode shift holds scan_en at 1 on its port, which
+# reaches the SE pin of every clock gate, so no register behind a gate would
+# get a rising edge and the partitions' chains would be untimed. The case
+# analysis on a port is therefore moved to the cell pins that it reaches
+# through buffers and inverters, each with the value the port gives it, and
+# the clock gates' pins that it would hold at 1 are left free. The scan
+# flops' SE pins keep the mode's selection, and a gate with a free SE passes
+# the clock as it does with SE at 1, with the later of its two falling arcs
+# for late paths and the earlier for early paths.
+proc case_loads {pin} {
+  set loads {}
+  set queue [list [lindex [$pin vertices] 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue vertex]
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} continue
+      set load [$edge to]
+      set cell [[[$load pin] instance] liberty_cell]
+      if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+        lappend loads [$load pin]
+        continue
+      }
+      set cell_edges [$load out_edge_iterator]
+      while {[$cell_edges has_next]} {
+        set output [[$cell_edges next] to]
+        if {![dict exists $seen $output]} {
+          dict set seen $output 1
+          lappend queue $output
+        }
+      }
+      $cell_edges finish
+    }
+    $edges finish
+  }
+  return $loads
+}
+set case_ports {}
+foreach line [split $written \n] {
+  if {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports \{?([^\]\}]+?)\}?\]$} $line -> value name]} {
+    dict set case_ports $name $value
+  }
+}
+set case_held {}
+set case_freed {}
+dict for {name value} $case_ports {
+  foreach load [case_loads [[sta::top_instance] find_pin $name]] {
+    set held [sta::pin_sim_logic_value $load]
+    if {$held eq "1" && [string match ICG* [get_name [[$load instance] liberty_cell]]]} {
+      lappend case_freed $load
+    } elseif {$held in {0 1}} {
+      dict lappend case_held $held $load
+    }
+  }
+}
+if {[llength $case_freed]} {
+  dict for {name value} $case_ports {
+    unset_case_analysis [get_ports $name]
+  }
+  dict for {value pins} $case_held {
+    set_case_analysis $value $pins
+  }
+}
+set handle [open $out_dir/case_analysis.rpt w]
+puts $handle "# mode $mode: case analysis of the ports [dict keys $case_ports]"
+if {[llength $case_freed]} {
+  puts $handle "# moved to the cell pins they reach, clock gates' pins held at 1 left free"
+} else {
+  puts $handle "# left on the ports, since no clock gate's pin is held at 1"
+}
+set kinds {}
+dict for {value pins} $case_held {
+  foreach pin $pins {
+    dict incr kinds "[regsub {_ASAP7_75t_\w+$} [get_name [[$pin instance] liberty_cell]] {}]/[get_name [$pin port]] held at $value"
+  }
+}
+foreach pin $case_freed {
+  dict incr kinds "[regsub {_ASAP7_75t_\w+$} [get_name [[$pin instance] liberty_cell]] {}]/[get_name [$pin port]] left free"
+}
+dict for {kind count} $kinds {
+  puts $handle [format "%7d  %s" $count $kind]
+}
+puts $handle "\n# clock gates' pins left free"
+foreach pin $case_freed {
+  puts $handle [get_full_name $pin]
+}
+close $handle
+puts "flat: case analysis on [dict keys $case_ports]:\
+  [join [lmap {value pins} $case_held {format "%d pins held at %s" [llength $pins] $value}] {, }],\
+  [llength $case_freed] clock-gate pins left free"
+
 # Check the derates and uncertainty as read
 # write_sdc folds equal cell and net derates into one line without a type.
 set derates {}
@@ -433,6 +529,145 @@ foreach key [lsort -command {apply {{a b} {
 close $handle
 puts "flat: untimed endpoints by class in $out_dir/untimed.rpt"
 
+# Trace the scan chains in mode shift
+# Each chain runs from scan_in[c] through buffers and inverters to the next
+# scan input, lockup latch or scan_out port. Its endpoints' worst setup and
+# hold slack are the shift timing of that chain.
+set chain_results {}
+if {$mode eq "shift"} {
+  proc chain_next {vertex} {
+    set found {}
+    set queue [list $vertex]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue vertex]
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "wire"} continue
+        set load [[$edge to] pin]
+        if {[$load is_top_level_port]} {
+          if {[string match scan_out* [get_full_name $load]]} {
+            lappend found $load
+          }
+          continue
+        }
+        set cell [[$load instance] liberty_cell]
+        set port [get_name [$load port]]
+        if {([string match SDF* [get_name $cell]] && $port eq "SI")
+            || ([regexp {^D[HL]L} [get_name $cell]] && $port eq "D")} {
+          lappend found $load
+        } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+          set cell_edges [[$edge to] out_edge_iterator]
+          while {[$cell_edges has_next]} {
+            set output [[$cell_edges next] to]
+            if {![dict exists $seen $output]} {
+              dict set seen $output 1
+              lappend queue $output
+            }
+          }
+          $cell_edges finish
+        }
+      }
+      $edges finish
+    }
+    return $found
+  }
+  set chained 0
+  set on_chain {}
+  set handle [open $out_dir/chains.rpt w]
+  puts $handle "# mode $mode, corner $corner: scan chains from scan_in to scan_out, slack in ps over each chain's scan inputs, lockup latches and scan_out"
+  puts $handle [format "%-6s %6s %6s %6s %7s %8s %9s  %s" chain top band synth lockups setup hold "worst hold at"]
+  set crossings {}
+  set chain_worst {setup 1e30 hold 1e30}
+  set chain_problems {}
+  foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+    regexp {\[(\d+)\]} $port -> index
+    set counts {top 0 band 0 synth 0 lockups 0}
+    set worst {setup 1e30 hold 1e30}
+    set worst_pin ""
+    set lockup ""
+    set vertex [lindex [[[sta::top_instance] find_pin $port] vertices] 0]
+    set end ""
+    while 1 {
+      set next [chain_next $vertex]
+      if {[llength $next] != 1} {
+        lappend chain_problems "chain $index branches or ends at [llength $next] loads after [get_full_name [$vertex pin]]"
+        break
+      }
+      set pin [lindex $next 0]
+      set name [get_full_name $pin]
+      if {[dict exists $on_chain $name]} {
+        lappend chain_problems "chain $index meets $name again"
+        break
+      }
+      dict set on_chain $name $index
+      set slacks {}
+      foreach {check side} {setup max hold min} {
+        set slack [get_property $pin slack_$side]
+        lappend slacks [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]
+        if {$slack ne "" && $slack < [dict get $worst $check]} {
+          dict set worst $check $slack
+          if {$check eq "hold"} {
+            set worst_pin $name
+          }
+        }
+      }
+      if {$lockup ne ""} {
+        lappend crossings [list $index {*}$lockup $name {*}$slacks]
+        set lockup ""
+      }
+      if {[$pin is_top_level_port]} {
+        set end $name
+        break
+      }
+      set inst [$pin instance]
+      if {[get_name [$pin port]] eq "D"} {
+        dict incr counts lockups
+        set output Q
+        set lockup [list $name {*}$slacks]
+      } else {
+        dict incr counts [expr {[string match u_band* $name] ? "band" : [string match u_synth/* $name] ? "synth" : "top"}]
+        set output QN
+      }
+      incr chained
+      set vertex [lindex [[get_pins [get_full_name $inst]/$output] vertices] 0]
+    }
+    if {$end ne "scan_out\[$index\]"} {
+      lappend chain_problems "chain $index ends at [expr {$end eq "" ? "no port" : $end}]"
+    }
+    foreach check {setup hold} {
+      if {[dict get $worst $check] < [dict get $chain_worst $check]} {
+        dict set chain_worst $check [dict get $worst $check]
+        dict set chain_worst ${check}_chain $index
+      }
+    }
+    puts $handle [format "%-6s %6d %6d %6d %7d %8.1f %9.1f  %s" $index {*}[dict values $counts] \
+      [dict get $worst setup] [dict get $worst hold] $worst_pin]
+  }
+  puts $handle "\n# lockup latches: setup and hold slack at the latch's D and at the scan input it drives"
+  foreach crossing $crossings {
+    lassign $crossing index latch latch_setup latch_hold next next_setup next_hold
+    puts $handle [format "chain %s  %-32s %8s %7s  -> %-52s %8s %7s" $index $latch $latch_setup $latch_hold $next $next_setup $next_hold]
+  }
+  set scan_cells [expr {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]
+    + [llength [get_cells -quiet -hierarchical -filter "ref_name =~ DLL*"]]
+    + [llength [get_cells -quiet -hierarchical -filter "ref_name =~ DHL*"]]}]
+  if {$chained != $scan_cells} {
+    lappend chain_problems "$chained of $scan_cells scan flops and latches on the chains"
+  }
+  foreach problem $chain_problems {
+    puts $handle "problem: $problem"
+  }
+  close $handle
+  puts "flat: scan chains in $out_dir/chains.rpt"
+  lappend chain_results [list [expr {![llength $chain_problems]}] chains \
+    [expr {[llength $chain_problems] ? [join $chain_problems "; "]
+      : [format "%d chains, %d scan flops and latches; worst setup %.1f ps (chain %d), hold %.1f ps (chain %d)" \
+           [llength [get_ports scan_in*]] $chained [dict get $chain_worst setup] [dict get $chain_worst setup_chain] \
+           [dict get $chain_worst hold] [dict get $chain_worst hold_chain]]}]]
+}
+
 # Judge setup at SS, hold at both corners
 set results {}
 lappend results [list [expr {![llength $loaded] && !$partial}] parasitics \
@@ -455,6 +690,7 @@ foreach {check side} {setup max hold min} {
 }
 lappend results [list [expr {![llength $blocked_gates]}] clock_gates \
   [expr {[llength $blocked_gates] ? "[llength $blocked_gates] of [llength $gates] pass no rising edge: [lrange $blocked_gates 0 2]" : "all [llength $gates] pass the rising edge"}]]
+lappend results {*}$chain_results
 lappend results [list [expr {!$failing}] untimed \
   "$failing of $judged_count judged endpoints untimed ([join $judged_classes {, }]), classes in untimed.rpt"]
 foreach check {setup hold} {
