@@ -368,6 +368,7 @@ set classes {
   memory_clock   {}           "memory clock pin with no check of its own (the regfiles' wclk)"
   output_port    {}           "functional output port"
   unloaded       {}           "output pin without loads (dummy clock-tree loads, unused outputs)"
+  held_loads     {}           "output pin whose loads are all held constant (the scan_en buffers)"
   other          {}           "other"
 }
 set cell_pins {
@@ -413,7 +414,13 @@ proc pin_class {pin} {
   set port [get_name [$pin port]]
   set cell [[$pin instance] liberty_cell]
   if {[sta::pin_direction $pin] ne "input"} {
-    return unloaded
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set loads 0
+    while {[$edges has_next]} {
+      incr loads [expr {[[$edges next] role] eq "wire"}]
+    }
+    $edges finish
+    return [expr {$loads ? "held_loads" : "unloaded"}]
   }
   if {[get_property $cell is_memory]} {
     return [expr {$port in {clk wclk rclk} ? "memory_clock" : "memory_input"}]
