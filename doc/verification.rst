@@ -296,8 +296,11 @@ and each one fails when it cannot run.
 Command                     What it runs                              Fails when
 =========================== ========================================= ==================================================
 ``make flat-timing``        ``sta`` on every level's final netlist,   a slack is negative, a net with loads has no
-                            each level's SPEF on its instance path,   parasitics, or the SDC lacks the uncertainty or
-                            modes func and shift at SS and FF         the 5% derates
+                            each level's SPEF on its instance path,   parasitics, the SDC lacks the uncertainty or
+                            modes func and shift at SS and FF         the 5% derates, a clock gate passes no rising
+                                                                      edge, a chain does not run from its
+                                                                      ``scan_in`` to its ``scan_out``, or an endpoint
+                                                                      that the mode judges is untimed
 ``make clock-skew``         clock arrival at every register and       the spread is over 100 ps
                             memory clock pin of the flat design, at
                             SS and FF
@@ -320,11 +323,50 @@ Each script was seen to fail once on a bad input: a mislinked SPEF, an SDC
 without its derates, a swapped or cut scan chain, the activity of the wrong
 scope, a rotated memory and a wire on a layer above the level's top layer.
 
+Flat timing judges untimed endpoints as well as slack. In mode func every
+register's data input must be timed: flop and latch data, asynchronous set
+and clear, clock-gate enables and memory inputs. In mode shift every scan
+flop's scan input, every lockup latch and every ``scan_out`` port must be
+timed. A judged endpoint may stay untimed only under an exception that the
+mode's SDC states: the script names the statement and takes its reason from
+the SDC's comment over it. The only one is ``set_false_path -hold -from
+[get_ports rst_n]``, which leaves the reset synchronizer's clear pins without
+a hold check. A pin held at a constant is not judged. Every untimed endpoint
+is listed by class, with counts and a few names, in ``untimed.rpt``. In mode
+shift the rest are the reset synchronizer's two clear pins for hold, the
+351 clock gates' test enables (driven by ``scan_en`` alone, which has no
+input delay), the register files' three write clocks, which have no check
+of their own, 890 outputs without loads (the clock trees' dummy loads and
+unused memory outputs) and the 90 ``scan_en`` buffers whose loads are all
+held. ``chains.rpt`` traces each chain from ``scan_in`` to ``scan_out`` in
+mode shift and gives its worst slack and each lockup latch's.
+
+OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1:
+the constant disables the gate's unconditional CLK-to-GCLK arc and leaves
+only a conditional arc that passes the falling edge alone. Held on the
+``scan_en`` port, as the shift SDC holds it for sign-off, it left every
+register behind a clock gate unclocked: every register in the partitions
+and the top's behind the root gates. The script therefore moves a port's case analysis to the cell
+pins it reaches through buffers and inverters, and leaves free the clock
+gates' pins it would hold at 1: in mode shift the 20,072 scan flops' SE
+pins are held at 1 and the 351 gates' SE pins are free
+(``case_analysis.rpt``). A free gate passes the clock as it does with SE at
+1, and takes the later of its two falling arcs for late paths and the
+earlier for early ones, which differ by under 1 ps. In mode func no gate
+pin is held at 1, and the case analysis stays on the port.
+
+The check was seen to fail on the release's own set-up, which held
+``scan_en`` on its port and timed 717 of 42,297 endpoints in mode shift,
+none of them in the partitions. Both shift corners failed, with 19,763 of
+20,096 judged endpoints untimed and all 351 clock gates passing no rising
+edge, while mode func passed.
+
 The idle-power measurement leaves the memories out of both sums, because
 their power comes only from the macros' assumed figures. Its activity comes
 from a simulation without cell delays, so glitch power is left out. The scan
 simulation checks connectivity, order and polarity, not shift timing, which
-the sign-off times in mode shift.
+the sign-off times in mode shift at each level and flat timing times across
+the levels.
 
 Results of the release run
 --------------------------
@@ -336,6 +378,15 @@ mode func (+5.4 ps) and hold at SS and FF in both modes (+8.0 ps at FF in
 mode func), and the clock spread over the flat design was 63.7 ps at SS
 and 60.0 ps at FF, against 100 ps. The run record gives the figures, and
 ``signoff/pending`` lists what stays open.
+
+That run's mode shift timed only 717 endpoints, none on the partitions'
+chains (see above). Timed again on the release's files with the corrected
+set-up, mode shift times 41,404 setup and 41,402 hold endpoints of 42,738
+at SS and FF, with every chain traced from ``scan_in`` to ``scan_out``.
+Hold is +18.2 ps at SS and +8.0 ps at FF, both on scan inputs, and the
+lockup latches hold by at least +27.3 ps. Setup is +873.7 ps, on
+``rst_n``'s bound; the chains' worst is +4,570.2 ps at SS. Mode func is
+unchanged.
 
 What is not covered
 -------------------
