@@ -469,7 +469,9 @@ which a partition that used its whole share would fail.
 The top's SDC times the partition write bus (``cfg_sel``, ``cfg_addr`` and
 ``cfg_data``) over two cycles, because the decoder loads it one edge before
 it raises a partition's ``cfg_valid`` and holds it while ``cfg_valid`` is
-high (Dewas-FBR interface, section Writes to the partitions). An SBY proof
+high (Dewas-FBR interface, section Writes to the partitions). The exception
+names the partitions' pins, so each bus register's path back into itself
+keeps one cycle. An SBY proof
 of the decoder with ABC's PDR shows this for every input sequence in about
 2 s, but not that each partition takes a write only at an edge with its
 ``cfg_valid`` high, which depends on the partitions and their clock gates
@@ -502,10 +504,12 @@ M1, M2     rails of 0.018 um on the rows     the same
            (0.54-um pitch)
 M5         straps of 0.12 um, 5.4-um pitch   the same, and the band's supply
                                              pins
-M6         straps of 0.288 um, 2.7-um pitch  synthesis partition only, 0.288
-                                             um on a 5.4-um pitch, and its
-                                             supply pins
-M7         straps of 0.544 um, 2.7-um pitch  none
+M6         straps of 0.288 um, 2.7-um pitch  synthesis partition only, 0.608
+                                             um on a 2.688-um pitch, VDD and
+                                             VSS alternating, and its supply
+                                             pins
+M7         straps of 0.608 um, 2.688-um      none
+           pitch
 M8, M9     straps of 1.76 um, 5.556-um       none
            pitch
 ========== ================================= =================================
@@ -517,12 +521,25 @@ M5 straps above them. M8 and M9 are as wide as the deck allows with 1 um
 between long edges, and the M9 pitch is a ninth of the bump pitch.
 
 The M7 straps carry the synthesis partition's whole 48.4 mW down to its M6
-pins. The drop analysis feeds a partition's current into the middle of each
-of its supply pins, and along the synthesis partition's 0.288-um M6 pins
-the current must reach the nearest M7 strap, so the top misses its share
-there (see the drop table below). Wider M7 straps break the deck's limit of
-0.64 um on M7, and denser ones block the top's M7 routes over the
-partition. The runs that tried them are recorded in run 2026-12-25-grid.
+pins, which therefore are as wide as the deck allows (at most 0.64 um and
+not an even multiple of 32 nm, so 0.608 um), as are the top's M7 straps.
+Each strap is centred on a routing track of its layer, and the pitch of
+2.688 um is 42 tracks, so both edges of every strap lie on the 32-nm grid.
+The partition's side pins are kept off the rows of its M6 straps, because
+M6 may not bend in front of the west memories.
+
+The width and pitch of the partition's pins follow from the layer shares
+of the top's drop in release 1.0 (run 2026-12-25-grid). With M6 at no
+resistance the top's VSS drop was 0.79% instead of 1.81%, and with M7 at
+none 1.06%, so M6 held 1.02 points and M7 0.75. The M6 share follows the
+resistance of the pins per micrometre of the partition's height, which the
+new pins take to (0.288 / 0.608) x (2.688 / 5.4) = 0.236 of the old, or
+0.24 points. The wider M7 straps take the M7 share to 0.75 x 0.544 / 0.608
+= 0.67 points. The shares overlap, so their sum is a guide only: 0.79 +
+0.24 - 0.08 = 0.95% was expected on VSS. The flow's analysis of the placed
+top gave 1.14% on VDD and 1.00% on VSS, and between 1.12% and 1.14% on the
+worse rail with the M7 straps moved across half a pitch (run
+2026-12-26-grid).
 
 The bump sites stand on the die's 50-um grid as seen by one copy: 8 columns,
 because the copies stand eight bump pitches apart, and 4 rows, the most that
