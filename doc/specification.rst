@@ -456,10 +456,12 @@ to about 300 um from band 3, well beyond the 100-um wire assumed above. The
 configuration handshakes back to the decoder (``cfg_ready``, ``cfg_done``)
 cross the same distance, which is why the decoder registers ``cfg_done``.
 Most of these paths still meet setup in the assembled design, because a
-registered port uses far less than its share inside the partition. A hold
-buffer (HB4xp67) right behind a partition's pin was the exception: behind the
+registered port uses far less than its share inside the partition. A delay
+cell (HB4xp67) right behind a partition's pin was the exception: behind the
 slow edge of the top's wire it took 420 ps, and band 3's ``coef_set[0]``
-missed setup by 79.9 ps in flat timing (run 2026-12-25-clean). The top now
+missed setup by 79.9 ps in flat timing (run 2026-12-25-clean). The
+partitions' routing stage had lost the list of barred cells, and now bars
+delay cells as every other stage does (run 2026-12-26-delay-cells). The top
 drives every partition input whose driver stands more than 30 um away from
 a buffer beside the pin, and flat timing meets setup with 5.4 ps to spare
 (run 2026-12-25-release). The budgets are therefore kept as the partitions'

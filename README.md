@@ -98,8 +98,9 @@ missed setup by 19.9 ps from band 3's `cfg_done` across the die (run
 2026-12-25-closure), so a band write is now acknowledged one edge later. The
 decoder also loads the partition write bus with a packet's last data word,
 one edge before `cfg_valid`, and the top's SDC times that bus over two
-cycles, because flat timing missed setup by 143.0 ps on it. A check bound
-into the bench asserts the two-cycle rule at every edge. The bench run
+cycles, because flat timing missed setup by 143.0 ps on it. `make formal`
+proves the two-cycle rule on the decoder, and a check bound into `make
+bench` asserts it at every edge. The bench run
 `ifft_round` came with it, for a mutant of the inverse transform that the
 regenerated cases no longer caught.
 
@@ -146,7 +147,7 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | `make signoff-levels` | `signoff` on every level, in `build/signoff/LEVEL` |
 | `make flat-timing` | flat timing of the assembled design, both modes at SS and FF |
 | `make clock-skew` | clock arrival over every register and memory of the flat design |
-| `make slvt-share` | SLVT cells over all levels |
+| `make slvt-share` | SLVT share of each level and over all levels |
 | `make scan-shift` | gate-level shift through every chain of each level |
 | `make idle-power` | idle against workload standard-cell power, gate level |
 | `make four-state` | four-state reset simulation in Icarus |
