@@ -147,27 +147,33 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
   [dict get $before under_hold] under the hold margin,\
   [dict get $before slew_violations] pins over their slew limit"
 
-# Swap SLVT cells with setup slack to LVT
+# Set up the swaps of SLVT cells with setup slack to LVT
 # Synthesis and the repairs reach for SLVT on the multipliers' paths, and
 # the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
 # over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
 # at SS go over, the worst slack stays within 1 ps of 20 ps or of where it
-# was, and the swaps stop at 22%, which leaves room under the limit for later
-# repairs. The 1 ps lets a swap change the load on a critical net slightly,
-# which at an exact floor refused nearly every chunk.
+# was (and above the setup margin if it was there), and the swaps stop at
+# 22%, which leaves room under the limit for later repairs. The 1 ps lets a
+# swap change the load on a critical net slightly, which at an exact floor
+# refused nearly every chunk.
 source $flow_dir/vt_recovery.tcl
 set vt_slack [setting ECO_VT_SLACK 40]
 set vt_target [setting ECO_SLVT_TARGET 22]
 set slvt_before [slvt_share $block]
 set vt_floor [expr {min([dict get $before setup_wns], 20.0) - 1.0}]
-set vt_swapped [recover_slvt $block $vt_slack $vt_floor $vt_target]
-set slvt_after [slvt_share $block]
-set recovered [figures]
+if {[dict get $before setup_wns] >= $setup_margin} {
+  set vt_floor [expr {max($vt_floor, $setup_margin)}]
+}
+set vt_swaps {}
 proc share_text {counts} {
   lassign $counts slvt cells
   format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]
 }
-puts "eco: SLVT $slvt_before before, $slvt_after after, setup WNS [format %.2f [dict get $recovered setup_wns]] ps"
+proc swap_back {swaps} {
+  foreach {inst master} $swaps {
+    $inst swapMaster $master
+  }
+}
 
 proc write_report {lines} {
   set channel [open $::report_file w]
@@ -176,23 +182,38 @@ proc write_report {lines} {
   puts [join $lines \n]
 }
 
-set header [list \
-  "ECO of $level" \
-  "Input           $input_db" \
-  "Output          $output.odb" \
-  "Margins         setup $setup_margin ps, hold $hold_margin ps" \
-  "SLVT before     [share_text $slvt_before]" \
-  "SLVT swapped    $vt_swapped cells to LVT with at least $vt_slack ps of setup slack, towards $vt_target%, worst slack held at [format %.2f $vt_floor] ps" \
-  "SLVT after      [share_text $slvt_after]" \
-  ""]
+proc report_header {} {
+  list \
+    "ECO of $::level" \
+    "Input           $::input_db" \
+    "Output          $::output.odb" \
+    "Margins         setup $::setup_margin ps, hold $::hold_margin ps" \
+    "SLVT before     [share_text $::slvt_before]" \
+    "SLVT swapped    [expr {[llength $::vt_swaps] / 2}] cells to LVT with at least $::vt_slack ps of setup slack, towards $::vt_target%, worst slack held at [format %.2f $::vt_floor] ps" \
+    "SLVT after      [share_text [slvt_share $::block]]" \
+    ""
+}
 
 # Keep the input's wires when no endpoint is under a margin
 # A swap between flavours keeps every pin shape, so the routing and the
-# parasitics of the input stand.
-if {![dict get $recovered under_setup] && ![dict get $recovered under_hold]
-    && ![dict get $recovered slew_violations]} {
-  set lines $header
-  if {$vt_swapped} {
+# parasitics of the input stand. Swaps that leave something to repair are
+# undone here and made again inside the repair's routing window.
+proc clean {figures} {
+  expr {![dict get $figures under_setup] && ![dict get $figures under_hold]
+    && ![dict get $figures slew_violations]}
+}
+if {[clean $before]} {
+  set vt_swaps [recover_slvt $block $vt_slack $vt_floor $vt_target]
+  set recovered [figures]
+  if {![clean $recovered]} {
+    swap_back $vt_swaps
+    set vt_swaps {}
+    puts "eco: the SLVT swaps left something to repair, so they were undone"
+  }
+}
+if {[clean $before] && [clean $recovered]} {
+  set lines [report_header]
+  if {[llength $vt_swaps]} {
     write_db $output.odb
     write_def $output.def
     write_verilog -remove_cells $fillers $output.v
@@ -302,6 +323,18 @@ proc split_slew_loads {} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
+
+# Swap SLVT cells inside the routing window
+# The global router must see each swap: made before the window, one of them
+# stopped repair_timing with RSZ-0074 on the swapped cell's net. A swap keeps
+# the cell's pin shapes and wires, so it counts as unchanged below.
+if {![llength $vt_swaps]} {
+  set vt_swaps [recover_slvt $block $vt_slack $vt_floor $vt_target]
+  foreach inst [$block getInsts] {
+    set cells_before([$inst getName]) [cell_state $inst]
+  }
+}
+
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
@@ -465,7 +498,7 @@ extract $output.spef
 report_paths
 set after [figures]
 
-set lines $header
+set lines [report_header]
 lappend lines [format "%-32s %10s %10s" Figure Before After]
 foreach {key label} {
   setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"

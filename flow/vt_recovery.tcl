@@ -1,6 +1,7 @@
 # SLVT recovery on a timed database
 
-# Swap SLVT cells to their LVT twins where setup allows
+# Swap SLVT cells to their LVT twins where setup allows, and return each
+# swapped cell with its former master
 # The two flavours share the footprint and pin shapes, so a swap needs no new
 # routing. Cells go over in chunks, those with the most setup slack at SS
 # first, until the SLVT share reaches the target. A chunk that takes the
@@ -42,6 +43,7 @@ proc recover_slvt {block min_slack floor target} {
   set queue [list $candidates]
   set chunk_size 512
   set swapped 0
+  set swaps {}
   set kept 0
   set rounds 0
   while {[llength $queue] && $swapped < $needed} {
@@ -61,6 +63,9 @@ proc recover_slvt {block min_slack floor target} {
     set worst [sta::worst_slack -max -scene slow]
     if {$worst >= $floor} {
       incr swapped [llength $group]
+      foreach entry $group {
+        lappend swaps [lindex $entry 1] [lindex $entry 3]
+      }
       continue
     }
     foreach entry $group {
@@ -74,7 +79,7 @@ proc recover_slvt {block min_slack floor target} {
     set queue [linsert $queue 0 [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]]
   }
   puts "vt: $swapped cells swapped to LVT, $kept kept as SLVT to hold the worst slack at [format %.2f $floor] ps"
-  return $swapped
+  return $swaps
 }
 
 # Count the SLVT share of the standard cells
