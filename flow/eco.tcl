@@ -22,9 +22,12 @@ set report_file [setting ECO_REPORT $reports_dir/7_eco.rpt]
 set drc_file [file rootname $report_file]_drc.rpt
 set setup_margin [setting ECO_SETUP_MARGIN 5]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
+set step [setting ECO_STEP repair]
 file mkdir [file dirname $output] [file dirname $report_file]
-file delete -force $output.odb $output.failed.odb $drc_file
-puts "eco: $level from $input_db to $output.odb, margins setup $setup_margin ps and hold $hold_margin ps"
+if {$step eq "repair"} {
+  file delete -force $output.odb $output.failed.odb $drc_file
+}
+puts "eco: $step step of $level from $input_db to $output.odb, margins setup $setup_margin ps and hold $hold_margin ps"
 
 # Read both corners and the database
 # The top reads the partitions' views of each corner from its own set-up.
@@ -65,6 +68,56 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Swap SLVT cells with setup slack to LVT on the repaired database
+# Synthesis and the repairs reach for SLVT on the multipliers' paths, and
+# the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
+# over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
+# at SS go over, the worst slack stays within 1 ps of 20 ps or of where it
+# was, and never under the setup margin, and the swaps stop at 22%, which
+# leaves room under the limit. The 1 ps lets a swap change the load on a
+# critical net slightly, which at an exact floor refused nearly every chunk.
+# The swaps run in a session of their own after the repair, because within
+# the repair's global-route window one stopped repair_timing with RSZ-0074
+# on the swapped cell's net. A swap keeps the cell's pin shapes and wires,
+# so the repaired database's routing and parasitics stand.
+if {$step eq "slvt"} {
+  source $flow_dir/vt_recovery.tcl
+  read_spef -corner slow $output.spef
+  read_spef -corner fast $output.spef
+  set vt_slack [setting ECO_VT_SLACK 40]
+  set vt_target [setting ECO_SLVT_TARGET 22]
+  set wns [sta::worst_slack -max -scene slow]
+  set vt_floor [expr {min($wns, 20.0) - 1.0}]
+  if {$wns >= $setup_margin} {
+    set vt_floor [expr {max($vt_floor, $setup_margin)}]
+  }
+  set share_before [slvt_share $block]
+  set swaps [recover_slvt $block $vt_slack $vt_floor $vt_target]
+  set share_after [slvt_share $block]
+  if {[llength $swaps]} {
+    write_db $output.odb
+    write_def $output.def
+    write_verilog -remove_cells $fillers $output.v
+  }
+  proc share_text {counts} {
+    lassign $counts slvt cells
+    format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]
+  }
+  set channel [open $report_file a]
+  foreach line [list "" \
+      "SLVT before     [share_text $share_before]" \
+      "SLVT swapped    [expr {[llength $swaps] / 2}] cells to LVT with at least $vt_slack ps of setup slack, towards $vt_target%, worst slack held at [format %.2f $vt_floor] ps" \
+      "SLVT after      [share_text $share_after]" \
+      [format "Setup WNS at SS after the swaps (ps)  %.2f" [sta::worst_slack -max -scene slow]] \
+      [format "Hold WNS at FF after the swaps (ps)   %.2f" [sta::worst_slack -min -scene fast]] \
+      [format "Pins over their slew limit after      %d" [sta::max_slew_violation_count]]] {
+    puts $channel $line
+    puts $line
+  }
+  close $channel
+  exit
+}
 
 # Write the input's DEF and netlist, which stand if nothing is repaired
 write_def $output.def
@@ -147,32 +200,10 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
   [dict get $before under_hold] under the hold margin,\
   [dict get $before slew_violations] pins over their slew limit"
 
-# Set up the swaps of SLVT cells with setup slack to LVT
-# Synthesis and the repairs reach for SLVT on the multipliers' paths, and
-# the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
-# over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
-# at SS go over, the worst slack stays within 1 ps of 20 ps or of where it
-# was (and above the setup margin if it was there), and the swaps stop at
-# 22%, which leaves room under the limit for later repairs. The 1 ps lets a
-# swap change the load on a critical net slightly, which at an exact floor
-# refused nearly every chunk.
-source $flow_dir/vt_recovery.tcl
-set vt_slack [setting ECO_VT_SLACK 40]
-set vt_target [setting ECO_SLVT_TARGET 22]
-set slvt_before [slvt_share $block]
-set vt_floor [expr {min([dict get $before setup_wns], 20.0) - 1.0}]
-if {[dict get $before setup_wns] >= $setup_margin} {
-  set vt_floor [expr {max($vt_floor, $setup_margin)}]
-}
-set vt_swaps {}
-proc share_text {counts} {
-  lassign $counts slvt cells
-  format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]
-}
-proc swap_back {swaps} {
-  foreach {inst master} $swaps {
-    $inst swapMaster $master
-  }
+# Swap SLVT cells in a session of its own on the written output
+proc recover_apart {} {
+  exec env ECO_STEP=slvt ECO_DATABASE=$::output.odb openroad -no_init -exit \
+    -threads 6 $::flow_dir/eco.tcl >@ stdout 2>@ stderr
 }
 
 proc write_report {lines} {
@@ -182,48 +213,20 @@ proc write_report {lines} {
   puts [join $lines \n]
 }
 
-proc report_header {} {
-  list \
-    "ECO of $::level" \
-    "Input           $::input_db" \
-    "Output          $::output.odb" \
-    "Margins         setup $::setup_margin ps, hold $::hold_margin ps" \
-    "SLVT before     [share_text $::slvt_before]" \
-    "SLVT swapped    [expr {[llength $::vt_swaps] / 2}] cells to LVT with at least $::vt_slack ps of setup slack, towards $::vt_target%, worst slack held at [format %.2f $::vt_floor] ps" \
-    "SLVT after      [share_text [slvt_share $::block]]" \
-    ""
-}
+set header [list \
+  "ECO of $level" \
+  "Input           $input_db" \
+  "Output          $output.odb" \
+  "Margins         setup $setup_margin ps, hold $hold_margin ps" \
+  ""]
 
-# Keep the input's wires when no endpoint is under a margin
-# A swap between flavours keeps every pin shape, so the routing and the
-# parasitics of the input stand. Swaps that leave something to repair are
-# undone here and made again inside the repair's routing window.
-proc clean {figures} {
-  expr {![dict get $figures under_setup] && ![dict get $figures under_hold]
-    && ![dict get $figures slew_violations]}
-}
-if {[clean $before]} {
-  set vt_swaps [recover_slvt $block $vt_slack $vt_floor $vt_target]
-  set recovered [figures]
-  if {![clean $recovered]} {
-    swap_back $vt_swaps
-    set vt_swaps {}
-    puts "eco: the SLVT swaps left something to repair, so they were undone"
-  }
-}
-if {[clean $before] && [clean $recovered]} {
-  set lines [report_header]
-  if {[llength $vt_swaps]} {
-    write_db $output.odb
-    write_def $output.def
-    write_verilog -remove_cells $fillers $output.v
-    lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit. Only the SLVT swaps changed the input, so its wires and parasitics stand." ""
-  } else {
-    file copy -force $input_db $output.odb
-    file mtime $output.odb [clock seconds]
-    lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit, so $output.odb is a copy of the input." ""
-  }
-  set before $recovered
+# Keep the input as it is when no endpoint is under a margin
+if {![dict get $before under_setup] && ![dict get $before under_hold]
+    && ![dict get $before slew_violations]} {
+  file copy -force $input_db $output.odb
+  file mtime $output.odb [clock seconds]
+  set lines $header
+  lappend lines "Nothing to repair: every endpoint meets both margins and every pin its slew limit, so $output.odb is a copy of the input." ""
   lappend lines [format "%-32s %10s" Figure Routed]
   foreach {key label} {
     setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
@@ -240,6 +243,7 @@ if {[clean $before] && [clean $recovered]} {
   }
   lappend lines "" "Run time        [expr {[clock seconds] - $start}] s"
   write_report $lines
+  recover_apart
   exit
 }
 
@@ -323,17 +327,6 @@ proc split_slew_loads {} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
-
-# Swap SLVT cells inside the routing window
-# The global router must see each swap: made before the window, one of them
-# stopped repair_timing with RSZ-0074 on the swapped cell's net. A swap keeps
-# the cell's pin shapes and wires, so it counts as unchanged below.
-if {![llength $vt_swaps]} {
-  set vt_swaps [recover_slvt $block $vt_slack $vt_floor $vt_target]
-  foreach inst [$block getInsts] {
-    set cells_before([$inst getName]) [cell_state $inst]
-  }
-}
 
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -498,7 +491,7 @@ extract $output.spef
 report_paths
 set after [figures]
 
-set lines [report_header]
+set lines $header
 lappend lines [format "%-32s %10s %10s" Figure Before After]
 foreach {key label} {
   setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
@@ -524,3 +517,4 @@ lappend lines "" \
   "DRC after route $markers" \
   "Run time        [expr {[clock seconds] - $start}] s"
 write_report $lines
+recover_apart

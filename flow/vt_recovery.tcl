@@ -6,8 +6,7 @@
 # routing. Cells go over in chunks, those with the most setup slack at SS
 # first, until the SLVT share reaches the target. A chunk that takes the
 # worst slack below the floor goes back and is tried again in halves. Clock
-# cells stay as they are, so that the tree keeps its arrivals. Hold can only
-# gain, because every swap slows a cell.
+# cells stay as they are, so that the tree keeps its arrivals.
 proc recover_slvt {block min_slack floor target} {
   set db [ord::get_db]
   set candidates {}

@@ -40,15 +40,15 @@ Fix
 ---
 
 The ECO stage (``flow/eco.tcl`` with ``flow/vt_recovery.tcl``) now swaps
-SLVT cells back to LVT on the routed database, with extracted parasitics,
-before it repairs anything. Only cells whose outputs keep 40 ps of setup
+SLVT cells back to LVT on the repaired database, with its extracted
+parasitics, in a session of its own after the repair. Only cells whose outputs keep 40 ps of setup
 slack at SS are candidates, most slack first, and the swaps stop once the
 level is at 22%, three points under the limit. A chunk of swaps that takes
 the worst setup slack more than 1 ps below its routed value (or below 20
-ps) is undone and tried again in halves. Clock cells are left alone, and
-hold can only gain. The LVT and SLVT cells share their footprint and pin
-shapes, so the swaps need no new routing, and a level with nothing else to
-repair keeps its wires and parasitics.
+ps) is undone and tried again in halves, and the worst slack never goes under
+the ECO's setup margin. Clock cells are left alone. The LVT and SLVT cells
+share their footprint and pin shapes, so the swaps need no new routing and
+the repaired database's wires and parasitics stand.
 
 On release 1.0's routed and repaired synthesis partition, as a trial:
 
@@ -67,3 +67,15 @@ Run time                                      270 s
 A first trial with the floor at exactly the routed worst slack refused
 nearly every chunk, because a swap changes the load on its input nets
 slightly, and those include nets of the critical path.
+
+Made first ahead of the repair, the swaps changed which endpoints the
+repair took up, and ``repair_timing`` stopped on a swapped cell's net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_075033_/Y' and net '_022363_' at grid (182115, 31065): found route to 1 pins, expected 4
+
+It stopped there again with the swaps made inside the repair's global-route
+window. The same repair without swaps passed that net with two warnings of
+the same kind (RSZ-0075, ``makeBufferedNet failed``). The swaps therefore
+run after the repair, in a session of their own, which never enters the
+global router.
+
