@@ -69,9 +69,9 @@ its arcs, so a chip-level timing run with that view needs no extra latency.
 ======== ========== ========== ========== ========== ====================
 Corner   Earliest   Mean       Latest     Spread     Run
 ======== ========== ========== ========== ========== ====================
-SS       539.1 ps   568.5 ps   602.9 ps   63.7 ps    2026-12-25-release
-TT       410.2 ps   431.9 ps   465.2 ps   55.0 ps    2026-12-25-release
-FF       328.2 ps   352.8 ps   388.2 ps   60.0 ps    2026-12-25-release
+SS       546.1 ps   573.8 ps   607.0 ps   60.9 ps    2026-12-26-release
+TT       415.8 ps   436.8 ps   467.8 ps   52.0 ps    2026-12-26-release
+FF       333.5 ps   357.2 ps   390.5 ps   57.0 ps    2026-12-26-release
 ======== ========== ========== ========== ========== ====================
 
 The figures are over all 20,119 register and memory clock pins of a copy.
@@ -200,12 +200,13 @@ The figures below come from the reports of ``make handoff``.
 =============================== ============================================== ====================
 Figure                          Value                                          Run
 =============================== ============================================== ====================
-Flat setup slack, func at SS    +5.4 ps, 0 of 41,388 endpoints negative        2026-12-25-release
-Flat hold slack, func at FF     +8.0 ps                                        2026-12-25-release
-Flat hold slack, shift at FF    +23.3 ps                                       2026-12-25-release
-Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-25-release
-Static drop, fbr_synth          VDD 0.58%, VSS 0.59%, at history banks 2, 1    2026-12-25-release
-Static drop, fbr_top            VDD 1.49%, VSS 1.81%, at ``u_synth``           2026-12-25-release
+Flat setup slack, func at SS    +2.8 ps, 0 of 41,388 endpoints negative        2026-12-26-release
+Flat hold slack, func at FF     +9.1 ps                                        2026-12-26-release
+Flat hold slack, shift at FF    +9.1 ps, 0 of 41,402 endpoints negative        2026-12-26-release
+Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-26-release
+Static drop, fbr_synth          VDD 0.43%, VSS 0.48%, at history bank 2        2026-12-26-release
+Static drop, fbr_top            VDD 1.13% at ``u_synth``, VSS 0.98% at         2026-12-26-release
+                                ``u_band1``
 =============================== ============================================== ====================
 
 Standard-cell power at TT, from the bench's runs on the final netlists with
@@ -222,12 +223,10 @@ fbr_synth    42.78 mW     0.97 mW      2026-12-25-release
 whole copy   92.01 mW     2.89 mW      2026-12-25-release
 ============ ============ ============ ====================
 
-In mode shift the flat run times only 717 endpoints: OpenSTA passes no
-clock edge through a clock gate whose test enable is held at 1, so the
-registers behind the gates are timed in mode shift only by each level's
-sign-off. The block is not signed off in run 2026-12-25-release: the
-top's static drop on VSS misses its share at the synthesis partition, and
-the sign-off command's well check stays open, as listed in
-``signoff/pending``. Setup and hold of paths that touch a memory are
+The flat run in mode shift times every scan chain from ``scan_in`` to
+``scan_out``, across the lockup latches at the partition edges. The
+sign-off command's well check of the top stays open, as listed in
+``signoff/pending``, so the block is not signed off (see the README).
+Setup and hold of paths that touch a memory are
 estimates, because the memory models have a typical view only, and so are
 the drop and power figures, whose memory power is an assumed figure.

@@ -265,16 +265,16 @@ The clock arrival at SS, in ps:
 =================================== ========== ========== ========== ====================
 Sinks                               Earliest   Mean       Latest     Run
 =================================== ========== ========== ========== ====================
-fbr_band, from its own clock pin    230.6      241.3      264.8      2026-12-25-release
-fbr_synth, from its own clock pin   238.4      259.3      292.1      2026-12-25-release
-top's registers, from ``clk``       552.7      584.7      600.2      2026-12-25-release
-bands' registers, from ``clk``      549.8      561.1 to   602.9      2026-12-25-release
-                                               577.9
-synthesis registers, from ``clk``   539.1      561.1      596.4      2026-12-25-release
+fbr_band, from its own clock pin    229.8      240.9      264.3      2026-12-26-release
+fbr_synth, from its own clock pin   245.4      263.9      296.8      2026-12-26-release
+top's registers, from ``clk``       559.9      588.1      599.9      2026-12-26-release
+bands' registers, from ``clk``      558.7      570.4 to   607.0      2026-12-26-release
+                                               582.0
+synthesis registers, from ``clk``   546.1      565.3      600.0      2026-12-26-release
 =================================== ========== ========== ========== ====================
 
-The means of the levels lie within about 24 ps of each other, and the
-spread over all 20,119 register and memory clock pins is 63.7 ps at SS,
+The means of the levels lie within about 23 ps of each other, and the
+spread over all 20,119 register and memory clock pins is 60.9 ps at SS,
 within the 100-ps limit above. The insertion delay at the ``clk`` pin that a
 chip's tree balances is given in the integration notes (Dewas-FBR
 integration notes, section Clock).
@@ -557,15 +557,18 @@ The drop at the sign-off workload:
 =========== ================== ================== ========== ====================
 Level       VDD                VSS                Limit      Run
 =========== ================== ================== ========== ====================
-fbr_band    0.54%              0.59%              1.0%       2026-12-25-release
-fbr_synth   0.58%              0.59%              1.0%       2026-12-25-release
-fbr_top     1.49%              1.81%              1.5%       2026-12-25-release
+fbr_band    0.54%              0.59%              1.0%       2026-12-26-release
+fbr_synth   0.43%              0.48%              1.0%       2026-12-26-release
+fbr_top     1.13%              0.98%              1.5%       2026-12-26-release
 =========== ================== ================== ========== ====================
 
-The top's worst drop is at the synthesis partition, whose 48.4 mW reach
-its M6 supply pins through the top's M7 straps and their vias, and VSS
-misses the top's share. The top's analysis counts every partition's power
-(105.0 mW in all).
+The top's worst VDD drop is at the synthesis partition, whose 48.4 mW
+reach its M6 supply pins through the top's M7 straps and their vias, and
+its worst VSS drop is at band 1. Sign-off gave 1.13% on VDD, where the
+flow's analysis of the placed top had given 1.14%, and 0.98% on VSS against
+the 0.95% that the layer shares predicted. With release 1.0's pins the top
+dropped 1.49% on VDD and 1.81% on VSS (run 2026-12-25-release). The top's
+analysis counts every partition's power (105.2 mW in all).
 
 RTL freeze
 ----------

@@ -371,22 +371,21 @@ the levels.
 Results of the release run
 --------------------------
 
-On the final netlists of run 2026-12-25-release, scan shift passed every
-chain of both partitions and of the assembled design, from two initial
-states each, and the SLVT share was 21.0%. Flat timing met setup at SS in
-mode func (+5.4 ps) and hold at SS and FF in both modes (+8.0 ps at FF in
-mode func), and the clock spread over the flat design was 63.7 ps at SS
-and 60.0 ps at FF, against 100 ps. The run record gives the figures, and
-``signoff/pending`` lists what stays open.
+On the final netlists of run 2026-12-26-release (release 1.1), scan shift
+passed every chain of both partitions and of the assembled design, and
+each level's SLVT share was under 25% (band 18.9%, synthesis 22.0%, top
+1.0%). Flat timing met setup at SS in mode func (+2.8 ps) and hold at SS
+and FF in both modes (+9.1 ps at FF), and in mode shift it timed 41,404
+setup and 41,402 hold endpoints, every chain from ``scan_in`` to
+``scan_out`` (hold +21.5 ps at SS and +11.1 ps at FF over the chains). The
+clock spread over the flat design was 60.9 ps at SS and 57.0 ps at FF,
+against 100 ps. The run record gives the figures, and ``signoff/pending``
+lists what stays open.
 
-That run's mode shift timed only 717 endpoints, none on the partitions'
-chains (see above). Timed again on the release's files with the corrected
-set-up, mode shift times 41,404 setup and 41,402 hold endpoints of 42,738
-at SS and FF, with every chain traced from ``scan_in`` to ``scan_out``.
-Hold is +18.2 ps at SS and +8.0 ps at FF, both on scan inputs, and the
-lockup latches hold by at least +27.3 ps. Setup is +873.7 ps, on
-``rst_n``'s bound; the chains' worst is +4,570.2 ps at SS. Mode func is
-unchanged.
+In release 1.0 (run 2026-12-25-release) mode shift timed only 717
+endpoints, none on the partitions' chains. Timed again on that release's
+files with the corrected set-up, mode shift timed 41,404 setup and 41,402
+hold endpoints, with hold +18.2 ps at SS and +8.0 ps at FF.
 
 What is not covered
 -------------------

@@ -45,8 +45,16 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-25-release              fbr_band  ECO, GDS     +22.0      0            +4.0    none       0     3,554        2026-12-25-release
 2026-12-25-release              fbr_synth ECO, GDS     +4.8       0            +8.0    none       0     10,725       2026-12-25-release
 2026-12-25-release              fbr_top   ECO, GDS     +19.6      0            +15.6   none       0     1,978        2026-12-25-release
+2026-12-26-grid                 fbr_top   placement    not timed  not timed    none    none       none  not kept     2026-12-26-grid
+2026-12-26-delay-cells          fbr_band  ECO, copy    +22.84     0            +10.09  none       0     3,538        2026-12-26-delay-cells
+2026-12-26-release              fbr_band  ECO, GDS     +22.8      0            +7.7    none       0     3,538        2026-12-26-release
+2026-12-26-release              fbr_synth ECO, GDS     +2.8       0            +9.1    none       0     10,722       2026-12-26-release
+2026-12-26-release              fbr_top   ECO, GDS     +15.4      0            +14.2   none       0     1,659        2026-12-26-release
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
 partition, the top's own cells for the top), except the synthesis-only rows,
-which give the cell area after synthesis.
+which give the cell area after synthesis, and the partitions' rows of
+2026-12-26, which give their design area after routing. The row of
+2026-12-26-grid is the flow's drop analysis of a placed top, whose timing
+was not read.
