@@ -11,11 +11,11 @@ structure in the specification (Dewas-FBR specification).
 Every measured figure below names the run that it comes from, and comes
 from the reports of ``make handoff`` (section Hand-off files) of that run.
 
-.. figure:: ../runs/2026-12-25-release/fbr_top_gds.png
+.. figure:: ../runs/2026-12-26-release/fbr_top_gds.png
    :width: 100%
 
    The routed block drawn from its GDS up to M4, with the partitions' own
-   cells and wires and the memories in red (run 2026-12-25-release).
+   cells and wires and the memories in red (run 2026-12-26-release).
 
 Placement
 ---------
@@ -128,8 +128,8 @@ shifts on the rising edge of ``clk``.
 ========= ================ ========== ============ ============ ====================
 Chains    Flops            Band       Top          Synthesis    Run
 ========= ================ ========== ============ ============ ====================
-0         2,508            1,532      261          715          2026-12-25-release
-1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-25-release
+0         2,508            1,532      261          715          2026-12-26-release
+1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-26-release
 ========= ================ ========== ============ ============ ====================
 
 Shift at 100 MHz (10 ns), the period of mode shift. A full load of the
@@ -216,11 +216,11 @@ figure of 1.5 or 3 mW each):
 ============ ============ ============ ====================
 Level        Workload     Idle         Run
 ============ ============ ============ ====================
-top's own    9.12 mW      1.60 mW      2026-12-25-release
-each band    10.01 to     0.08 mW      2026-12-25-release
-             10.04 mW
-fbr_synth    42.78 mW     0.97 mW      2026-12-25-release
-whole copy   92.01 mW     2.89 mW      2026-12-25-release
+top's own    9.14 mW      1.67 mW      2026-12-26-release
+each band    10.03 to     0.08 mW      2026-12-26-release
+             10.05 mW
+fbr_synth    42.92 mW     0.92 mW      2026-12-26-release
+whole copy   92.23 mW     2.92 mW      2026-12-26-release
 ============ ============ ============ ====================
 
 The flat run in mode shift times every scan chain from ``scan_in`` to
