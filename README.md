@@ -9,56 +9,57 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-25-release/fbr_top_gds.png)
+![Routed top level](runs/2026-12-26-release/fbr_top_gds.png)
 
 *Routed top level drawn from its merged GDS, with the partitions' own cells
 and wires: the four band partitions along the south edge and the synthesis
-partition above them, memories outlined in red (run 2026-12-25-release).*
+partition above them, memories outlined in red (run 2026-12-26-release).*
 
 ## Status
 
-Release 1.0 is made from commit 747af58, in run 2026-12-25-release: `make
+Release 1.1 is made from commit 345eab1, with the pending list of commit
+3c09eda, in run 2026-12-26-release: `make
 signoff` rebuilt every level in a fresh clone with an empty `build/`, and
-`signoff run --release` ran at every level on the same files. The run's
-record is `runs/2026-12-25-release.rst`, and `runs/signoff.csv` holds its
+`signoff run --release` ran at every level on the same files. `make
+signoff` had to be started three times in that clone, because the
+synthesis partition's new SLVT swaps twice stopped its ECO stage, and make
+took up each time from the stages whose inputs had not changed. The run's
+record is `runs/2026-12-26-release.rst`, and `runs/signoff.csv` holds its
 figures.
 
-The design is **not signed off**. Both partitions pass sign-off and the
-release bars (`SIGNOFF PASS`). The top ends `SIGNOFF OPEN`: every check
-passes except two, which stand in `signoff/pending`:
+The design is **not signed off**, on one item, which is a fault of the
+sign-off command. Both partitions pass sign-off and the release bars
+(`SIGNOFF PASS`). The top ends `SIGNOFF OPEN` with every check passing,
+the static drop among them (VDD 1.13%, VSS 0.98% against the top's 1.5%),
+except the `lvs` well check, which stands in `signoff/pending`. That check
+does not count the partitions' own taps at the top, and `make wells` stands
+in for it and passes on all 1,384 n-wells of the merged GDS. The top's
+`--release` run fails on that item alone, because the release bars allow
+no open item. The top's sign-off was run a second time on the same files,
+after its drop row, which now passes, had been removed from the pending
+list.
 
-- Static drop on VSS is 1.81% against the top's 1.5% at the synthesis
-  partition (VDD 1.49%). The analysis feeds that partition's 48.4 mW into
-  the middle of its 0.288-um M6 supply pins, which carry most of the drop.
-  Three attempts on the top's M7 straps missed (run 2026-12-25-grid): wider
-  straps break the deck's 0.64-um limit on M7, denser ones block the top's
-  routes over the partition, and the widest legal straps at a denser pitch
-  still drop about 1.5%. Wider M6 supply straps inside the synthesis
-  partition remain to be tried, and need that partition rebuilt.
-- The `lvs` well check is a fault of the sign-off command, which does not
-  count the partitions' own taps at the top. `make wells` stands in for it
-  and passes on all 1,384 n-wells of the merged GDS.
-
-The top's `--release` run fails on these two items, because the release
-bars allow no open item. Every check of the assembled design that the
-project runs itself passes: flat timing in both modes at SS and FF, skew
-through the hierarchy, SLVT share, scan shift, four-state reset, idle power,
-the routed floorplan checks and the well taps.
+Every check of the assembled design that the project runs itself passes:
+flat timing in both modes at SS and FF, now over every scan chain in mode
+shift, skew through the hierarchy, the SLVT share of each level, scan
+shift, four-state reset, idle power, the routed floorplan checks and the
+well taps. `make formal` proves the partition write bus rule that the
+top's two-cycle path rests on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (ir, lvs) | 2026-12-25-release |
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.0 ps, synthesis +4.8 ps, top +19.6 ps; flat +5.4 ps | 2026-12-25-release |
-| Hold at SS and FF, routed | slack at least 0 | band +4.0 ps, synthesis +8.0 ps, top +15.6 ps; flat +8.0 ps | 2026-12-25-release |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (lvs, a fault of the command) | 2026-12-26-release |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.8 ps, synthesis +2.8 ps, top +15.4 ps; flat +2.8 ps | 2026-12-26-release |
+| Hold at SS and FF, routed | slack at least 0 | band +3.2 ps, synthesis +9.1 ps, top +14.2 ps; flat +9.1 ps | 2026-12-26-release |
 | Output samples per cycle | 2.0 | 2.000 | bench `workload` |
 | Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
 | Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | 21.0% over all levels, bands counted four times | 2026-12-25-release |
-| Skew through the hierarchy | 100 ps | 63.7 ps at SS, 60.0 ps at FF | 2026-12-25-release |
-| Clock slew at typical | 60 ps | band 37.4 ps, synthesis 31.0 ps, top 47.5 ps | 2026-12-25-release |
-| Idle power ratio | at most 15% | 3.14% (idle 2.89 mW against workload 92.0 mW of standard cells at typical) | 2026-12-25-release |
-| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.58/0.59%, top 1.49/1.81% (VDD/VSS) | 2026-12-25-release |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-25-release |
+| SLVT share | at most 25% of cells | band 18.9%, synthesis 22.0%, top 1.0%; 18.8% over all levels, bands counted four times | 2026-12-26-release |
+| Skew through the hierarchy | 100 ps | 60.9 ps at SS, 57.0 ps at FF | 2026-12-26-release |
+| Clock slew at typical | 60 ps | band 37.3 ps, synthesis 43.5 ps, top 44.9 ps | 2026-12-26-release |
+| Idle power ratio | at most 15% | 3.16% (idle 2.92 mW against workload 92.2 mW of standard cells at typical) | 2026-12-26-release |
+| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) | 2026-12-26-release |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-26-release |
 
 Setup and hold of paths that touch a memory are estimates, because the
 kit's memory models have a typical view only, and so are the drop figures,
@@ -67,7 +68,10 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-25-release.rst`, `runs/2026-12-25-grid.rst`,
+run records `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
+`runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
+`runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
+`runs/2026-12-25-release.rst`, `runs/2026-12-25-grid.rst`,
 `runs/2026-12-25-clean.rst`, `runs/2026-12-25-top-timing.rst`,
 `runs/2026-12-25-closure.rst`, `runs/2026-12-25-synth-closure.rst` and
 `runs/2026-12-25-eco-stage.rst` give the causes and fixes, and `runs/index.rst` the table of runs. Every finding
