@@ -463,8 +463,9 @@ missed setup by 79.9 ps in flat timing (run 2026-12-25-clean). The
 partitions' routing stage had lost the list of barred cells, and now bars
 delay cells as every other stage does (run 2026-12-26-delay-cells). The top
 drives every partition input whose driver stands more than 30 um away from
-a buffer beside the pin, and flat timing meets setup with 5.4 ps to spare
-(run 2026-12-25-release). The budgets are therefore kept as the partitions'
+a buffer beside the pin, and flat timing meets setup with 2.8 ps to spare,
+on a path inside the synthesis partition (run 2026-12-26-release). The
+budgets are therefore kept as the partitions'
 constraints, and the assembled design is judged by its flat timing, in
 which a partition that used its whole share would fail.
 
