@@ -18,9 +18,12 @@ STAGE_FILES := $(FLOW_DIR)/stage.tcl $(FLOW_DIR)/$(LEVEL)/plan.tcl
 all: place check
 
 # Synthesis is incremental in the stock flow, so it is asked every time
+# The stock rule for 1_2_yosys.v and 1_2_yosys.sdc is not a grouped target,
+# so under -j two Yosys runs can write mem.json at once, and one then reads
+# it half written. The stock flow therefore runs one job at a time.
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: FORCE
-	$(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(LEVEL)/config.mk synth
+	$(MAKE) -j1 -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(LEVEL)/config.mk synth
 FORCE:
 
 floorplan: $(RESULTS)/2_floorplan.odb

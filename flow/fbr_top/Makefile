@@ -42,11 +42,14 @@ $(eval $(call views_rule,fbr_synth,$(SYNTH_PART_DB)))
 views: $(VIEWS)
 
 # Synthesis, with the partitions as black boxes
+# The stock flow runs one job at a time, because under -j its two targets
+# 1_2_yosys.v and 1_2_yosys.sdc start two Yosys runs that write mem.json at
+# once (a half-written mem.json stopped CI's synthesis of the top).
 synth: $(SYNTH_DB)
 $(SYNTH_DB): $(VIEWS) $(wildcard $(PROJECT_DIR)/rtl/top/*.sv) $(FLOW_DIR)/config.mk \
     $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
 	mkdir -p $(LOGS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD)/orfs \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD)/orfs \
 	  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
 	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*" synth 2>&1 | tee $(LOGS)/synth.log
 
