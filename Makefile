@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: all model-test cases bench formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
   $(addprefix signoff-,$(LEVELS)) signoff-scripts \
-  flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells handoff gds-picture clean
+  flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power four-state wells handoff gds-picture clean
 all: bench place
 
 # Reference model and bench
@@ -52,6 +52,10 @@ floorplan-check:
 	for level in $(PARTITIONS); do $(MAKE) -C flow LEVEL=$$level check || exit 1; done
 	openroad -no_init -threads 4 -exit flow/fbr_top/check_floorplan.tcl
 
+# Floorplan check against a placed band with a cluster removed, then moved
+spare-faults: fbr_band
+	bash tests/spare_faults.sh
+
 # Constraints and taps of every level before routing
 early:
 	signoff run signoff/fbr_band.toml --early build/fbr_band/results/asap7/fbr_band/base/4_place.odb \
@@ -71,6 +75,7 @@ ci-signoff: bench
 # Placement of every level, then its checks
 layout-checks: place
 	$(MAKE) floorplan-check
+	$(MAKE) spare-faults
 	$(MAKE) early
 
 # Everything that CI runs; with -j the sign-off checks and the layout run side by side

@@ -36,7 +36,7 @@ $(RESULTS)/3_scan.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(STAGE_F
 	$(OPENROAD) $(FLOW_DIR)/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
 
 place: $(RESULTS)/4_place.odb
-$(RESULTS)/4_place.odb: $(RESULTS)/3_scan.odb $(FLOW_DIR)/place.tcl $(STAGE_FILES) \
+$(RESULTS)/4_place.odb: $(RESULTS)/3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(STAGE_FILES) \
     $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
 	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
   }
-  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+      && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -213,6 +214,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set plain [lmap inst $flops {expr {[string match SDFH* [[$inst getMaster] getName]] ? [continue] : [$inst getName]}}]
 check "scan chains" [expr {![llength $broken] && [dict size $chained] == [llength $flops] && ![llength $plain]}] \
   "$scan_chains chains, [dict size $chained] of [llength $flops] flops chained, [llength $plain] not scan flops, broken: [expr {[llength $broken] ? $broken : "none"}]"
+
+# Check the spares against the plan
+source $flow_dir/spares.tcl
+foreach finding [spare_findings $block $level] {
+  check {*}$finding
+}
 
 # Check layers against the level's top layer
 proc wire_layers {wire} {

@@ -112,6 +112,10 @@ while {$removed} {
   }
 }
 
+# Add the spare clusters
+source $flow_dir/spares.tcl
+puts [join [insert_spares $block $level [[$block findBTerm clk] getNet]] \n]
+
 # Buffer ports and repair slew and capacitance
 # scan_en is held at 0 in mode func, which would leave its port unbuffered
 # and its net of over 3,000 pins unrepaired, so it is freed here. Its paths
@@ -122,9 +126,10 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize
+# Legalize, then lock the spares
 detailed_placement
 optimize_mirroring
+puts "Locked [lock_spares $block] spares and ties"
 
 # Repair setup by sizing and buffering. Vt swaps are left to the repairs
 # after the clock tree, which see the real clock, because the SLVT share is

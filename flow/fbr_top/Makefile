@@ -69,7 +69,7 @@ $(FLOW_DIR)/bumps.toml: $(BUILD)/power.odb $(FLOW_DIR)/bump_sites.tcl
 # Scan, placement and placed timing
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/power.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_swap.tcl \
-    $(FLOW_DIR)/scan_stitch.tcl $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc $(BUILD)/views/fbr_band.chains
+    $(FLOW_DIR)/scan_stitch.tcl $(PROJECT_DIR)/flow/spares.tcl $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc $(BUILD)/views/fbr_band.chains
 	cd $(PROJECT_DIR) && $(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # Static drop with the memories' power in the partitions

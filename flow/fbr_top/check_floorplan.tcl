@@ -297,6 +297,7 @@ set plain {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [regexp {^(ICG|DLL)} [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [$master getName]]} {
     lappend top_flops [$inst getName]
   } else {
@@ -307,6 +308,12 @@ set plain_ok [expr {[llength $plain] == 2 && [llength [lsearch -all -glob $plain
 check "scan chains" [expr {![llength $broken] && [dict size $chained] == [llength $top_flops] && $plain_ok}] \
   "8 chains, [dict size $chained] of [llength $top_flops] top flops chained, [llength $plain] not scan flops\
   (the reset synchronizer's 2 allowed), broken: [expr {[llength $broken] ? $broken : "none"}]"
+
+# Check the spares against the plan
+source flow/spares.tcl
+foreach finding [spare_findings $block fbr_top] {
+  check {*}$finding
+}
 
 # Check that no signal is placed or routed above M7, and that M8 and M9
 # carry power only

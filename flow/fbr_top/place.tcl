@@ -27,6 +27,10 @@ global_placement -timing_driven -density 0.6
 # Stitch the chains by location
 source flow/fbr_top/scan_stitch.tcl
 
+# Add the spare clusters
+source flow/spares.tcl
+puts [join [insert_spares $block fbr_top [[$block findBTerm clk] getNet]] \n]
+
 # Free scan_en for the repair, so that its net is buffered and the shift
 # paths are timed with the functional ones. Its own paths are static in
 # either mode and stay untimed. Global placement keeps it held at 0,
@@ -81,6 +85,7 @@ repair_design
 # any row, so long moves are allowed.
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
+puts "place: locked [lock_spares $block] spares and ties"
 
 # Repair setup on the port paths. ack_ready and the configuration inputs
 # fan out to the acknowledge queue and the decoder inside their 400 ps.

@@ -32,7 +32,7 @@ define report
 	@$(RECORD) $(1) '$(strip $(2))' $(3)
 endef
 
-VIEWS := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v _physical.v .lef .spef .pins \
+VIEWS := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v _physical.v .lef .spef .pins .spares.csv \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),.$(mode).sdc)))
 BUDGETS := $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level).budgets.sdc) $(REPORTS)/budgets.rpt
 FLAT_TIMING := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(addprefix $(REPORTS)/flat_timing/$(mode)/$(corner)/,\
@@ -63,6 +63,9 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(call final,$(1),odb)
 
 $(HANDOFF)/$(1)/$(1).lef: $(call final,$(1),odb) flow/handoff/abstract.tcl
 	$(call run,$(1).lef,LEVEL=$(1) DATABASE=$$< OUT_DIR=$$(@D) $(OPENROAD) flow/handoff/abstract.tcl,$$@)
+
+$(HANDOFF)/$(1)/$(1).spares.csv: $(call final,$(1),odb) flow/handoff/spares.tcl flow/spares.tcl
+	$(call run,$(1).spares,LEVEL=$(1) DATABASE=$$< OUT_DIR=$$(@D) $(OPENROAD) flow/handoff/spares.tcl,$$@)
 
 $(HANDOFF)/$(1)/$(1).pins: $(call final,$(1),odb) flow/handoff/pins.tcl
 	$(call run,$(1).pins,LEVEL=$(1) DATABASE=$$< OUT_DIR=$$(@D) $(OPENROAD) flow/handoff/pins.tcl,$$@)

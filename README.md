@@ -155,7 +155,8 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | `make scan-shift` | gate-level shift through every chain of each level |
 | `make idle-power` | idle against workload standard-cell power, gate level |
 | `make four-state` | four-state reset simulation in Icarus |
-| `make floorplan-check-final` | every routed level against its floorplan and scan plan |
+| `make floorplan-check-final` | every routed level against its floorplan, scan and spare plans |
+| `make spare-faults` | the floorplan check on a placed band with a spare cluster removed, then moved, which must fail |
 | `make early` | `signoff --early` on every placed level |
 | `make wells` | n-well taps of the merged top GDS, the partitions' own taps included |
 | `make handoff` | hand-off views, budgets, pin plans and reports of every level in `build/handoff` |
