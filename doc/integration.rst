@@ -138,6 +138,58 @@ analysis in both modes and so is not timed: change it only while ``clk`` is
 stopped, or at least one shift period before the next rising edge. Hold it
 low in normal operation, which also lets the root clock gates close.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, for a change of
+function made in metal alone. The clusters, their kits and their reach are
+derived in the specification (Dewas-FBR specification, section Spare
+cells). Each kit holds 14 LVT cells: two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, an XNOR2x1, an AO22x1 (the
+two-input mux) and two SDFHx1 scan flops, with a TIELOx1 on all their
+inputs. A focus cluster holds two kits.
+
+========= ============ ============ ======================================== ==================
+Level     Grid         Focus        Spares                                   Run
+========= ============ ============ ======================================== ==================
+fbr_band  35 clusters  ``gain``,    546 in each band copy, 2,184 in all      2026-12-26-spares
+                       ``config``
+fbr_synth 3 clusters   ``coef``,    126                                      2026-12-26-spares
+                       ``seq``,
+                       ``branch``
+fbr_top   50 clusters  ``decoder``, 784                                      2026-12-26-spares
+                       ``ack``,
+                       ``pack``
+========= ============ ============ ======================================== ==================
+
+``build/handoff/LEVEL/LEVEL.spares.csv`` lists every spare and tie of a
+level with its cluster, master and place in the level's own coordinates.
+A band's spares stand at the same places in every copy: add the copy's
+origin (all copies are R0). Find them in a session by name:
+``get_cells spare_*`` gives the spares, ``get_cells sparetie_*`` the ties,
+and the cluster is the second field of the name (``spare_c2r3_NAND2x1_1``
+stands in cluster ``c2r3``).
+
+To use a spare in a change:
+
+1. Pick a spare of the right kind in the cluster nearest the logic that
+   changes. Its distance sets the wire delay that the change adds (about
+   0.9 ps per um at SS for an x1 spare).
+2. Disconnect the inputs that the change needs from the cluster's tie net
+   and connect them, and the output, to the nets of the change. The other
+   inputs of the spare stay tied.
+3. A spare flop is already on the clock tree. Wire its ``D`` and ``QN``.
+   To scan it, move it into the nearest chain link (its ``SI`` from the
+   link's source, its ``QN`` to the link's load) and connect ``SE`` to the
+   nearest ``scan_en`` branch. Left unscanned, only its own faults are lost.
+4. Reroute only the changed nets, so that every cell, fill and base layer
+   stays as it is. Sign-off's ``frozen`` check with ``base_layers`` then
+   holds the change to metal.
+
+The spares and ties are locked in place and the gates and ties are
+dont_touch, so a session that repairs timing leaves them alone. Take the
+dont_touch off the spare and off its tie net before rewiring them.
+
 Hand-off files
 --------------
 
@@ -166,6 +218,7 @@ File in ``build/handoff/``              Contents
                                         ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``
 ``PARTITION/PARTITION.budgets.sdc``     the port budgets that the partition is closed against
 ``LEVEL/LEVEL.pins``                    pin plan: pin, side, layer and position
+``LEVEL/LEVEL.spares.csv``              every spare and tie with its cluster, master and place
 ``reports/flat_timing/``                flat timing of the assembled design, modes func and
                                         shift at SS and FF: worst paths, endpoints and a
                                         slack histogram

@@ -394,6 +394,128 @@ fbr_synth        ``sub{b}_*`` and ``sub_first`` south in band order; ``cfg_*`` a
                  ``synth_set`` west; ``syn_*`` north; ``clk``, ``rst_n`` and scan south
 ================ ====================================================================
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells in its base layers, so that a
+change of function can later be made in metal alone. Each spare's inputs
+are tied low through a tie cell of its cluster, its output is left open,
+and the flops take the level's clock. A change cuts a spare's inputs from
+the tie net and wires them, and its output, to the logic that it repairs.
+
+A kit holds the cells that the usual small fixes need:
+
+============ ===== ==============================================================
+Cell         Count Use
+============ ===== ==============================================================
+INVx2        2     inversion, and the select of the mux below
+BUFx2        1     a longer or added load
+NAND2x1      2     gating and decoding
+NOR2x1       2     gating and decoding
+AOI21x1      1     a term added to a condition
+OAI21x1      1     a term added to a condition
+XOR2x1       1     a polarity or parity change
+XNOR2x1      1     a compare
+AO22x1       1     a two-input mux, with one of the inverters on its select
+SDFHx1       2     an added register or pipeline stage
+TIELOx1      1     ties the kit's inputs
+============ ===== ==============================================================
+
+The library has no mux cell, so AO22 serves. All spares are LVT (``_L``).
+A spare often lands on a path that has little slack left. LVT is about a
+fifth faster than the RVT that most of the design uses (NAND2x1 at SS,
+27.9 against 34.5 ps into 2.9 fF), and it costs nothing of the SLVT share,
+which is limited to 25%. The drive is the smallest that the
+flow allows (x1, and x2 for the inverters and the buffer), because a
+spare drives a few um of local wire. A spare flop is clocked from the
+clock root, so that the tree balances it with the other registers and a
+change only wires its data and output. It is a scan flop with ``SE`` and
+``SI`` tied low and stays out of the chains. A change that needs the new
+register scanned moves one link of the nearest chain to it in metal (the
+chains are ordered by place, so the link is a few um away) and connects
+``SE`` to the nearest branch of ``scan_en``. Otherwise only that
+register's own faults go uncovered.
+
+The reach, the largest distance from a logic cell to its nearest spare,
+is set by the wire delay that a change can afford. A spare placed ``d``
+away from the path adds up to ``2d`` of wire and one gate. At SS an x1
+LVT gate drives with about 5.1 kOhm (NAND2x1, from the kit's Liberty), the
+kit's signal wire is 32.3 Ohm/um and 0.173 fF/um, and the spare itself
+takes about 20 ps, so ``2d`` of wire adds ``0.882 x 2d + 0.0028 x (2d)^2``
+ps. The budget is the setup slack at SS of each change-prone group,
+taken at its 10th percentile so that nine in ten of its registers can take
+a change, less the gate. The lowest group of a level sets its reach. The
+slack was read from the signed-off layout of release 1.1 (run
+2026-12-26-release):
+
+========== ============================================== ========== ======== ========
+Level      Change-prone registers, 10th-percentile slack  Taken      Budget   Reach
+========== ============================================== ========== ======== ========
+fbr_band   gain unit ``u_gain`` 53.1 ps, configuration    53.1 ps    33 ps    17 um
+           port ``u_config`` 731 ps
+fbr_synth  coefficients ``u_coef`` 303.8 ps, sequencing   303.8 ps   284 ps   99 um
+           ``u_seq`` 308 ps, branch control
+           ``u_branch.v_q`` 382 ps
+fbr_top    acknowledge queue 91.4 ps, decoder 129 ps,     91.4 ps    71 ps    33 um
+           output packing 162 ps
+top        band-to-synthesis registers ``u_sub_stage``    487.5 ps   467 ps   140 um
+channel    487.5 ps
+========== ============================================== ========== ======== ========
+
+Clusters stand on a grid over the level's rows. The core is divided into
+equal cells no wider or taller than the reach less the cluster radius of
+4 um, with a cluster at the middle of each. A middle that falls off the
+rows moves to the nearest row, or is dropped if that is more than half a
+cell away (over a memory). Each change-prone group also gets a focus
+cluster of two kits at the middle of its registers, found after global
+placement. No spare stands in a channel between partitions. The top's
+band-to-synthesis registers stand in the 8.64-um channel between the band
+row and the synthesis partition, which has rows but no spares, so they are
+reached from beyond the channel's ends, at the reach that their own slack
+allows (last row above). The placer also puts a few other top registers
+into the west half of that channel: 45 of the decoder's (``band_cfg_valid``
+among them), the 30 clock-gate enables of ``u_gating``, the drain counter,
+the reset synchronizer and the eight lockup latches. They stand up to
+about 49 um from a spare, beyond the core reach of 33 um, so a change to
+one of them costs up to about 113 ps of wire at SS, while their setup
+slack is 47 ps and more.
+
+The count follows from the grid and the focus groups. For a change it is
+the capacity within reach that matters. Each focus cluster gives 28 cells
+about the middle of its group. At the ends of a group that spreads over
+the level, fewer are within reach: in the synthesis partition the
+coefficient and sequencing registers beside the east and west memories
+reach one kit (14 cells), as do the top's acknowledge registers farthest
+from their focus cluster.
+
+========= ======== ======= ============ ============= =======
+Level     Clusters Focus   Spares       Logic cells   Share
+========= ======== ======= ============ ============= =======
+fbr_band  35       2       546          22,335        2.4%
+fbr_synth 3        3       126          74,855        0.17%
+fbr_top   50       3       784          13,587        5.8%
+========= ======== ======= ============ ============= =======
+
+The counts are those that run 2026-12-26-spares placed in release 1.1's
+placed databases, and the logic cells those of release 1.1's final
+netlists, without fill, taps and ties. The top's share is high because
+its rows are wide and only 7.5% used. The synthesis partition's is low
+because nine in ten of its change-prone registers have over 300 ps to
+spare. Over the assembled design, with the
+four bands, 3,094 spares are 1.7% of the logic cells.
+
+The flow creates the spares after global placement
+(``flow/spares.tcl``) and the legalizer places them with the rest. The
+gates and ties are then dont_touch and every spare and tie is locked, so
+no later repair, threshold swap, ECO, fill or tree step can remove,
+resize or move them. The flops are left free of dont_touch, which would
+stop the tree builder, and they carry no timing path that a repair could
+touch. Spares are named ``spare_CLUSTER_CELL_N`` (for example
+``spare_c2r3_NAND2x1_1``), their ties ``sparetie_CLUSTER_K``, where a grid
+cluster is named ``cCOLUMNrROW`` and a focus cluster after its group
+(``gain``, ``config``, ``coef``, ``seq``, ``branch``, ``decoder``, ``ack``,
+``pack``). ``get_cells spare_*`` finds them all.
+
 Partition budgets
 -----------------
 

@@ -315,13 +315,20 @@ Command                     What it runs                              Fails when
                             ``sta`` at typical with the SPEF
 ``make four-state``         the Icarus four-state reset run           a control output is unknown after reset
 routed floorplan check      ``make floorplan-check-final``: each      utilization, keep-outs, pin sides, macro
-                            level's routed database against its       orientation, chains or layers differ
-                            floorplan and scan plan
+                            level's routed database against its       orientation, chains or layers differ, a spare
+                            floorplan, scan and spare plans           cluster is missing, holds other cells, lies
+                                                                      beyond its radius, is unlocked or in a
+                                                                      channel, a spare is not tied or not open, or
+                                                                      a logic cell is beyond the reach
+``make spare-faults``       the floorplan check on a placed band      the check passes, or fails without its spare
+                            with cluster ``c2r2`` removed, then       item
+                            with cluster ``gain`` moved 20 um
 =========================== ========================================= ==================================================
 
 Each script was seen to fail once on a bad input: a mislinked SPEF, an SDC
 without its derates, a swapped or cut scan chain, the activity of the wrong
-scope, a rotated memory and a wire on a layer above the level's top layer.
+scope, a rotated memory, a wire on a layer above the level's top layer, and
+a spare cluster removed or moved (``make spare-faults``, in CI).
 
 Flat timing judges untimed endpoints as well as slack. In mode func every
 register's data input must be timed: flop and latch data, asynchronous set

@@ -50,6 +50,8 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-release              fbr_band  ECO, GDS     +22.8      0            +7.7    none       0     3,538        2026-12-26-release
 2026-12-26-release              fbr_synth ECO, GDS     +2.8       0            +9.1    none       0     10,722       2026-12-26-release
 2026-12-26-release              fbr_top   ECO, GDS     +15.4      0            +14.2   none       0     1,659        2026-12-26-release
+2026-12-26-spares band tree      fbr_band  tree         +0.05      0            none    none       none  3,566        2026-12-26-spares
+2026-12-26-spares top tree       fbr_top   tree         -0.38      -0.67        none    none       none  not kept     2026-12-26-spares
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -57,4 +59,5 @@ partition, the top's own cells for the top), except the synthesis-only rows,
 which give the cell area after synthesis, and the partitions' rows of
 2026-12-26, which give their design area after routing. The row of
 2026-12-26-grid is the flow's drop analysis of a placed top, whose timing
-was not read.
+was not read. The rows of 2026-12-26-spares are trial builds with spares,
+the band from its scan database and the top on release 1.1's partitions.
