@@ -73,10 +73,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # Synthesis and the repairs reach for SLVT on the multipliers' paths, and
 # the synthesis partition of release 1.0 came out of routing at 27.2% SLVT,
 # over the 25% limit. Only cells that keep ECO_VT_SLACK ps of setup slack
-# at SS go over, the worst slack stays within 1 ps of 20 ps or of where it
-# was, and never under the setup margin, and the swaps stop at 22%, which
-# leaves room under the limit. The 1 ps lets a swap change the load on a
-# critical net slightly, which at an exact floor refused nearly every chunk.
+# at SS go over, and only where the nets that their inputs load keep it
+# too, so that no swap changes the load on a critical net. The worst slack
+# stays at 20 ps or where it was, and never under the setup margin, and the
+# swaps stop at 22%, which leaves room under the limit. With 1 ps of room
+# and no check of the input nets, the swaps took 0.85 ps of the synthesis
+# partition's setup margin in release 1.1.
 # The swaps run in a session of their own after the repair, because within
 # the repair's global-route window one stopped repair_timing with RSZ-0074
 # on the swapped cell's net. A swap keeps the cell's pin shapes and wires,
@@ -88,7 +90,7 @@ if {$step eq "slvt"} {
   set vt_slack [setting ECO_VT_SLACK 40]
   set vt_target [setting ECO_SLVT_TARGET 22]
   set wns [sta::worst_slack -max -scene slow]
-  set vt_floor [expr {min($wns, 20.0) - 1.0}]
+  set vt_floor [expr {min($wns, 20.0)}]
   if {$wns >= $setup_margin} {
     set vt_floor [expr {max($vt_floor, $setup_margin)}]
   }

@@ -4,7 +4,9 @@
 # swapped cell with its former master
 # The two flavours share the footprint and pin shapes, so a swap needs no new
 # routing. Cells go over in chunks, those with the most setup slack at SS
-# first, until the SLVT share reaches the target. A chunk that takes the
+# first, until the SLVT share reaches the target. An LVT input pin loads its
+# net a little differently, so a cell whose inputs load a net with less than
+# the slack asked for stays SLVT. A chunk that takes the
 # worst slack below the floor goes back and is tried again in halves. Clock
 # cells stay as they are, so that the tree keeps its arrivals.
 proc recover_slvt {block min_slack floor target} {
@@ -30,6 +32,18 @@ proc recover_slvt {block min_slack floor target} {
       }
     }
     if {$clock || $slack < $min_slack} continue
+
+    # Leave cells whose inputs load a net with less slack
+    set loaded 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set driver_slack [get_property $driver slack_max]
+        if {$driver_slack ne "INF" && $driver_slack < $min_slack} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded} continue
     lappend candidates [list $slack $inst $twin [$inst getMaster]]
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
