@@ -50,8 +50,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-release              fbr_band  ECO, GDS     +22.8      0            +7.7    none       0     3,538        2026-12-26-release
 2026-12-26-release              fbr_synth ECO, GDS     +2.8       0            +9.1    none       0     10,722       2026-12-26-release
 2026-12-26-release              fbr_top   ECO, GDS     +15.4      0            +14.2   none       0     1,659        2026-12-26-release
-2026-12-26-spares band tree      fbr_band  tree         +0.05      0            none    none       none  3,566        2026-12-26-spares
-2026-12-26-spares top tree       fbr_top   tree         -0.38      -0.67        none    none       none  not kept     2026-12-26-spares
+2026-12-26-spares band tree     fbr_band  tree         +0.05      0            none    none       none  3,566        2026-12-26-spares
+2026-12-26-spares top tree      fbr_top   tree         -0.38      -0.67        none    none       none  not kept     2026-12-26-spares
+2026-12-26-synth-margin swaps   fbr_synth ECO, swaps   +2.78      0            +8.60   none       0     not read     2026-12-26-synth-margin
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
