@@ -226,6 +226,14 @@ proc insert_spares {block level clock_net} {
   set segments [spare_segments $block]
   set report {}
 
+  # Collect the fixed cells, taps and blocks that spares must avoid
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
   # Find the supplies, which global_connect leaves off dont_touch cells
   set supplies [dict create]
   foreach net [$block getNets] {
@@ -293,6 +301,9 @@ proc insert_spares {block level clock_net} {
     }
 
     # Place the cells, dealt over the rows and packed about the centre
+    # They are placed on free sites, between the fixed cells, and held
+    # there (FIRM), so that the legalizer moves the logic around them and
+    # no spare drifts into a channel.
     set slot 0
     foreach segment $cluster_rows {
       lassign $segment x0 y0 x1 y1 row
@@ -300,15 +311,42 @@ proc insert_spares {block level clock_net} {
       if {$slot == 0} {
         set insts [concat $ties $insts]
       }
+      set blocked {}
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$oy1 > $y0 && $oy0 < $y1 && $ox1 > $x0 && $ox0 < $x1} {
+          lappend blocked [list $ox0 $ox1]
+        }
+      }
+      set blocked [lsort -integer -index 0 $blocked]
       set width [tcl::mathop::+ 0 {*}[lmap inst $insts {[$inst getMaster] getWidth}]]
       set row_x [[$row getBBox] xMin]
-      set left [expr {max($x0, min($x - $width / 2, $x1 - $width))}]
-      set left [expr {$row_x + ($left - $row_x) / $site_width * $site_width}]
-      foreach inst $insts {
+      set start [expr {max($x0, min($x - $width / 2, $x1 - $width))}]
+      for {set attempt 0} {$attempt < 8} {incr attempt} {
+        set left [expr {$row_x + ($start - $row_x + $site_width - 1) / $site_width * $site_width}]
+        set places {}
+        foreach inst $insts {
+          set cell_width [[$inst getMaster] getWidth]
+          foreach interval $blocked {
+            lassign $interval bx0 bx1
+            if {$left < $bx1 && $left + $cell_width > $bx0} {
+              set left [expr {$row_x + ($bx1 - $row_x + $site_width - 1) / $site_width * $site_width}]
+            }
+          }
+          lappend places $left
+          set left [expr {$left + $cell_width}]
+        }
+        if {$left <= $x1} break
+        set start [expr {$start - ($left - $x1)}]
+        if {$start < $x0} {
+          error "spares: no room for cluster $name in row [$row getName]"
+        }
+      }
+      foreach inst $insts place $places {
         $inst setOrient [$row getOrient]
-        $inst setLocation $left $y0
-        $inst setPlacementStatus PLACED
-        set left [expr {$left + [[$inst getMaster] getWidth]}]
+        $inst setLocation $place $y0
+        $inst setPlacementStatus FIRM
+        lappend obstacles [list $place $y0 [expr {$place + [[$inst getMaster] getWidth]}] $y1]
       }
       incr slot
     }
@@ -354,6 +392,7 @@ proc spare_findings {block level} {
 
   # Count masters and distances in each planned cluster
   set centres {}
+  set spread 0
   set missing {}
   set miscounted {}
   set moved {}
@@ -396,6 +435,7 @@ proc spare_findings {block level} {
     if {[lsort -stride 2 $counted] ne [lsort -stride 2 $expected] || [llength $cluster_ties] != $kits} {
       lappend miscounted $name
     }
+    set spread [expr {max($spread, double($farthest) / $limit)}]
     if {$farthest > $limit} {
       lappend moved [format "%s %.1f um" $name [expr {double($farthest) / $dbu}]]
     }
@@ -422,7 +462,8 @@ proc spare_findings {block level} {
     }
   }
   lappend results [list "spare places" [expr {![llength $moved] && ![llength $unlocked] && ![llength $in_channels]}] \
-    [string trim "[llength $moved] clusters beyond their radius of the planned centre [lrange $moved 0 4],\
+    [string trim "[llength $moved] clusters beyond their radius of the planned centre [lrange $moved 0 4]\
+      (the widest uses [format %.0f [expr {100 * $spread}]]% of it),\
       [llength $unlocked] spares or ties not locked [lrange $unlocked 0 4],\
       [llength $in_channels] in a channel between partitions [lrange $in_channels 0 4]"]]
 
