@@ -13,17 +13,18 @@ Trial on release 1.1's placement
 The insertion was tried before any rebuild on the placed databases of
 release 1.1 (``4_place.odb`` of both partitions and the top's
 ``place.odb`` from run 2026-12-26-release), in a scratch session that
-inserted the spares, legalized them with ``detailed_placement``, locked
-them and ran the spare part of the floorplan check. These are the counts
-that the specification gives:
+inserted the spares, legalized with ``detailed_placement``, locked them and
+ran the spare part of the floorplan check. These are the counts that the
+specification gives. The figures are from the final version of the script,
+which holds the spares in place and moves the logic (see Placement in CI):
 
 ========= ======== ======= ======= ================ ================= ===========
 Level     Clusters Spares  Ties    Largest move     Farthest cell     Reach
 ========= ======== ======= ======= ================ ================= ===========
-fbr_band  37       546     39      3.6 um           16.2 um           17 um
-fbr_synth 6        126     9       1.4 um           84.9 um           99 um
-fbr_top   53       784     56      3.3 um           25.2 um           33 um
-fbr_top,                                            102.3 um          140 um
+fbr_band  37       546     39      4.0 um           16.1 um           17 um
+fbr_synth 6        126     9       1.4 um           85.1 um           99 um
+fbr_top   53       784     56      3.2 um           25.2 um           33 um
+fbr_top,                                            102.0 um          140 um
 channel
 ========= ======== ======= ======= ================ ================= ===========
 
@@ -37,6 +38,24 @@ The first trial also showed that ``global_connect`` skips dont_touch
 cells (ODB-0383), which left every spare gate and tie off the supplies,
 and the floorplan check's supply item failed on 1,170 pins. The spares'
 supply pins are now connected when they are created.
+
+Placement in CI
+---------------
+
+CI's first placement of every level with the spares (commit 6ba6b36)
+failed the top's floorplan check::
+
+    FAIL  spare places           2 clusters beyond their radius of the planned centre {c4r0 4.1 um} {c8r0 4.0 um}, 0 spares or ties not locked , 1 in a channel between partitions spare_decoder_AO22x1_1
+
+The spares had been left free for the first legalization, which pushed
+two grid clusters just past their 4-um radius and one spare of the decoder
+cluster, whose centre lies at the west end of the band-to-synthesis
+channel, into the channel. The spares are now placed on free sites between
+the fixed cells (taps, blocks and the spares already placed) and held FIRM
+through that legalization, which moves the logic round them. On release
+1.1's placed databases the legalizer then moved the logic by at most 4.0
+um (band), 1.4 um (synthesis) and 3.2 um (top), and the widest band
+cluster used 66% of its radius.
 
 Clock tree
 ----------
