@@ -130,8 +130,10 @@ make -j 3 ci
 It runs the model's own test, regenerates the bench cases and runs the
 bench, proves the partition write bus rule on the decoder, runs `signoff`
 (lock, design, bench, coverage and mutants) at every level, takes every
-level through placement, checks every placed level against its floorplan,
-and runs `signoff --early` on every placed level. From an empty `build/` it
+level through placement, checks every placed level against its floorplan
+and spare plan, shows the spare check failing on a placed band with a
+cluster removed and with one moved, and runs `signoff --early` on every
+placed level. From an empty `build/` it
 takes about 16 minutes on 15 cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
