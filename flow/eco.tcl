@@ -326,10 +326,11 @@ proc split_slew_loads {} {
 # Repair setup, then hold, with scan_en free
 # scan_en is freed as at placement, so that the shift paths into the scan
 # inputs get hold repair too. Its own paths are static in either mode.
-# Setup is repaired without rebuffering, which builds its trees from the
-# incremental global routes and stopped the synthesis partition's ECO with
-# RSZ-0074 on a hold buffer's net that the routes reached at one pin only.
-# Sizing and threshold and pin swaps cover the few ps that the ECO repairs.
+# Setup is repaired by sizing and threshold and pin swaps alone. The moves
+# that add, remove or clone cells build trees from the incremental global
+# routes, and one stopped the synthesis partition's ECO with RSZ-0074 on a
+# hold buffer's net that the routes reached at one pin only. Sizing and
+# swaps took the same database from -2.6 to +5.2 ps.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
@@ -338,7 +339,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 split_slew_loads
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
