@@ -330,7 +330,10 @@ proc split_slew_loads {} {
 # that add, remove or clone cells build trees from the incremental global
 # routes, and one stopped the synthesis partition's ECO with RSZ-0074 on a
 # hold buffer's net that the routes reached at one pin only. Sizing and
-# swaps took the same database from -2.6 to +5.2 ps.
+# swaps took the same database from -2.6 to +5.2 ps. A changed register
+# has its clock net routed again, and the router left 109 spacing
+# violations between such clock nets and the rails beside the clock gates,
+# so registers and clock gates are held while setup is repaired.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
@@ -339,7 +342,20 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 split_slew_loads
+
+# Hold the registers and clock gates while setup is repaired
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
