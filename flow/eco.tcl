@@ -323,17 +323,25 @@ proc split_slew_loads {} {
   puts "eco: $index nets split for slew"
 }
 
+# Swap the cells of the paths under the setup margin to SLVT in place
+# Timing keeps the extracted parasitics here, where the repairer below
+# estimates the nets of its changed cells from the global routes. On the
+# synthesis partition it saw +5.2 ps where extraction then gave -2.2 ps,
+# and these swaps alone took the same database from -2.6 to +2.6 ps.
+source $flow_dir/vt_recovery.tcl
+set speed_swaps [speed_up_paths $block $setup_margin 200]
+puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin swapped to SLVT in place"
+
 # Repair setup, then hold, with scan_en free
 # scan_en is freed as at placement, so that the shift paths into the scan
 # inputs get hold repair too. Its own paths are static in either mode.
-# Setup is repaired by sizing and threshold and pin swaps alone. The moves
-# that add, remove or clone cells build trees from the incremental global
-# routes, and one stopped the synthesis partition's ECO with RSZ-0074 on a
-# hold buffer's net that the routes reached at one pin only. Sizing and
-# swaps took the same database from -2.6 to +5.2 ps. A changed register
-# has its clock net routed again, and the router left 109 spacing
-# violations between such clock nets and the rails beside the clock gates,
-# so registers and clock gates are held while setup is repaired.
+# What is left of setup is repaired by sizing and threshold and pin swaps
+# alone. The moves that add, remove or clone cells build trees from the
+# incremental global routes, and one stopped the synthesis partition's ECO
+# with RSZ-0074 on a hold buffer's net that the routes reached at one pin
+# only. A changed register has its clock net routed again, and the router
+# left 109 spacing violations between such clock nets and the rails beside
+# the clock gates, so registers and clock gates are held meanwhile.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
@@ -356,6 +364,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
@@ -381,10 +390,26 @@ check_placement -verbose
 global_connect
 
 # Count the changed cells
+# A cell swapped to another flavour in place keeps its pin shapes, and its
+# nets keep their wires.
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
 set changed_cells {}
 set added 0
 set resized 0
+set swapped 0
 set moved 0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists cells_before($name)]} {
@@ -395,6 +420,11 @@ foreach inst [$block getInsts] {
   lassign $cells_before($name) master x y orient
   set state [cell_state $inst]
   if {$state eq $cells_before($name)} continue
+  if {[lrange $state 1 end] eq [list $x $y $orient]
+      && [pin_shapes [$db findMaster $master]] eq [pin_shapes [$inst getMaster]]} {
+    incr swapped
+    continue
+  }
   dict set changed_cells $name 1
   if {[lindex $state 0] ne $master} {
     incr resized
@@ -403,7 +433,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[array size cells_before] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+puts "eco: $added cells added, $resized resized, $swapped swapped in place, $moved moved, $removed removed"
 
 # Remove the wires of every net whose pins changed or moved
 # The database already drops the wires of a net whose connections change,
@@ -533,6 +563,7 @@ foreach {key label} {
 lappend lines "" \
   "Cells added     $added" \
   "Cells resized   $resized" \
+  "Cells swapped   $swapped (flavour only, wires kept)" \
   "Cells moved     $moved" \
   "Cells removed   $removed" \
   "Nets rerouted   $rerouted" \

@@ -109,3 +109,60 @@ proc slvt_share {block} {
   }
   list $slvt $cells
 }
+
+# Swap the cells of the paths under the margin to SLVT, and return each
+# swapped cell with its former master
+# Swaps keep the wires, so the extracted parasitics stay valid, where the
+# repairer would estimate the nets of its changed cells from the global
+# routes. The cells of the worst paths are tried in path order, and a swap
+# stays only if it raises the worst or the total negative slack and lowers
+# neither.
+proc speed_up_paths {block margin max_paths} {
+  set db [ord::get_db]
+  set swaps {}
+  set tried {}
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count $max_paths -slack_max $margin]
+    if {![llength $paths]} break
+    set progress 0
+
+    # Take every path's cells before any swap, which leaves the paths stale
+    set names {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $tried $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+    set path_count [llength $paths]
+    unset paths
+    foreach name [dict keys $names] {
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} continue
+      set worst [sta::worst_slack -max]
+      set total [sta::total_negative_slack -max]
+      $inst swapMaster $twin
+      set new_worst [sta::worst_slack -max]
+      set new_total [sta::total_negative_slack -max]
+      if {$new_worst >= $worst && ($new_worst > $worst + 1e-3 || $new_total > $total + 1e-3)} {
+        lappend swaps $inst $master
+        incr progress
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    puts "vt: round $round, $path_count paths under $margin ps, [expr {[llength $swaps] / 2}] cells swapped to SLVT,\
+      worst slack [format %.2f [sta::worst_slack -max]] ps"
+    if {!$progress} break
+  }
+  return $swaps
+}

@@ -55,7 +55,23 @@ the fixed cells (taps, blocks and the spares already placed) and held FIRM
 through that legalization, which moves the logic round them. On release
 1.1's placed databases the legalizer then moved the logic by at most 4.0
 um (band), 1.4 um (synthesis) and 3.2 um (top), and the widest band
-cluster used 66% of its radius.
+cluster used 66% of its radius. CI then placed every level from an empty
+``build/`` at commit 861c0a2 and every placed check passed:
+
+========= ========== ================== ===================== ================
+Level     Spares     Widest cluster     Farthest logic cell   Reach
+========= ========== ================== ===================== ================
+fbr_band  546        66% of its radius  16.1 um               17 um
+fbr_synth 126        39%                85.1 um               99 um
+fbr_top   784        90% (``decoder``)  27.3 um; channel      33 um; 140 um
+                                        102.0 um
+========= ========== ================== ===================== ================
+
+The top's ``decoder`` cluster is the widest because its centre falls at
+the west end of the band-to-synthesis channel, so all its cells stand on
+one side of it. Its centre, the middle of the decoder's registers, did not
+move between placement and the final layout of release 1.1 (86.150,
+86.572 um in both).
 
 Clock tree
 ----------
