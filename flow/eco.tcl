@@ -341,7 +341,11 @@ puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin s
 # with RSZ-0074 on a hold buffer's net that the routes reached at one pin
 # only. A changed register has its clock net routed again, and the router
 # left 109 spacing violations between such clock nets and the rails beside
-# the clock gates, so registers and clock gates are held meanwhile.
+# the clock gates, so registers and clock gates are held meanwhile. The
+# repairer judges its changes on those global routes, which were about
+# 7 ps kinder than extraction, so it only takes on negative slack: after
+# the in-place swaps it took the synthesis partition from +2.57 to -1.40 ps
+# while aiming at the margin.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
@@ -360,7 +364,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 foreach inst $held {
   $inst setDoNotTouch 0
 }

@@ -61,12 +61,26 @@ The ECO stage (``flow/eco.tcl``) now:
   only if it raises the worst or the total negative slack and lowers
   neither;
 - repairs what is left by sizing and threshold and pin swaps alone, with
-  registers and clock gates held;
+  registers and clock gates held, and only where slack is negative, since
+  its estimates cannot be trusted to within the margin (with the 5-ps
+  margin it took the database from the swaps' +2.57 ps to -1.40 ps, one
+  cell resized and 13 more swapped);
 - keeps the wires of every cell that was only swapped to another flavour,
   and routes again only the nets of added, resized and moved cells.
 
-The full stage with these changes on the same database: see the last
-section.
+The full stage with these changes, on the same database::
+
+    Setup WNS at SS (ps)                  -2.62       2.78
+    Setup TNS at SS (ps)                 -16.86       0.00
+    Hold WNS at FF (ps)                    8.80       8.88
+    Endpoints under setup margin             27         13
+    Cells swapped   10 (flavour only, wires kept)
+    Nets rerouted   0
+    DRC after route 0
+
+The swaps leave 13 endpoints between 0 and the 5-ps margin. The SLVT
+recovery that follows in its own session was started on this result and
+not waited for, and sign-off was not run on it.
 
 Release 1.2 attempts
 --------------------

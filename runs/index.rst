@@ -53,6 +53,8 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-spares band tree     fbr_band  tree         +0.05      0            none    none       none  3,566        2026-12-26-spares
 2026-12-26-spares top tree      fbr_top   tree         -0.38      -0.67        none    none       none  not kept     2026-12-26-spares
 2026-12-26-synth-margin swaps   fbr_synth ECO, swaps   +2.78      0            +8.60   none       0     not read     2026-12-26-synth-margin
+2026-12-26 synth ECO, held      fbr_synth ECO, copy    -2.18      -8.45        +8.88   none       0     not read     2026-12-26-eco-repair
+2026-12-26-eco-repair           fbr_synth ECO, copy    +2.78      0            +8.88   none       0     not read     2026-12-26-eco-repair
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a

@@ -26,9 +26,11 @@ changed placement left with -2.62 ps of setup at SS after routing: its
 repair stopped on RSZ-0074, and once that was avoided it left DRC
 violations, then ended at -2.18 ps because the repairer judged its changes
 on global-route estimates. The ECO stage now swaps the failing paths'
-cells to SLVT in place first, timed on the extracted parasitics, which
-took the same database to +2.57 ps, and the release run is to be started
-again from that commit (`runs/2026-12-26-eco-repair.rst`). The spare plan
+cells to SLVT in place first, timed on the extracted parasitics, and
+leaves the repairer negative slack only. On the same database the stage
+then ended at +2.78 ps with no wire routed again and no DRC violation.
+The release run is to be started again from that commit
+(`runs/2026-12-26-eco-repair.rst`). The spare plan
 is in the specification (section Spare cells), the trial and CI figures
 in `runs/2026-12-26-spares.rst`, and the synthesis partition's margin,
 read path by path, in `runs/2026-12-26-synth-margin.rst`.
