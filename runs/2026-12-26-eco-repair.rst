@@ -104,5 +104,15 @@ Start       Commit     End
                        it cannot sign off the synthesis partition
 =========== ========== ================================================================
 
+The run at 35f481e went on to the end of the partitions. Both partitions
+were built with their spares, and sign-off judged them::
+
+    SIGNOFF PASS fbr_band: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fbr_synth (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The synthesis partition failed on its setup slack alone (-2.18 ps, the
+ECO's figure). Every other check, ``structure``, ``equiv``, ``rtl``,
+``gatesim``, ``drc`` and ``lvs`` among them, passed with the spares in.
+
 Release 1.2 is therefore not made in this session. The next run starts
 from the commit that holds the fix above.
