@@ -114,5 +114,21 @@ The synthesis partition failed on its setup slack alone (-2.18 ps, the
 ECO's figure). Every other check, ``structure``, ``equiv``, ``rtl``,
 ``gatesim``, ``drc`` and ``lvs`` among them, passed with the spares in.
 
+The top, built on those partitions with its own spares, timed at +5.46 ps
+at global route (release 1.1: +8.36 ps) but routed at -45.31 ps at SS, with
+57 endpoints failing (release 1.1: +15.4 ps after routing). The ECO of
+that commit took it to -4.23 ps, and flat timing failed. The worst path
+runs inside the decoder, from ``u_decoder.band_en[0]`` to
+``u_decoder.band_delay[10]``: 820 ps of data path with long routed wires
+(a BUFx2 driving 34.9 fF at 172 ps of slew, a rebuffer taking 116 ps), and
+a launch clock 82 ps after the capture clock through the tree's delay
+chains. The cause was not found in this session. Two changes of this
+release touch exactly that area: the decoder's focus cluster, held on its
+sites at the west end of the band-to-synthesis channel before the
+decoder's own cells were legalized, and the 112 spare flops that the top's
+tree now reaches in every grid cluster over the top's rows. The top is to
+be read path by path, with its congestion and tree, before the next
+release run.
+
 Release 1.2 is therefore not made in this session. The next run starts
 from the commit that holds the fix above.

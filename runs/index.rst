@@ -55,6 +55,8 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-synth-margin swaps   fbr_synth ECO, swaps   +2.78      0            +8.60   none       0     not read     2026-12-26-synth-margin
 2026-12-26 synth ECO, held      fbr_synth ECO, copy    -2.18      -8.45        +8.88   none       0     not read     2026-12-26-eco-repair
 2026-12-26-eco-repair           fbr_synth ECO, copy    +2.78      0            +8.88   none       0     not read     2026-12-26-eco-repair
+2026-12-26 top at 35f481e       fbr_top   route        -45.31     -1,375.6     +1.62   none       0     not read     2026-12-26-eco-repair
+2026-12-26 top at 35f481e       fbr_top   ECO          -4.23      -17.35       +6.31   none       0     not read     2026-12-26-eco-repair
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
