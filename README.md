@@ -29,7 +29,9 @@ on global-route estimates. The ECO stage now swaps the failing paths'
 cells to SLVT in place first, timed on the extracted parasitics, and
 leaves the repairer negative slack only. On the same database the stage
 then ended at +2.78 ps with no wire routed again and no DRC violation.
-The release run is to be started again from that commit
+The top, built with its spares on those partitions, routed at -45.3 ps
+in its decoder (release 1.1: +15.4 ps), for a cause not yet found, so the
+top is to be read path by path before the release run is started again
 (`runs/2026-12-26-eco-repair.rst`). The spare plan
 is in the specification (section Spare cells), the trial and CI figures
 in `runs/2026-12-26-spares.rst`, and the synthesis partition's margin,
