@@ -11,11 +11,11 @@ structure in the specification (Dewas-FBR specification).
 Every measured figure below names the run that it comes from, and comes
 from the reports of ``make handoff`` (section Hand-off files) of that run.
 
-.. figure:: ../runs/2026-12-26-release/fbr_top_gds.png
+.. figure:: ../runs/2026-12-26-release-1.2/fbr_top_gds.png
    :width: 100%
 
    The routed block drawn from its GDS up to M4, with the partitions' own
-   cells and wires and the memories in red (run 2026-12-26-release).
+   cells and wires and the memories in red (run 2026-12-26-release-1.2).
 
 Placement
 ---------
@@ -66,15 +66,16 @@ mean insertion delay below, which is counted from the ``clk`` pin with a
 BUFx4 driving it. The Liberty view of ``fbr_top`` holds this latency inside
 its arcs, so a chip-level timing run with that view needs no extra latency.
 
-======== ========== ========== ========== ========== ====================
+======== ========== ========== ========== ========== ======================
 Corner   Earliest   Mean       Latest     Spread     Run
-======== ========== ========== ========== ========== ====================
-SS       546.1 ps   573.8 ps   607.0 ps   60.9 ps    2026-12-26-release
-TT       415.8 ps   436.8 ps   467.8 ps   52.0 ps    2026-12-26-release
-FF       333.5 ps   357.2 ps   390.5 ps   57.0 ps    2026-12-26-release
-======== ========== ========== ========== ========== ====================
+======== ========== ========== ========== ========== ======================
+SS       543.7 ps   581.2 ps   622.3 ps   78.6 ps    2026-12-26-release-1.2
+TT       405.0 ps   443.4 ps   473.8 ps   68.7 ps    2026-12-26-release-1.2
+FF       325.8 ps   363.3 ps   390.8 ps   65.0 ps    2026-12-26-release-1.2
+======== ========== ========== ========== ========== ======================
 
-The figures are over all 20,119 register and memory clock pins of a copy.
+The figures are over all 20,561 register and memory clock pins of a copy,
+the 442 spare flops among them.
 The spread is within the specification's 100 ps at every corner.
 
 Port budgets
@@ -125,12 +126,12 @@ own flops and one chain of the synthesis partition, in that order, with two
 lockup latches between the band chain and the synthesis chain. Every chain
 shifts on the rising edge of ``clk``.
 
-========= ================ ========== ============ ============ ====================
+========= ================ ========== ============ ============ ======================
 Chains    Flops            Band       Top          Synthesis    Run
-========= ================ ========== ============ ============ ====================
-0         2,508            1,532      261          715          2026-12-26-release
-1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-26-release
-========= ================ ========== ============ ============ ====================
+========= ================ ========== ============ ============ ======================
+0         2,508            1,532      261          715          2026-12-26-release-1.2
+1 to 7    2,509 or 2,510   1,532      261 or 262   716          2026-12-26-release-1.2
+========= ================ ========== ============ ============ ======================
 
 Shift at 100 MHz (10 ns), the period of mode shift. A full load of the
 longest chain takes 2,510 cycles, 25.1 us. ``scan_en`` is held by case
@@ -152,12 +153,12 @@ inputs. A focus cluster holds two kits.
 ========= ============ ============ ======================================== ==========================
 Level     Grid         Focus        Spares                                   Run
 ========= ============ ============ ======================================== ==========================
-fbr_band  35 clusters  ``gain``,    546 in each band copy, 2,184 in all      2026-12-26-release-attempt
+fbr_band  35 clusters  ``gain``,    546 in each band copy, 2,184 in all      2026-12-26-release-1.2
                        ``config``
-fbr_synth 3 clusters   ``coef``,    126                                      2026-12-26-release-attempt
+fbr_synth 3 clusters   ``coef``,    126                                      2026-12-26-release-1.2
                        ``seq``,
                        ``branch``
-fbr_top   50 clusters  ``decoder``, 784                                      2026-12-26-release-attempt
+fbr_top   50 clusters  ``decoder``, 784                                      2026-12-26-release-1.2
                        ``ack``,
                        ``pack``
 ========= ============ ============ ======================================== ==========================
@@ -250,31 +251,36 @@ Results at hand-off
 
 The figures below come from the reports of ``make handoff``.
 
-=============================== ============================================== ====================
+=============================== ============================================== ======================
 Figure                          Value                                          Run
-=============================== ============================================== ====================
-Flat setup slack, func at SS    +2.8 ps, 0 of 41,388 endpoints negative        2026-12-26-release
-Flat hold slack, func at FF     +9.1 ps                                        2026-12-26-release
-Flat hold slack, shift at FF    +9.1 ps, 0 of 41,402 endpoints negative        2026-12-26-release
-Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-26-release
-Static drop, fbr_synth          VDD 0.43%, VSS 0.48%, at history bank 2        2026-12-26-release
-Static drop, fbr_top            VDD 1.13% at ``u_synth``, VSS 0.98% at         2026-12-26-release
+=============================== ============================================== ======================
+Flat setup slack, func at SS    +3.5 ps, 0 of 41,388 endpoints negative        2026-12-26-release-1.2
+Flat hold slack, func at SS     +1.3 ps, on the input ``ack_ready``            2026-12-26-release-1.2
+Flat hold slack, func at FF     +8.9 ps                                        2026-12-26-release-1.2
+Flat hold slack, shift at FF    +4.4 ps, 0 of 41,402 endpoints negative        2026-12-26-release-1.2
+Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-26-release-1.2
+Static drop, fbr_synth          VDD 0.43%, VSS 0.48%, at history bank 2        2026-12-26-release-1.2
+Static drop, fbr_top            VDD 1.13% at ``u_synth``, VSS 0.98% at         2026-12-26-release-1.2
                                 ``u_band1``
-=============================== ============================================== ====================
+=============================== ============================================== ======================
 
 Standard-cell power at TT, from the bench's runs on the final netlists with
 their parasitics (memories left out, since their power is an assumed
 figure of 1.5 or 3 mW each):
 
-============ ============ ============ ====================
+============ ============ ============ ======================
 Level        Workload     Idle         Run
-============ ============ ============ ====================
-top's own    9.14 mW      1.67 mW      2026-12-26-release
-each band    10.03 to     0.08 mW      2026-12-26-release
-             10.05 mW
-fbr_synth    42.92 mW     0.92 mW      2026-12-26-release
-whole copy   92.23 mW     2.92 mW      2026-12-26-release
-============ ============ ============ ====================
+============ ============ ============ ======================
+top's own    10.00 mW     2.50 mW      2026-12-26-release-1.2
+each band    10.14 to     0.08 mW      2026-12-26-release-1.2
+             10.16 mW
+fbr_synth    42.95 mW     0.92 mW      2026-12-26-release-1.2
+whole copy   93.55 mW     3.75 mW      2026-12-26-release-1.2
+============ ============ ============ ======================
+
+The top's own idle power rose from 1.67 mW in release 1.1 with the spares:
+its clock tree now reaches the spare clusters, and the 112 spare flops take
+clock power (run 2026-12-26-idle-power).
 
 The flat run in mode shift times every scan chain from ``scan_in`` to
 ``scan_out``, across the lockup latches at the partition edges. The

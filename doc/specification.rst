@@ -262,19 +262,20 @@ leaves to 16 sinks with the buffer in the middle.
 
 The clock arrival at SS, in ps:
 
-=================================== ========== ========== ========== ====================
+=================================== ========== ========== ========== ======================
 Sinks                               Earliest   Mean       Latest     Run
-=================================== ========== ========== ========== ====================
-fbr_band, from its own clock pin    229.8      240.9      264.3      2026-12-26-release
-fbr_synth, from its own clock pin   245.4      263.9      296.8      2026-12-26-release
-top's registers, from ``clk``       559.9      588.1      599.9      2026-12-26-release
-bands' registers, from ``clk``      558.7      570.4 to   607.0      2026-12-26-release
-                                               582.0
-synthesis registers, from ``clk``   546.1      565.3      600.0      2026-12-26-release
-=================================== ========== ========== ========== ====================
+=================================== ========== ========== ========== ======================
+fbr_band, from its own clock pin    218.5      244.1      273.4      2026-12-26-release-1.2
+fbr_synth, from its own clock pin   245.4      265.2      291.9      2026-12-26-release-1.2
+top's registers, from ``clk``       546.2      592.5      609.2      2026-12-26-release-1.2
+bands' registers, from ``clk``      543.7      570.8 to   622.3      2026-12-26-release-1.2
+                                               591.7
+synthesis registers, from ``clk``   552.9      573.4      602.7      2026-12-26-release-1.2
+=================================== ========== ========== ========== ======================
 
-The means of the levels lie within about 23 ps of each other, and the
-spread over all 20,119 register and memory clock pins is 60.9 ps at SS,
+The means of the levels lie within about 22 ps of each other, and the
+spread over all 20,561 register and memory clock pins (the spare flops
+among them) is 78.6 ps at SS,
 within the 100-ps limit above. The insertion delay at the ``clk`` pin that a
 chip's tree balances is given in the integration notes (Dewas-FBR
 integration notes, section Clock).
@@ -560,25 +561,25 @@ port groups, in ps:
 =========== ======= ============================= ======= ======== ==========================
 Partition   Side    Ports                         Top     Budget   Run
 =========== ======= ============================= ======= ======== ==========================
-fbr_band    input   ``smp_i``, ``smp_q``,         201.2   250      2026-12-26-release-attempt
+fbr_band    input   ``smp_i``, ``smp_q``,         222.0   250      2026-12-26-release-1.2
                     ``smp_valid``
-fbr_band    input   ``cfg_*``                     663.2   250      2026-12-26-release-attempt
-fbr_band    input   ``band_en``, ``coef_set``,    554.8   250      2026-12-26-release-attempt
+fbr_band    input   ``cfg_*``                     690.8   250      2026-12-26-release-1.2
+fbr_band    input   ``band_en``, ``coef_set``,    594.1   250      2026-12-26-release-1.2
                     ``gain_profile``,
                     ``smp_first``
-fbr_band    input   ``rst_n``                     275.2   250      2026-12-26-release-attempt
-fbr_band    output  ``sub_*``                     275.3   300      2026-12-26-release-attempt
-fbr_band    output  ``cfg_*``                     524.1   300      2026-12-26-release-attempt
-fbr_synth   input   ``sub*``                      306.7   250      2026-12-26-release-attempt
-fbr_synth   input   ``cfg_*``                     365.0   250      2026-12-26-release-attempt
-fbr_synth   input   ``synth_set``                 228.8   250      2026-12-26-release-attempt
-fbr_synth   output  ``syn_*``                     590.3   250      2026-12-26-release-attempt
-fbr_synth   output  ``cfg_*``                     585.4   250      2026-12-26-release-attempt
+fbr_band    input   ``rst_n``                     255.0   250      2026-12-26-release-1.2
+fbr_band    output  ``sub_*``                     281.9   300      2026-12-26-release-1.2
+fbr_band    output  ``cfg_*``                     631.4   300      2026-12-26-release-1.2
+fbr_synth   input   ``sub*``                      279.7   250      2026-12-26-release-1.2
+fbr_synth   input   ``cfg_*``                     361.2   250      2026-12-26-release-1.2
+fbr_synth   input   ``synth_set``                 228.8   250      2026-12-26-release-1.2
+fbr_synth   output  ``syn_*``                     630.3   250      2026-12-26-release-1.2
+fbr_synth   output  ``cfg_*``                     586.3   250      2026-12-26-release-1.2
 =========== ======= ============================= ======= ======== ==========================
 
 The top takes more than its planned 150 ps on most groups. The bands'
 configuration and control inputs (``cfg_*``, ``band_en``, ``coef_set``,
-``gain_profile``, ``smp_first``, 392 to 663 ps in run 2026-12-26-release-attempt) come
+``gain_profile``, ``smp_first``, 397 to 691 ps in run 2026-12-26-release-1.2) come
 from the top's decoder and frame timer, which feed all four bands and lie up
 to about 300 um from band 3, well beyond the 100-um wire assumed above. The
 configuration handshakes back to the decoder (``cfg_ready``, ``cfg_done``)
@@ -592,7 +593,7 @@ partitions' routing stage had lost the list of barred cells, and now bars
 delay cells as every other stage does (run 2026-12-26-delay-cells). The top
 drives every partition input whose driver stands more than 30 um away from
 a buffer beside the pin, and flat timing meets setup with 3.5 ps to spare,
-on a path inside the synthesis partition (run 2026-12-26-release-attempt). The
+on a path inside the synthesis partition (run 2026-12-26-release-1.2). The
 budgets are therefore kept as the partitions'
 constraints, and the assembled design is judged by its flat timing, in
 which a partition that used its whole share would fail.
@@ -683,13 +684,13 @@ every bump column. The placement of the copies against this array is given
 in the integration notes (Dewas-FBR integration notes, section Placement).
 The drop at the sign-off workload:
 
-=========== ================== ================== ========== ====================
+=========== ================== ================== ========== ======================
 Level       VDD                VSS                Limit      Run
-=========== ================== ================== ========== ====================
-fbr_band    0.54%              0.59%              1.0%       2026-12-26-release
-fbr_synth   0.43%              0.48%              1.0%       2026-12-26-release
-fbr_top     1.13%              0.98%              1.5%       2026-12-26-release
-=========== ================== ================== ========== ====================
+=========== ================== ================== ========== ======================
+fbr_band    0.54%              0.59%              1.0%       2026-12-26-release-1.2
+fbr_synth   0.43%              0.48%              1.0%       2026-12-26-release-1.2
+fbr_top     1.13%              0.98%              1.5%       2026-12-26-release-1.2
+=========== ================== ================== ========== ======================
 
 The top's worst VDD drop is at the synthesis partition, whose 48.4 mW
 reach its M6 supply pins through the top's M7 straps and their vias, and

@@ -391,16 +391,23 @@ the levels.
 Results of the release run
 --------------------------
 
-On the final netlists of run 2026-12-26-release (release 1.1), scan shift
-passed every chain of both partitions and of the assembled design, and
-each level's SLVT share was under 25% (band 18.9%, synthesis 22.0%, top
-1.0%). Flat timing met setup at SS in mode func (+2.8 ps) and hold at SS
-and FF in both modes (+9.1 ps at FF), and in mode shift it timed 41,404
-setup and 41,402 hold endpoints, every chain from ``scan_in`` to
-``scan_out`` (hold +21.5 ps at SS and +11.1 ps at FF over the chains). The
-clock spread over the flat design was 60.9 ps at SS and 57.0 ps at FF,
-against 100 ps. The run record gives the figures, and ``signoff/pending``
-lists what stays open.
+On the final netlists of run 2026-12-26-release-1.2 (release 1.2, with the
+spares), scan shift passed every chain of both partitions and of the
+assembled design, and each level's SLVT share was under 25% (band 18.5%,
+synthesis 22.0%, top 1.7%). Flat timing met setup at SS in mode func
+(+3.5 ps) and hold at SS and FF in both modes (+1.3 ps at SS in mode
+func, on the top's input ``ack_ready``; +8.9 ps at FF), and in mode shift
+it timed 41,404 setup and 41,402 hold endpoints, every chain from
+``scan_in`` to ``scan_out`` with the 442 spare flops aside (hold +18.4 ps
+at SS and +10.0 ps at FF over the chains). The clock spread over the flat
+design was 78.6 ps at SS and 65.0 ps at FF, against 100 ps. Idle power
+was 4.01% of the workload, four-state reset passed 15 of 15 checks, and
+the routed floorplan checks found every spare cluster of every level in
+place. The run record gives the figures, and ``signoff/pending`` lists
+what stays open.
+
+In release 1.1 (run 2026-12-26-release), flat setup was +2.8 ps, flat hold
++9.1 ps at FF and the clock spread 60.9 ps at SS and 57.0 ps at FF.
 
 In release 1.0 (run 2026-12-25-release) mode shift timed only 717
 endpoints, none on the partitions' chains. Timed again on that release's

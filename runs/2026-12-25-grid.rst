@@ -1,5 +1,5 @@
 Top power grid over the synthesis partition
-==========================================
+===========================================
 
 Run 2026-12-25-clean missed the top's static drop limit on VSS at the
 synthesis partition::

@@ -61,6 +61,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-release-attempt      fbr_band  ECO, GDS     +24.2      0            +10.2   none       0     3,621        2026-12-26-release-attempt
 2026-12-26-release-attempt      fbr_synth ECO, GDS     +2.8       0            +8.9    none       0     10,739       2026-12-26-release-attempt
 2026-12-26-release-attempt      fbr_top   ECO, GDS     +39.3      0            +15.4   none       0     1,770        2026-12-26-release-attempt
+2026-12-26-release-1.2          fbr_band  ECO, GDS     +26.1      0            +9.3    none       0     3,621        2026-12-26-release-1.2
+2026-12-26-release-1.2          fbr_synth ECO, GDS     +2.8       0            +8.9    none       0     10,739       2026-12-26-release-1.2
+2026-12-26-release-1.2          fbr_top   ECO, GDS     +23.5      0            +14.4   none       0     1,770        2026-12-26-release-1.2
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -70,3 +73,6 @@ which give the cell area after synthesis, and the partitions' rows of
 2026-12-26-grid is the flow's drop analysis of a placed top, whose timing
 was not read. The rows of 2026-12-26-spares are trial builds with spares,
 the band from its scan database and the top on release 1.1's partitions.
+The record 2026-12-26-idle-power reads the power of the top's own cells on
+the files of runs 2026-12-26-release and 2026-12-26-release-attempt, and
+adds no row.

@@ -7,13 +7,13 @@ fbr_band,core_area_um2,5393.43
 fbr_band,die_area_um2,5715.36
 fbr_band,excepted_endpoints,0
 fbr_band,exceptions,2
-fbr_band,hold_slack_ns,0.010225
+fbr_band,hold_slack_ns,0.009335
 fbr_band,period_ns,0.888
-fbr_band,power_mw,12.896
-fbr_band,setup_slack_ns,0.024243
+fbr_band,power_mw,12.8959
+fbr_band,setup_slack_ns,0.026114
 fbr_band,synth_cells,18851
 fbr_band,timed_endpoints,12718
-fbr_band,wire_length_um,75535.9
+fbr_band,wire_length_um,75465.8
 fbr_synth,bench_cycles,3126
 fbr_synth,bench_impulse_latency,138
 fbr_synth,bench_output_samples_per_cycle,2
@@ -32,17 +32,17 @@ fbr_synth,wire_length_um,278532
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2
-fbr_top,cell_area_um2,1980.12
+fbr_top,cell_area_um2,1980.91
 fbr_top,core_area_um2,73228.5
 fbr_top,die_area_um2,74539.6
 fbr_top,excepted_endpoints,744
 fbr_top,exceptions,10
-fbr_top,hold_slack_ns,0.014465
+fbr_top,hold_slack_ns,0.01438
 fbr_top,max_delays_ns,0.888
 fbr_top,multicycles,3
 fbr_top,period_ns,0.888
-fbr_top,power_mw,106.253
-fbr_top,setup_slack_ns,0.039292
+fbr_top,power_mw,106.291
+fbr_top,setup_slack_ns,0.023515
 fbr_top,synth_cells,9597
 fbr_top,timed_endpoints,9802
-fbr_top,wire_length_um,129654
+fbr_top,wire_length_um,129840

@@ -9,80 +9,82 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-26-release/fbr_top_gds.png)
+![Routed top level](runs/2026-12-26-release-1.2/fbr_top_gds.png)
 
 *Routed top level drawn from its merged GDS, with the partitions' own cells
 and wires: the four band partitions along the south edge and the synthesis
-partition above them, memories outlined in red (run 2026-12-26-release).*
+partition above them, memories outlined in red (run 2026-12-26-release-1.2).*
 
 ## Status
 
-Release 1.1 is the released design. Release 1.2, which adds spare cells to
-every level for a later change of function in metal alone, is **not made
-yet**. Its run at commit 40f4e8d (`runs/2026-12-26-release-attempt.rst`)
-was one uninterrupted `make signoff` in a fresh clone. Both partitions
-passed sign-off and the release bars (`SIGNOFF PASS`), and the top ended
-`SIGNOFF OPEN` on the command's well check alone, with setup +39.3 ps at SS.
-Two of the project's own checks failed, both on the spares alone. Flat
-timing's chain check counted the 442 spare flops, which stay off the
-chains, and idle power's parasitic check counted the spares' open outputs
-as drivers without parasitics. Both checks now count them apart, and both
-pass on the files of that run (idle at 3.99% of the workload). The release
-takes one more clean run from the commit that holds the fixes. The top's
-earlier regression with its spares (-45.3 ps after routing) came from the
-nets that cross the bands, whose M6 and M7 wires extract at a median 1.15
-to 1.3 times the platform's values. The route stage now estimates them at
-their upper quartile, and the same tree database routed at +16.4 ps (`runs/2026-12-26-top-wires.rst`).
-The spare plan is in the specification (section Spare cells), the trial
-and CI figures in `runs/2026-12-26-spares.rst`, the synthesis
-partition's margin, read path by path, in
-`runs/2026-12-26-synth-margin.rst`, and the ECO stage's changes in
-`runs/2026-12-26-eco-repair.rst`.
-
-Release 1.1 is made from commit 345eab1, with the pending list of commit
-3c09eda, in run 2026-12-26-release: `make
-signoff` rebuilt every level in a fresh clone with an empty `build/`, and
-`signoff run --release` ran at every level on the same files. `make
-signoff` had to be started three times in that clone, because the
-synthesis partition's new SLVT swaps twice stopped its ECO stage, and make
-took up each time from the stages whose inputs had not changed. The run's
-record is `runs/2026-12-26-release.rst`, and `runs/signoff.csv` holds its
-figures.
+Release 1.2 is the released design. It adds spare cells to every level, in
+the base layers, for a later change of function made in metal alone. It is
+made from commit 95ccc4b, with the pending list of that commit, in run
+2026-12-26-release-1.2: one uninterrupted `make signoff` in a fresh clone
+with `build/` a link to a new, empty folder, then `signoff run --release`
+at every level on the same files. The run's record is
+`runs/2026-12-26-release-1.2.rst`, and `runs/signoff.csv` holds its
+figures. Release 1.1 (commit 345eab1, run 2026-12-26-release) had no
+spares.
 
 The design is **not signed off**, on one item, which is a fault of the
 sign-off command. Both partitions pass sign-off and the release bars
 (`SIGNOFF PASS`). The top ends `SIGNOFF OPEN` with every check passing,
 the static drop among them (VDD 1.13%, VSS 0.98% against the top's 1.5%),
 except the `lvs` well check, which stands in `signoff/pending`. That check
-does not count the partitions' own taps at the top, and `make wells` stands
+does not count the partitions' own taps at the top (signoff 1.6d listed
+the same 707 partition n-wells again in this run), and `make wells` stands
 in for it and passes on all 1,384 n-wells of the merged GDS. The top's
 `--release` run fails on that item alone, because the release bars allow
-no open item. The top's sign-off was run a second time on the same files,
-after its drop row, which now passes, had been removed from the pending
-list.
+no open item.
 
-Every check of the assembled design that the project runs itself passes:
-flat timing in both modes at SS and FF, now over every scan chain in mode
-shift, skew through the hierarchy, the SLVT share of each level, scan
-shift, four-state reset, idle power, the routed floorplan checks and the
-well taps. `make formal` proves the partition write bus rule that the
-top's two-cycle path rests on.
+Every check of the assembled design that the project runs itself passed
+inside the run: flat timing in both modes at SS and FF, over every scan
+chain in mode shift, skew through the hierarchy, the SLVT share of each
+level, scan shift, four-state reset, idle power, the routed floorplan
+checks with their spare counts, and the well taps. `make formal` proves
+the partition write bus rule that the top's two-cycle path rests on.
+`make handoff` ran inside the run and wrote each level's spare list.
+
+Open, with figures and causes (the run record and the specification give
+more):
+
+- `fbr_top:lvs:wells`, the command's fault, above.
+- Idle power rose from 2.92 to 3.75 mW (4.01% of the workload against
+  15%), all in the top's own cells: the top's clock tree now reaches its
+  50 spare clusters, and its 112 spare flops take clock power
+  (`runs/2026-12-26-idle-power.rst`). A clock gate with its enable tied
+  low in front of those flops was not tried.
+- Flat hold at SS is +1.3 ps, on the top's input `ack_ready`, whose
+  external delay the flat check refers to a gated band register clocked
+  85 ps before the acknowledge queue's register.
+- The detailed router does not repeat exactly at a fixed thread count:
+  three runs of the same files routed the band at +24.2 and +26.1 ps and
+  the synthesis partition at -2.6 and -3.4 ps.
+- The top's decoder registers and clock-gate enables that the placer puts
+  into the band-to-synthesis channel stand up to about 49 um from a spare,
+  over the core reach of 33 um, because no spare may stand in a channel.
+- The reconvergence credit between gated and ungated clock branches was
+  not tried on the synthesis partition's worst paths, whose setup margin
+  stays +2.8 ps (`runs/2026-12-26-synth-margin.rst`).
+- Memory timing, drop and power rest on the kit's typical-only memory
+  views and the specification's assumed memory power.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (lvs, a fault of the command) | 2026-12-26-release |
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +22.8 ps, synthesis +2.8 ps, top +15.4 ps; flat +2.8 ps | 2026-12-26-release |
-| Hold at SS and FF, routed | slack at least 0 | band +3.2 ps, synthesis +9.1 ps, top +14.2 ps; flat +9.1 ps | 2026-12-26-release |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (lvs, a fault of the command) | 2026-12-26-release-1.2 |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +26.1 ps, synthesis +2.8 ps, top +23.5 ps; flat +3.5 ps | 2026-12-26-release-1.2 |
+| Hold at SS and FF, routed | slack at least 0 | band +9.3 ps, synthesis +8.9 ps, top +14.4 ps; flat +1.3 ps | 2026-12-26-release-1.2 |
 | Output samples per cycle | 2.0 | 2.000 | bench `workload` |
 | Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
 | Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | band 18.9%, synthesis 22.0%, top 1.0%; 18.8% over all levels, bands counted four times | 2026-12-26-release |
-| Skew through the hierarchy | 100 ps | 60.9 ps at SS, 57.0 ps at FF | 2026-12-26-release |
-| Clock slew at typical | 60 ps | band 37.3 ps, synthesis 43.5 ps, top 44.9 ps | 2026-12-26-release |
-| Idle power ratio | at most 15% | 3.16% (idle 2.92 mW against workload 92.2 mW of standard cells at typical) | 2026-12-26-release |
-| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) | 2026-12-26-release |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-26-release |
-| Spare cells, release 1.2 | band 546, synthesis 126, top 784 in their planned clusters, every logic cell within reach (band 17, synthesis 99, top 33 um) | routed: band 546, synthesis 126, top 784, every cluster in place; farthest logic cell 16.2, 85.2 and 27.4 um | 2026-12-26-release-attempt (not a release) |
+| SLVT share | at most 25% of cells | band 18.5%, synthesis 22.0%, top 1.7%; 18.6% over all levels, bands counted four times | 2026-12-26-release-1.2 |
+| Skew through the hierarchy | 100 ps | 78.6 ps at SS, 65.0 ps at FF | 2026-12-26-release-1.2 |
+| Clock slew at typical | 60 ps | band 38.7 ps, synthesis 43.1 ps, top 36.3 ps | 2026-12-26-release-1.2 |
+| Idle power ratio | at most 15% | 4.01% (idle 3.75 mW against workload 93.5 mW of standard cells at typical) | 2026-12-26-release-1.2 |
+| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) | 2026-12-26-release-1.2 |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-26-release-1.2 |
+| Spare cells, release 1.2 | band 546, synthesis 126, top 784 in their planned clusters, every logic cell within reach (band 17, synthesis 99, top 33 um) | routed: band 546, synthesis 126, top 784, every cluster in place; farthest logic cell 16.2, 85.2 and 27.1 um | 2026-12-26-release-1.2 |
 
 Setup and hold of paths that touch a memory are estimates, because the
 kit's memory models have a typical view only, and so are the drop figures,
@@ -91,7 +93,7 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
+run records `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
 `runs/2026-12-26-synth-margin.rst`, `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
 `runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
 `runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
