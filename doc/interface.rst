@@ -153,14 +153,15 @@ Acknowledge words
 
 Every packet gets exactly one acknowledge, in packet order:
 
-========= ===============================
+========= ==========================================================
 Bits      Field
-========= ===============================
+========= ==========================================================
 31:28     type of the packet
 27:24     status
 23:16     tag of the packet
-15:0      zero
-========= ===============================
+15:1      zero
+0         phase bit of a band enable (release 1.3), otherwise zero
+========= ==========================================================
 
 ======= ==================================================================================
 Status  Meaning
@@ -171,6 +172,39 @@ Status  Meaning
 3       Wrong length for its type; the packet's data words were skipped
 4       Refused: the delay lands on samples with ``band{b}_valid`` low
 ======= ==================================================================================
+
+Phase bit in the acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, the acknowledge of a band-enable packet whose enable bit
+is set, and whose status is 0 (done) or 4 (refused), carries in bit 0 the
+phase bit ``p`` in force after the packet's boundary (section Frame
+boundaries). You can use it to choose the parity of the next band's delay
+without waiting for a refusal. In release 1.2 bit 0 is always zero.
+
+===================================================== ===================================
+Band-enable packet, enable bit set                    Bit 0 of its acknowledge
+===================================================== ===================================
+No band enabled at the update edge (status 0)         The bit just loaded, the band's phase
+Another band enabled, same phase (status 0)           The held ``p``
+Another band enabled, other phase (status 4)          The held ``p``, which the refusal
+                                                      leaves unchanged
+Band already enabled (status 1)                       0
+Wrong length (status 3)                               0
+===================================================== ===================================
+
+Every other acknowledge has bit 0 low: writes, profile selects, band
+disables, rejected packets and unknown types. A disable that frees ``p``
+reports 0, and the next enable loads ``p`` again and reports the new value.
+
+The bit is fixed when the acknowledge is queued at the boundary, and
+travels with its word through the acknowledge queue. An acknowledge that
+waits behind ``ack_ready`` carries the bit of its own boundary, even if
+``p`` has changed before it leaves. A reset empties the queue, so a band
+enable whose acknowledge has not left when ``rst_n`` falls gets no
+acknowledge at all, as in release 1.2, and ``p`` is 0 and free after the
+reset. Like the other bits of ``ack_data``, bit 0 is defined only while
+``ack_valid`` is high.
 
 Decoder
 -------

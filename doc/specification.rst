@@ -517,6 +517,110 @@ cluster is named ``cCOLUMNrROW`` and a focus cluster after its group
 (``gain``, ``config``, ``coef``, ``seq``, ``branch``, ``decoder``, ``ack``,
 ``pack``). ``get_cells spare_*`` finds them all.
 
+Release 1.3 change: phase bit in the acknowledge
+------------------------------------------------
+
+Release 1.3 reports the phase bit ``p`` in bit 0 of a band enable's
+acknowledge (interface document, section Phase bit in the acknowledge). It
+is made in metal alone on the routed top of release 1.2, with the spare
+cells that 1.2 placed, so that every base layer of 1.2 stays as it is. The
+RTL, bench and model changes are patches in ``eco/ack_phase/``, and
+``make eco-source`` applies them to a copy of the project in
+``build/eco1/source``. ``rtl/`` stays the RTL of release 1.2.
+
+Logic
+~~~~~
+
+The decoder forms the bit that goes with the word it queues:
+
+.. code-block:: systemverilog
+
+   assign ack_phase = state_q == BOUNDARY_ACK && header_q[28] && header_q[13] && phase_q;
+
+Only a profile select (type 4) or a band enable (type 5) is acknowledged
+in state ``BOUNDARY_ACK``, so type bit 0 tells them apart, and bit 13 is
+the enable bit. A rejected enable or one with a wrong length is
+acknowledged in ``DECIDE`` and reports 0. ``phase_q`` is loaded at the
+update edge, seven edges before the acknowledge, so it holds the bit in
+force after the boundary whether the enable was done or refused.
+
+Each entry of the acknowledge queue gets one bit, ``phase_q[slot]``. A
+free entry follows the bit offered with the next push, so the entry that a
+push fills holds that push's bit, and the entries behind it are free and
+unread:
+
+.. code-block:: systemverilog
+
+   held_phase[slot] = valid_q[slot] ? phase_q[slot] : push_phase;  // held_phase[4] = push_phase
+   phase_q[slot] <= pop ? held_phase[slot + 1] : held_phase[slot];
+
+``ack_data[0]`` is ``phase_q[0]``, so the bit leaves from a register like
+the rest of the word. The entries carry no reset. After a reset every
+entry is free and loads ``push_phase``, which is 0 while the decoder waits
+for a header, so ``ack_data[0]`` is known one edge after the reset acts.
+
+Mapping to spares
+~~~~~~~~~~~~~~~~~
+
+The gates use the registers' inverted outputs (``QN``, the only output of
+the kit's flops) and the buffered ``ack_ready``, so that no existing
+combinational net is tapped. Each row is one spare:
+
+========================= ========= ===========================================================
+Signal                    Cell      Function
+========================= ========= ===========================================================
+``enable_term``           NOR2x1    ``state_q`` ``BOUNDARY_ACK`` and ``header_q[28]``
+``phase_term``            NOR2x1    ``header_q[13]`` and ``phase_q``
+``push_phase_n``          NAND2x1   inverse of ``push_phase``
+``push_phase``            INVx2     the bit offered with a push
+``ack_ready_n``           INVx2     inverse of ``ack_ready``
+``pop``                   NOR2x1    ``valid_q[0]`` and ``ack_ready``
+``pop_n``                 INVx2     inverse of ``pop``
+``load_n[slot]``          NAND2x1   ``valid_q[slot]`` or not ``push_phase``, four
+``held_phase[slot]``      OAI21x1   ``valid_q[slot] ? phase_q[slot] : push_phase``, four
+``next_phase[slot]``      AO22x1    ``pop ? held_phase[slot + 1] : held_phase[slot]``, four
+``phase_q[slot]``         SDFHx1    the entry's bit, four
+``ack_data[0]``           INVx2     drives the port from ``phase_q[0]``
+========================= ========= ===========================================================
+
+That is 24 spares: 4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1, 3 NOR2x1 and 4
+INVx2. The ECO stage finds each one by query: the nearest free spare of
+its cell to the pins that it joins, searched from the acknowledge queue's
+focus cluster outward. Four kits hold enough AO22x1 and OAI21x1 cells, so
+the gates come from the focus cluster ``ack`` (two kits) and the nearest
+grid clusters. The port ``ack_data[0]`` is cut from the tie net that it
+shares with bits 15:1 and 27, which stay tied.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops take the ungated clock root, like the acknowledge queue's
+own registers, through the branches that the tree of 1.2 built for them.
+Their arrival against the queue's registers is read from the changed
+layout in the run record.
+
+The four flops stay out of the scan chains, with ``SE`` and ``SI`` tied
+low as placed. Stitching them in would move links of a chain in metal and
+change the lengths that the scan shift check expects, for four registers
+whose faults are covered functionally by the bench. Their own faults, and
+those of the 20 gates in front of them, are the coverage that the change
+gives up. The chains, and what the scan shift check expects, are those of
+release 1.2.
+
+Timing
+~~~~~~
+
+Every new path starts at a register of the decoder or the queue, at
+``ack_ready``, or at a new flop, and ends at a new flop or at
+``ack_data[0]``. The longest is ``ack_ready`` (400 ps of input delay)
+through the input buffer and four gates. The shortest for hold is the same
+path with the input at 0 ps, which in release 1.2 has +1.3 ps of flat hold
+at SS into ``valid_q[0]``. Hold is therefore read path by path in flat
+timing with the spare flops' own clock arrival. A miss is repaired only
+with spares and wires: a spare buffer in series, or a tap further down the
+``ack_ready`` fan-out. No cell is added, sized, swapped or moved, so the
+change keeps every figure of ``[frozen]``.
+
 Partition budgets
 -----------------
 
