@@ -242,3 +242,89 @@ changed plan was reviewed again against the requirements.
      - The delay lines are packed. The function is unchanged, because every
        entry is read into a value of its own width.
      - Bench, 30 runs, and the sign-off's ``rtl`` check at both partitions
+
+Review of the release 1.3 change
+--------------------------------
+
+The change that reports the phase bit in the acknowledge (specification,
+section Release 1.3 change) was reviewed before its RTL patch was taken,
+by a reader who had no part in it and had the requirements, the
+specification, the interface document and the RTL that it patches. The
+review checked the gate mapping against the RTL terms with a SAT proof, and
+ran the patched decoder and queue against a reference queue for 400,000
+cycles with forced resets. The cases it worked and found to hold are the
+queue's shift and insert in one edge at every occupancy, ``ack_ready`` low
+for up to 453 edges while ``p`` changed, resets in every cycle from an
+enable's boundary to its acknowledge, and every status of an enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan left the four new entry flops out of the scan chains, with
+       ``SE`` and ``SI`` tied. No pattern can load them, so a stuck-at
+       fault on ``held_phase[1]`` cannot be tested, against full scan.
+     - Serious
+     - The flops are stitched in metal into the nearest link of a top
+       chain, with ``SE`` on that link's ``scan_en`` branch. The chain grows
+       by four flops, and the ECO stage writes the chain report again.
+     - ``make scan-shift`` and ``make floorplan-check-final`` on the changed
+       top, and shift-mode hold in its sign-off
+   * - E2
+     - The interface said that an acknowledge not yet left when ``rst_n``
+       falls is lost. The queue resets at the first edge that sees
+       ``rst_n`` low, so the head word is still taken at that edge if
+       ``ack_ready`` is high.
+     - Minor
+     - The interface says that the queue empties at the first edge at
+       which ``rst_n`` is seen low.
+     - Bench reset sweep of the release 1.3 bench
+   * - E3
+     - The plan put the update edge seven edges before the acknowledge. It
+       is eight (``E(j) - 8`` against ``E(j)``).
+     - Minor
+     - Corrected in the specification.
+     - Bench runs of the phase bit
+   * - E4
+     - The interface said that the bit lets you choose the next band's
+       delay parity. That parity follows from the first band's delay and
+       the converters' relative phase alone.
+     - Minor
+     - The interface says what the bit tells you: with the first band's
+       delay, the frame-timer phase of that band's converter.
+     - This document
+   * - E5
+     - The mapping gave no pins. With the OAI21's ``B`` on the entry's
+       ``QN``, a free entry keeps a stale 1, which a later profile select
+       would report.
+     - Minor
+     - The mapping table gives every pin.
+     - Sign-off ``equiv`` of the changed top against the resynthesized
+       patched RTL, and the bench on its netlist
+   * - E6
+     - The plan said that the change keeps every figure of ``[frozen]``,
+       but ``nets_rerouted`` must change, and the ``logic`` and
+       ``netlist`` items cannot hold for a change of function.
+     - Minor
+     - The plan names what is kept (base layers, placement, clock tree,
+       ports, pins, pin order, outline) and bounds the rerouted nets.
+     - Sign-off ``frozen`` and ``goals`` of the changed top
+   * - E7
+     - The plan read hold at SS only, and named the ``ack_ready`` path the
+       shortest without a figure. The paths from the queue's registers
+       through two gates are as short.
+     - Minor
+     - Hold is read at every new endpoint at SS and FF in both modes.
+     - Sign-off ``slack`` of the changed top and flat timing
+
+Two points could not be shown to fail from the documents and are read in
+the changed layout: the new flops become port registers of ``ack_ready``
+and ``ack_data[0]``, whose clock arrival the sign-off holds within 44.4 ps
+of the mean of the port registers, and the new loads slow the existing
+paths from the tapped registers.

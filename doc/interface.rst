@@ -179,8 +179,9 @@ Phase bit in the acknowledge
 From release 1.3, the acknowledge of a band-enable packet whose enable bit
 is set, and whose status is 0 (done) or 4 (refused), carries in bit 0 the
 phase bit ``p`` in force after the packet's boundary (section Frame
-boundaries). You can use it to choose the parity of the next band's delay
-without waiting for a refusal. In release 1.2 bit 0 is always zero.
+boundaries). Together with bit 0 of the first band's delay, it tells you on
+which phase of the frame timer that band's converter presents its valid
+samples. In release 1.2 bit 0 is always zero.
 
 ===================================================== ===================================
 Band-enable packet, enable bit set                    Bit 0 of its acknowledge
@@ -200,11 +201,11 @@ reports 0, and the next enable loads ``p`` again and reports the new value.
 The bit is fixed when the acknowledge is queued at the boundary, and
 travels with its word through the acknowledge queue. An acknowledge that
 waits behind ``ack_ready`` carries the bit of its own boundary, even if
-``p`` has changed before it leaves. A reset empties the queue, so a band
-enable whose acknowledge has not left when ``rst_n`` falls gets no
-acknowledge at all, as in release 1.2, and ``p`` is 0 and free after the
-reset. Like the other bits of ``ack_data``, bit 0 is defined only while
-``ack_valid`` is high.
+``p`` has changed before it leaves. A reset empties the queue at the first
+edge at which ``rst_n`` is seen low. A band enable whose acknowledge has not
+been taken by that edge gets no acknowledge, as in release 1.2, and ``p``
+is 0 and free after the reset. Like the other bits of ``ack_data``, bit 0
+is defined only while ``ack_valid`` is high.
 
 Decoder
 -------

@@ -541,7 +541,7 @@ Only a profile select (type 4) or a band enable (type 5) is acknowledged
 in state ``BOUNDARY_ACK``, so type bit 0 tells them apart, and bit 13 is
 the enable bit. A rejected enable or one with a wrong length is
 acknowledged in ``DECIDE`` and reports 0. ``phase_q`` is loaded at the
-update edge, seven edges before the acknowledge, so it holds the bit in
+update edge, eight edges before the acknowledge, so it holds the bit in
 force after the boundary whether the enable was done or refused.
 
 Each entry of the acknowledge queue gets one bit, ``phase_q[slot]``. A
@@ -556,32 +556,39 @@ unread:
 
 ``ack_data[0]`` is ``phase_q[0]``, so the bit leaves from a register like
 the rest of the word. The entries carry no reset. After a reset every
-entry is free and loads ``push_phase``, which is 0 while the decoder waits
-for a header, so ``ack_data[0]`` is known one edge after the reset acts.
+entry is free and loads ``push_phase`` at every edge. The decoder leaves
+reset one edge after the queue, so in that edge a free entry can load a 1,
+which the next edge replaces with 0. ``ack_data[0]`` is known from the
+fourth edge of a reset, and is read only with ``ack_valid``.
 
 Mapping to spares
 ~~~~~~~~~~~~~~~~~
 
 The gates use the registers' inverted outputs (``QN``, the only output of
-the kit's flops) and the buffered ``ack_ready``, so that no existing
-combinational net is tapped. Each row is one spare:
+the kit's flops, marked ``/QN`` below) and ``ack_ready`` behind its input
+buffer, so that no existing combinational net is tapped. Synthesis codes
+``state_q`` one-hot, and bit 7 is ``BOUNDARY_ACK``. Each row is one spare,
+and only the pins given make the function:
 
-========================= ========= ===========================================================
-Signal                    Cell      Function
-========================= ========= ===========================================================
-``enable_term``           NOR2x1    ``state_q`` ``BOUNDARY_ACK`` and ``header_q[28]``
-``phase_term``            NOR2x1    ``header_q[13]`` and ``phase_q``
-``push_phase_n``          NAND2x1   inverse of ``push_phase``
-``push_phase``            INVx2     the bit offered with a push
-``ack_ready_n``           INVx2     inverse of ``ack_ready``
-``pop``                   NOR2x1    ``valid_q[0]`` and ``ack_ready``
-``pop_n``                 INVx2     inverse of ``pop``
-``load_n[slot]``          NAND2x1   ``valid_q[slot]`` or not ``push_phase``, four
-``held_phase[slot]``      OAI21x1   ``valid_q[slot] ? phase_q[slot] : push_phase``, four
-``next_phase[slot]``      AO22x1    ``pop ? held_phase[slot + 1] : held_phase[slot]``, four
-``phase_q[slot]``         SDFHx1    the entry's bit, four
-``ack_data[0]``           INVx2     drives the port from ``phase_q[0]``
-========================= ========= ===========================================================
+==================== ======= ==================================================== ==========================================
+Signal               Cell    Pins                                                 Function
+==================== ======= ==================================================== ==========================================
+``enable_term``      NOR2x1  A ``state_q[7]/QN``, B ``header_q[28]/QN``           enable acknowledged at a boundary
+``phase_term``       NOR2x1  A ``header_q[13]/QN``, B ``phase_q/QN``              enable bit and ``p`` set
+``push_phase_n``     NAND2x1 A ``enable_term``, B ``phase_term``                  inverse of the pushed bit
+``push_phase``       INVx2   A ``push_phase_n``                                   the bit offered with a push
+``ready_n``          INVx2   A ``ack_ready``                                      inverse of ``ack_ready``
+``pop``              NOR2x1  A ``valid_q[0]/QN``, B ``ready_n``                   the head is taken
+``pop_n``            INVx2   A ``pop``                                            inverse of ``pop``
+``load_n[slot]``     NAND2x1 A ``valid_q[slot]/QN``, B ``push_phase``             entry valid or pushed bit 0
+``held_phase[slot]`` OAI21x1 A1 ``valid_q[slot]/QN``, A2 ``phase_q[slot]/QN``,    ``valid_q ? phase_q : push_phase``
+                             B ``load_n[slot]``
+``next_phase[slot]`` AO22x1  A1 ``pop``, A2 ``held_phase[slot + 1]``              ``pop ? held_phase[slot + 1] :
+                             (``push_phase`` for slot 3), B1 ``pop_n``,           held_phase[slot]``, into D
+                             B2 ``held_phase[slot]``
+``phase_q[slot]``    SDFHx1  D ``next_phase[slot]``, CLK as placed                the entry's bit
+``ack_data[0]``      INVx2   A ``phase_q[0]/QN``                                  drives the port
+==================== ======= ==================================================== ==========================================
 
 That is 24 spares: 4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1, 3 NOR2x1 and 4
 INVx2. The ECO stage finds each one by query: the nearest free spare of
@@ -599,13 +606,15 @@ own registers, through the branches that the tree of 1.2 built for them.
 Their arrival against the queue's registers is read from the changed
 layout in the run record.
 
-The four flops stay out of the scan chains, with ``SE`` and ``SI`` tied
-low as placed. Stitching them in would move links of a chain in metal and
-change the lengths that the scan shift check expects, for four registers
-whose faults are covered functionally by the bench. Their own faults, and
-those of the 20 gates in front of them, are the coverage that the change
-gives up. The chains, and what the scan shift check expects, are those of
-release 1.2.
+The four flops are stitched into the nearest chain in metal, so that the
+design stays fully scanned. The ECO stage finds the link between two top
+flops of a chain whose ends lie nearest the four flops, cuts it, and runs it
+through them (``QN`` to ``SI``). Their ``SE`` pins join the ``scan_en``
+branch of the link's launching flop. That chain grows by four flops, and
+four more inverting stages keep its polarity. The stage writes the chain
+report again with the new length, and the scan shift check and the
+floorplan check expect it. The used spares then count as top flops in the
+floorplan check, and every other spare must stay tied and open.
 
 Timing
 ~~~~~~
@@ -613,13 +622,20 @@ Timing
 Every new path starts at a register of the decoder or the queue, at
 ``ack_ready``, or at a new flop, and ends at a new flop or at
 ``ack_data[0]``. The longest is ``ack_ready`` (400 ps of input delay)
-through the input buffer and four gates. The shortest for hold is the same
-path with the input at 0 ps, which in release 1.2 has +1.3 ps of flat hold
-at SS into ``valid_q[0]``. Hold is therefore read path by path in flat
-timing with the spare flops' own clock arrival. A miss is repaired only
-with spares and wires: a spare buffer in series, or a tap further down the
-``ack_ready`` fan-out. No cell is added, sized, swapped or moved, so the
-change keeps every figure of ``[frozen]``.
+through the input buffer and four gates. For hold, ``ack_ready`` with the
+input at 0 ps has +1.3 ps of flat hold at SS into ``valid_q[0]`` in
+release 1.2, and the paths from the queue's registers through two gates
+into a new flop are as short. Hold is therefore read at every new endpoint
+at SS and FF, in both modes, in the sign-off and in flat timing with the
+spare flops' own clock arrival. The new loads on the taps (``valid_q``,
+``header_q[13]``, ``header_q[28]``, ``phase_q``, ``state_q[7]`` and the
+buffered ``ack_ready``) also slow their existing paths, which the same
+runs time. A miss is repaired only with spares and wires: a spare buffer in
+series, or a tap further down a fan-out. No cell is added, removed,
+resized or moved. The sign-off's ``[frozen]`` table keeps the base layers,
+placement, clock tree, ports, pins, pin order and outline of release 1.2,
+lets the metal and via layers M1 to M7 change, and bounds the rerouted
+nets by the count that the ECO stage reports.
 
 Partition budgets
 -----------------

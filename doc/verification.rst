@@ -22,6 +22,10 @@ Command                          What it runs
 ``make formal``                  SBY proof of the partition write bus rule on the decoder,
                                  about 2 seconds
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
+``make eco-model-test``          The release 1.3 model's own test, in the patched copy
+``make eco-bench``               The release 1.3 bench, its cases and all runs in the patched
+                                 copy ``build/eco1/source``, also from random initial states
+``make ci-eco``                  ``signoff`` lock, design and bench of the release 1.3 top
 ``make ci-signoff``              ``signoff`` lock, design, bench, coverage and mutants at
                                  every level
 ================================ ===========================================================
@@ -425,3 +429,52 @@ RTL. The four-state simulation checks only the control outputs, because the
 memories start unknown. Bands 1 to 3 stay gated after reset there. The bench
 does not check the edges of band-write acknowledges, and it presents no word
 that could still wait in the input buffer when a reset begins.
+
+Release 1.3
+-----------
+
+The release 1.3 bench is the bench of release 1.2 with the patch
+``eco/ack_phase/bench.patch``, which ``make eco-source`` applies to the copy
+``build/eco1/source`` after the model and RTL patches. Every existing case
+then expects the phase bit in the acknowledge of a done or refused enable,
+which the case planner works out on its own from the converters' phases and
+the delay, and checks against the model. ``+cases=DIR`` points the bench at
+the copy's cases, because ``signoff`` runs it from the project's root. Three
+runs are added, each written from the interface document, and each fails
+on the RTL of release 1.2:
+
+=============== =====================================================================================
+Run             What it checks
+=============== =====================================================================================
+``ack_phase``   The first enable loads ``p`` at 1, a second band on the same phase and a refused
+                enable report it held, and every other packet with header bit 13 set reports 0
+                (rejected enable, profile select, writes, wrong lengths, unknown types, disables).
+                Every band is then disabled and ``p`` is loaded at 0, held, refused at 0, freed
+                and loaded at 1 again, so that a stale bit shows.
+``ack_queue``   The queue is filled with bits 1, 0, 0, 0 and then 0, 1, 1, 1 while ``ack_ready``
+                is low for two frames and more, so that ``p`` changes while older acknowledges
+                wait, a disable waits in the input buffer, and the queue drains with gaps. A push
+                and a pop then meet at one edge on three entries and on one entry in both
+                directions of the bit.
+``ack_reset``   111 episodes: a band enable is taken after a reset, and ``rst_n`` falls one edge
+                later in each episode, from the edge after the take to the edge at which its
+                acknowledge leaves, with ``ack_ready`` low so that it waits in the queue. The
+                sweep runs three times, with the next enable loading ``p``, sharing it and being
+                refused.
+=============== =====================================================================================
+
+The model cannot plan an acknowledge that is taken at the first edge at
+which ``rst_n`` is low, although the queue still offers it there (design
+review E2), so ``ack_reset`` holds ``ack_ready`` low at that one edge. That
+edge is therefore not covered by the bench.
+
+The added RTL lines were mutated by hand before the patch was taken: every
+operand of the decoder's term and of the queue's two lines stuck at 0, at 1
+or inverted, each ``&&`` turned into ``||``, and the state compare changed,
+for each entry alone and for all together. Of 120 mutants, 113 failed a
+run. The 7 that survive change only what entry 3 loads on a pop, or
+``held_phase[4]``, which only entry 3 reads. After a pop, entry 3 is free and
+reloads the pushed bit before it is read, and a push and a pop meet on a
+full queue only if the decoder pushes with four entries valid, which it
+never does, so no port stimulus tells them apart. ``signoff``'s own
+mutants check of the release 1.3 top runs in its sign-off.

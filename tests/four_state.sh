@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 # The RTL folder can be replaced, to check the bench against a faulty copy.
 rtl_dir=${1:-rtl}
-build_dir=build/four_state
+bench=${FOUR_STATE_BENCH:-tests/four_state_tb.sv}
+build_dir=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$build_dir"
 
 echo "compiling fbr_top from $rtl_dir with Icarus"
@@ -14,7 +15,7 @@ if ! iverilog -g2012 -s four_state_tb -o "$build_dir/four_state.vvp" \
     "$rtl_dir/fbr_pkg.sv" "$rtl_dir"/common/*.sv rtl/macros/*.sv "$rtl_dir"/band/*.sv \
     "$rtl_dir"/synth/*.sv "$rtl_dir"/top/*.sv \
     "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    tests/four_state_tb.sv > "$build_dir/compile.log" 2>&1; then
+    "$bench" > "$build_dir/compile.log" 2>&1; then
   grep -v "sorry:" "$build_dir/compile.log" | tail -n 20
   echo "compile failed, see $build_dir/compile.log"
   exit 1

@@ -25,6 +25,8 @@ export POWER_SDC=${POWER_SDC:-flow/constraints/fbr_top.func.sdc}
 export POWER_SCOPE=${POWER_SCOPE:-fbr_tb/dut}
 export POWER_SPEF=$use_spef
 build_dir=${POWER_BUILD_DIR:-build/gate_sim/power}
+bench=${BENCH:-tb/fbr_tb.sv}
+case_root=${CASE_ROOT:-tests/cases}
 period_ps=888
 period_ns=$(awk -v ps=$period_ps 'BEGIN { printf "%.3f", ps / 1000 }')
 idle_frames=48
@@ -34,8 +36,8 @@ min_coverage=0.90
 mkdir -p "$build_dir"
 
 # check the inputs
-inputs=("$BAND_NETLIST" "$SYNTH_NETLIST" "$TOP_NETLIST" "$POWER_SDC" tb/fbr_tb.sv
-        tests/cases/workload/meta.hex tests/cases/idle/meta.hex)
+inputs=("$BAND_NETLIST" "$SYNTH_NETLIST" "$TOP_NETLIST" "$POWER_SDC" "$bench"
+        "$case_root/workload/meta.hex" "$case_root/idle/meta.hex")
 if [ "$use_spef" -eq 1 ]; then
   inputs+=("$BAND_SPEF" "$SYNTH_SPEF" "$TOP_SPEF")
 fi
@@ -56,7 +58,7 @@ done
 # Find the measured window of each run in its case. The workload case gives its
 # throughput window, and the idle case ends with its idle frames.
 meta_word() {
-  printf '%d' "0x$(sed -n "$(($2 + 1))p" "tests/cases/$1/meta.hex")"
+  printf '%d' "0x$(sed -n "$(($2 + 1))p" "$case_root/$1/meta.hex")"
 }
 workload_first=$(meta_word workload 3)
 workload_last=$(meta_word workload 4)
@@ -75,8 +77,8 @@ simulate() {
   local raw=$build_dir/$run.raw.vcd vcd=$build_dir/$run.vcd log=$build_dir/$run.log
   echo "$run: simulating"
   local start=$SECONDS
-  "$build_dir/obj/fbr_tb" +test="$run" +period_ns="$period_ns" +window_first="$first" +window_last="$last" \
-    +dump_file="$raw" > "$log" 2>&1
+  "$build_dir/obj/fbr_tb" +test="$run" +cases="$case_root" +period_ns="$period_ns" +window_first="$first" \
+    +window_last="$last" +dump_file="$raw" > "$log" 2>&1
   grep -e '^WINDOW' -e '^BENCH' -e '^%Error' "$log"
   if [ "$(grep -v -e '^- ' -e '^FIGURE ' -e '^WINDOW' "$log" | tail -n 1)" != "BENCH PASS" ] || \
       ! grep -q '^WINDOW closed' "$log"; then
@@ -122,7 +124,7 @@ else
   if ! verilator --binary --timing --trace --trace-underscore -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       --top-module fbr_tb --Mdir "$build_dir/obj" -o fbr_tb \
       build/gate_sim/models/liberty_cells.v build/gate_sim/models/special_cells.v rtl/macros/*.sv \
-      "$BAND_NETLIST" "$SYNTH_NETLIST" "$TOP_NETLIST" tb/fbr_tb.sv tests/idle_power_window.sv \
+      "$BAND_NETLIST" "$SYNTH_NETLIST" "$TOP_NETLIST" "$bench" tests/idle_power_window.sv \
       > "$build_dir/build.log" 2>&1; then
     tail -n 20 "$build_dir/build.log"
     echo "build failed, see $build_dir/build.log"
