@@ -232,12 +232,38 @@ File in ``build/handoff/``              Contents
 ======================================= =======================================================
 
 LEVEL is ``fbr_band``, ``fbr_synth`` or ``fbr_top``, and PARTITION one of
-the first two. Rebuild them as follows:
+the first two.
+
+Releases
+~~~~~~~~
+
+Release 1.3 changes the top in metal alone (specification, section Release
+1.3 change), so both partitions and every base layer of the top are those
+of release 1.2. The hand-off holds both tops:
+
+================================== =========================================================
+Files in ``build/handoff/``        Release
+================================== =========================================================
+``fbr_band/``, ``fbr_synth/``      1.2 and 1.3, the same partitions
+``fbr_top/``                       1.2, the top as routed, ack bit 0 always zero
+``fbr_top_eco1/fbr_top.*``         1.3, the changed top: the same views as ``fbr_top/``,
+                                   under the same cell name ``fbr_top``
+``fbr_top_eco1/eco.rpt``           the change for integration: the mask layers that change,
+                                   the spares used and left, the nets added and rerouted
+``reports/``                       the assembled design of the release that ``make handoff``
+                                   was run for (1.3 by default, ``RELEASE=1.2`` for 1.2)
+================================== =========================================================
+
+The abstract, pins and Liberty of the two tops differ only in the timing of
+``ack_data[0]``, which release 1.3 drives from a register. A die that takes
+release 1.3 needs new masks for the signal metal and its vias (M1 to M7,
+V1 to V6) and no other. Rebuild them as follows:
 
 =============================== ==============================================================
 Command                         Result
 =============================== ==============================================================
 ``make final``                  every level to GDS, in ``build/LEVEL/final``
+``make eco-final``              release 1.3's changed top, in ``build/eco1/final``
 ``make handoff``                the files above, from whatever ``make final`` left last
 ``make handoff SIGNOFF_RUNS=D`` the same, with the drop reports of the sign-off runs in
                                 ``D/LEVEL`` in place of ``build/signoff/LEVEL``

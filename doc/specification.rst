@@ -591,29 +591,80 @@ Signal               Cell    Pins                                               
 ==================== ======= ==================================================== ==========================================
 
 That is 24 spares: 4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1, 3 NOR2x1 and 4
-INVx2. The ECO stage finds each one by query: the nearest free spare of
-its cell to the pins that it joins, searched from the acknowledge queue's
-focus cluster outward. Four kits hold enough AO22x1 and OAI21x1 cells, so
-the gates come from the focus cluster ``ack`` (two kits) and the nearest
-grid clusters. The port ``ack_data[0]`` is cut from the tie net that it
-shares with bits 15:1 and 27, which stay tied.
+INVx2, and the scan chain takes up to five BUFx2 more (section Clock,
+reset and scan). The ECO stage finds each one by query: the nearest free
+spare of its cell to the mean of the cells that drive its inputs (the
+flops to the queue's ``valid_q``, the output gates to their flop). Four
+kits hold enough AO22x1 and OAI21x1 cells, so the gates come from the
+focus clusters ``ack`` and ``decoder`` and the nearest grid cluster. The
+port ``ack_data[0]`` is cut from the tie net that it shares with bits 15:1
+and 27, which stay tied.
+
+The ECO stage (``make eco-final``) chose the spares below on the routed
+top of release 1.2 (run 2026-12-27-eco1-trial). "From" is the distance of
+the spare from the mean of the cells that drive its inputs, "Wire" the
+routed length of its output net and the delay that the wire adds at SS by
+the formula of section Spare cells (an estimate), and the slacks in ps are
+the worst through that net at the stage, with the partitions' views:
+
+============ ======================= ======= ========= ========= ========= ======== =======
+Signal       Spare                   Cluster From (um) Wire (um) Wire (ps) Setup SS Hold FF
+============ ======================= ======= ========= ========= ========= ======== =======
+entry_0      spare_c2r3_SDFHx1_1     c2r3    6.6       11.8      11        318.09   24.74
+entry_1      spare_c2r3_SDFHx1_0     c2r3    6.8       9.2       8         679.37   20.16
+entry_2      spare_decoder_SDFHx1_0  decoder 16.0      38.6      38        624.14   30.94
+entry_3      spare_ack_SDFHx1_3      ack     16.7      22.8      22        610.57   18.58
+enable_term  spare_c2r3_NOR2x1_0     c2r3    2.9       9.1       8         388.06   68.13
+phase_term   spare_decoder_NOR2x1_1  decoder 1.4       0.4       0         445.83   54.13
+push_phase_n spare_decoder_NAND2x1_0 decoder 4.5       0.5       0         388.06   54.13
+push_phase   spare_decoder_INVx2_0   decoder 0.3       35.3      35        388.06   54.13
+ready_n      spare_c2r3_INVx2_1      c2r3    4.4       0.8       1         133.35   46.07
+pop          spare_c2r3_NOR2x1_1     c2r3    3.4       39.7      39        133.35   46.07
+pop_n        spare_c2r3_INVx2_0      c2r3    0.6       38.4      38        133.35   58.64
+load_n_0     spare_c2r3_NAND2x1_1    c2r3    5.5       1.3       1         474.64   43.82
+held_0       spare_c2r3_OAI21x1_0    c2r3    2.8       0.2       0         474.64   31.92
+load_n_1     spare_c2r3_NAND2x1_0    c2r3    6.4       10.7      10        433.10   69.19
+held_1       spare_decoder_OAI21x1_0 decoder 12.8      11.5      11        433.10   45.95
+load_n_2     spare_decoder_NAND2x1_1 decoder 9.9       3.6       3         451.87   65.13
+held_2       spare_decoder_OAI21x1_1 decoder 9.3       4.3       4         451.87   32.59
+load_n_3     spare_decoder_NAND2x1_2 decoder 8.7       35.6      35        388.06   92.45
+held_3       spare_ack_OAI21x1_1     ack     18.0      38.1      38        388.06   43.93
+next_0       spare_c2r3_AO22x1_0     c2r3    0.9       0.6       1         144.70   31.92
+next_1       spare_decoder_AO22x1_0  decoder 9.7       11.5      11        133.35   32.59
+next_2       spare_decoder_AO22x1_1  decoder 4.6       5.2       5         135.03   43.93
+next_3       spare_ack_AO22x1_1      ack     0.7       0.2       0         136.77   54.02
+ack_data_0   spare_decoder_INVx2_1   decoder 9.4       87.5      99        318.09   41.92
+scan_0       spare_decoder_BUFx2_0   decoder 1.1       1.2       1         693.62   20.16
+scan_1       spare_ack_BUFx2_1       ack     1.8       1.5       1         658.88   30.94
+scan_2       spare_c2r3_BUFx2_0      c2r3    3.7       3.7       3         686.46   18.58
+============ ======================= ======= ========= ========= ========= ======== =======
+
+The three ``scan`` buffers belong to the chain (below). The wire from
+``spare_decoder_INVx2_1`` to the west pin of ``ack_data[0]`` is the
+longest, 87.5 um, against 400 ps of output budget and 318 ps of slack.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare flops take the ungated clock root, like the acknowledge queue's
 own registers, through the branches that the tree of 1.2 built for them.
-Their arrival against the queue's registers is read from the changed
-layout in the run record.
+Their clock arrives at 544.1 to 553.2 ps at SS and 318.6 to 325.4 ps at
+FF, against 551.9 to 553.2 ps and 323.9 to 325.5 ps at the queue's
+``valid_q`` (run 2026-12-27-eco1-trial).
 
 The four flops are stitched into the nearest chain in metal, so that the
 design stays fully scanned. The ECO stage finds the link between two top
 flops of a chain whose ends lie nearest the four flops, cuts it, and runs it
 through them (``QN`` to ``SI``). Their ``SE`` pins join the ``scan_en``
 branch of the link's launching flop. That chain grows by four flops, and
-four more inverting stages keep its polarity. The stage writes the chain
-report again with the new length, and the scan shift check and the
-floorplan check expect it. The used spares then count as top flops in the
+four more inverting stages keep its polarity. A link between two flops on
+different clock leaves gets a spare BUFx2 beside its capturing flop,
+because such a link keeps only part of the reconvergence credit: without
+it, the link into ``valid_q[3]`` missed hold at FF by 6.5 ps. The stage
+writes the chain report again with the new length, and the scan shift
+check and the floorplan check expect it. On release 1.2 the link from
+``u_ack_queue.word_q[48]`` to ``valid_q[3]`` of chain 1 was cut, which
+made that chain 2,513 flops long. The used spares then count as top flops in the
 floorplan check, and every other spare must stay tied and open.
 
 Timing
@@ -634,8 +685,20 @@ runs time. A miss is repaired only with spares and wires: a spare buffer in
 series, or a tap further down a fan-out. No cell is added, removed,
 resized or moved. The sign-off's ``[frozen]`` table keeps the base layers,
 placement, clock tree, ports, pins, pin order and outline of release 1.2,
-lets the metal and via layers M1 to M7 change, and bounds the rerouted
-nets by the count that the ECO stage reports.
+and the layers V0, V7, M8, V8, M9 and V9, so that only the signal metal
+M1 to M7 and its vias change. It bounds the nets routed again at 200: the
+change's 43 (27 new, 16 with new pins) and the nets that the detailed
+router takes up again in any session on this layout, 90 with no change at
+all and 113 beside the change (run 2026-12-27-eco1-trial). Those are
+clock nets with the tree's non-default rule beside the rails near the
+clock pin, whose tapered wires the router reads as too close to the
+rails, while the sign-off's DRC deck passes them.
+
+On release 1.2 the changed top met setup at SS with +23.3 ps and hold at
+FF with +16.2 ps in its sign-off, and flat timing gave setup +3.5 ps and
+hold +18.6 ps at SS in mode func, and hold +4.8 ps at FF in mode shift
+(run 2026-12-27-eco1-trial). Hold on ``ack_ready`` rose from +1.3 ps,
+because that net took the new inverter's load and wire.
 
 Partition budgets
 -----------------

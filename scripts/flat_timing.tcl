@@ -660,11 +660,19 @@ if {$mode eq "shift"} {
 
   # Count the scan flops and latches, spare flops aside
   # Spare flops stay off the chains until a change in metal puts one to use.
+  # Those that a change has wired (SPARES_USED, top-level names) belong on
+  # the chains.
+  set used {}
+  if {[setting SPARES_USED ""] ne ""} {
+    set channel [open [setting SPARES_USED ""]]
+    set used [split [string trim [read $channel]] \n]
+    close $channel
+  }
   set scan_cells 0
   set spare_flops 0
   foreach pattern {SDF* DLL* DHL*} {
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
-      if {[string match spare_* [get_name $cell]]} {
+      if {[string match spare_* [get_name $cell]] && [get_full_name $cell] ni $used} {
         incr spare_flops
       } else {
         incr scan_cells

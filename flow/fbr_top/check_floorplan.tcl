@@ -16,6 +16,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set failures 0
 
+# Read the spares that a metal-only change has wired, whose flops are chained
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set channel [open $::env(SPARES_USED)]
+  set used [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  puts "Taking [llength $used] spares as wired by a change, from $::env(SPARES_USED)"
+}
+
 proc check {name passed detail} {
   global failures
   puts [format "%-5s %-22s %s" [expr {$passed ? "pass" : "FAIL"}] $name $detail]
@@ -297,7 +306,7 @@ set plain {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [regexp {^(ICG|DLL)} [$master getName]]} continue
-  if {[string match spare_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]] && [$inst getName] ni $used} continue
   if {[string match SDFH* [$master getName]]} {
     lappend top_flops [$inst getName]
   } else {
@@ -310,8 +319,40 @@ check "scan chains" [expr {![llength $broken] && [dict size $chained] == [llengt
   (the reset synchronizer's 2 allowed), broken: [expr {[llength $broken] ? $broken : "none"}]"
 
 # Check the spares against the plan
+# A metal-only change lists the spares that it wired in SPARES_USED. Those
+# must have their outputs wired, and every other spare stays tied and open.
 source flow/spares.tcl
 foreach finding [spare_findings $block fbr_top] {
+  if {[lindex $finding 0] eq "spare ties" && [llength $used]} {
+    set wired {}
+    set unused_outputs {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match spare_* $name]} continue
+      set is_used [expr {$name in $used}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$is_used && $net eq "NULL"} { lappend unused_outputs $name/$pin }
+          if {!$is_used && $net ne "NULL"} { lappend wired $name/$pin }
+        } elseif {!$is_used && [$iterm isInputSignal] && $pin ne "CLK"
+            && ($net eq "NULL" || ![string match sparetie_* [[[$net getFirstOutput] getInst] getName]])} {
+          lappend wired $name/$pin
+        }
+      }
+    }
+    set missing {}
+    foreach name $used {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend missing $name
+      }
+    }
+    set finding [list "spare ties" [expr {![llength $wired] && ![llength $unused_outputs] && ![llength $missing]}] \
+      [string trim "[llength $used] spares wired by the change, [llength $unused_outputs] of them with an open output\
+        [lrange $unused_outputs 0 4], [llength $missing] not found [lrange $missing 0 4],\
+        [llength $wired] other spare pins not tied or not open [lrange $wired 0 4]"]]
+  }
   check {*}$finding
 }
 

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 level, run_dir, out_file = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+database = sys.argv[4] if len(sys.argv) > 4 else f"build/{level}/final/final.odb"
 
 
 def fail(message):
@@ -23,7 +24,6 @@ report = json.loads(report_file.read_text())
 check = report.get("checks", {}).get("ir")
 if not isinstance(check, dict) or not check.get("items"):
     fail(f"{report_file} has no ir result")
-database = f"build/{level}/final/final.odb"
 recorded = report.get("inputs", {}).get(database)
 digest = hashlib.sha256(Path(database).read_bytes()).hexdigest()
 if recorded != digest:

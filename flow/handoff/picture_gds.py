@@ -14,6 +14,7 @@ parser.add_argument("gds_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1000)
 parser.add_argument("--show", default="11,19,20,30,40", help="GDS layers drawn, by number")
+parser.add_argument("--window", help="area drawn, as x0,y0,x1,y1 in um (default: the whole cell)")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -69,8 +70,12 @@ for node in view.each_layer():
         node.fill_color = 0xd02020
         node.frame_color = 0xd02020
         node.dither_pattern = 0
-view.zoom_fit()
 box = top.dbbox()
+if args.window:
+    box = db.DBox(*[float(value) for value in args.window.split(",")])
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
 height = max(200, int(args.width * box.height() / box.width()))
 view.save_image(args.png_file, args.width, height)
 print(f"wrote {args.png_file} ({args.width} x {height}, {os.path.getsize(args.png_file)} bytes)")

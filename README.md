@@ -46,10 +46,35 @@ checks with their spare counts, and the well taps. `make formal` proves
 the partition write bus rule that the top's two-cycle path rests on.
 `make handoff` ran inside the run and wrote each level's spare list.
 
+Release 1.3, in the making, reports the phase bit `p` in bit 0 of a
+band enable's acknowledge (interface document, section Phase bit in the
+acknowledge). It is a change in metal alone on the routed top of release
+1.2, with 27 of the spares that release 1.2 placed: the RTL, model, bench
+and four-state changes are patches in `eco/ack_phase`, which `make
+eco-source` applies to a copy of the sources in `build/eco1/source`, and
+the layout change is the scripted stage `eco/ack_phase/eco.tcl` on
+release 1.2's final database (`make eco-final`). Its own sign-off
+configuration is `signoff/fbr_top_eco1.toml`, with a `[frozen]` table
+that keeps every base layer, cell, port and pin of release 1.2. The
+change was reviewed before its RTL (doc/design_review.rst, rows E1 to E7)
+and tried on the files of run 2026-12-26-release-1.2 (run
+2026-12-27-eco1-trial): its sign-off passed every check but the `lvs`
+well row of the command's fault and the two that need the release run
+(`levels` and `record`), and every project check of the changed assembly
+passed. Release 1.3 itself needs one uninterrupted `make signoff` from a
+fresh clone, which has not been run, so release 1.2 stays the released
+design.
+
 Open, with figures and causes (the run record and the specification give
 more):
 
-- `fbr_top:lvs:wells`, the command's fault, above.
+- `fbr_top:lvs:wells`, the command's fault, above, and the same row for
+  release 1.3's changed top, `fbr_top_eco1:lvs:wells`.
+- Release 1.3 has no release run yet. In its trial the detailed router
+  took up about a hundred nets that the change does not touch, clock nets
+  with the tree's non-default rule beside the rails, as it does in a
+  session with no change at all, so the change's goal on rerouted nets is
+  200 rather than its own 43; restoring those nets' wires was not tried.
 - Idle power rose from 2.92 to 3.75 mW (4.01% of the workload against
   15%), all in the top's own cells: the top's clock tree now reaches its
   50 spare clusters, and its 112 spare flops take clock power
@@ -158,13 +183,18 @@ bench, proves the partition write bus rule on the decoder, runs `signoff`
 (lock, design, bench, coverage and mutants) at every level, takes every
 level through placement, checks every placed level against its floorplan
 and spare plan, shows the spare check failing on a placed band with a
-cluster removed and with one moved, and runs `signoff --early` on every
-placed level. From an empty `build/` it
-takes about 16 minutes on 15 cores.
+cluster removed and with one moved, runs `signoff --early` on every
+placed level, and applies release 1.3's patches to a copy of the sources,
+runs its model test and runs `signoff` (lock, design and bench) on its
+top. From an empty `build/` it takes about 20 minutes on 15 cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
-final`), runs `signoff` on each level and the project's own checks of the
-assembled design, and then writes the hand-off files. The partitions' sign-off
+final`), then release 1.3's change of the top (`make eco-final`), runs
+`signoff` on both partitions and the changed top and the project's own
+checks of the changed assembly, and then writes the hand-off files of both
+releases. `make signoff RELEASE=1.2` signs off the top of release 1.2 in
+its place, with the checks on its assembly, and `make signoff-fbr_top`
+runs the sign-off of that top alone. The partitions' sign-off
 runs while the top is built, and the top's beside the project's checks
 (`SIGNOFF_PARALLEL`, 4 by default). It takes several hours and runs outside
 CI. Each step runs, and the target fails at the end if any of them failed.
@@ -176,6 +206,10 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | `make fbr_band`, `make fbr_synth` | one partition through placement |
 | `make top` | both partitions, their views and the top through placement |
 | `make final` | every level to GDS through the ECO stage, with the final files in `build/LEVEL/final` and `build/fbr_top/views` |
+| `make eco-source` | release 1.3's patched sources and cases, in `build/eco1/source` |
+| `make eco-bench`, `make eco-model-test` | release 1.3's bench and model test in the patched copy |
+| `make eco-final` | release 1.3's change of the routed top, in `build/eco1/final`, with its report in `build/eco1/reports` |
+| `make ci-eco` | `signoff` lock, design and bench of release 1.3's top |
 | `make signoff-levels` | `signoff` on every level, in `build/signoff/LEVEL` |
 | `make flat-timing` | flat timing of the assembled design, both modes at SS and FF |
 | `make clock-skew` | clock arrival over every register and memory of the flat design |
@@ -202,5 +236,6 @@ checkout if you want results to survive a fresh checkout.
 | `tb/`, `tests/` | testbench, its runner, generated cases, four-state simulation |
 | `flow/` | synthesis settings, SDC by level and mode, the Tcl stages, floorplan check |
 | `signoff/` | sign-off configurations, locked limits, pending list |
+| `eco/` | release 1.3's change: patches of the sources and the layout stage |
 | `doc/` | specification, interface, verification, design review |
 | `runs/` | run table, run records and layout pictures |
