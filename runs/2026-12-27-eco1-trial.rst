@@ -116,8 +116,16 @@ configuration had meant them as the layers free to change. The table's
 run of the partitions in the trial's tree, ``record`` no row in
 ``runs/signoff.csv``, and ``lvs`` the 707 partition n-wells of the tool
 row ``fbr_top:lvs:wells``, which now has a row for ``fbr_top_eco1`` too.
-The power and drop of this run counted the partitions as 0 mW for the
-same reason as ``levels``.
+The power and drop of this run counted the partitions as 0 mW (drop
+0.39%), for the same reason as ``levels``.
+
+With the partitions' sign-off runs of run 2026-12-26-release-1.2 in
+place and the corrected table, ``signoff run --only
+frozen,goals,levels,lvs`` passed ``frozen`` (13 of 13) and ``levels``,
+left ``lvs`` open on the tool row alone, and met ``nets_rerouted`` at 156
+against 200 (the other goals need figures of a full run). ``--only
+power,ir`` gave 106.29 mW and a drop of 1.13% on VDD and 0.98% on VSS,
+those of release 1.2. ``record`` needs the release run.
 
 The project's checks of the assembled design, with the partitions of run
 2026-12-26-release-1.2:
@@ -134,13 +142,32 @@ Routed floorplan checks         pass; 27 spares wired, 2,093 of 2,093 top flops 
 Scan shift                      pass on every chain, chain 1 at 2,513
 Four-state reset                15 of 15
 N-well taps                     1,384 n-wells, every one within 30 um of a tap
+Idle power                      3.7548 against 93.5479 mW, 4.01% (release 1.2: 4.01%)
 =============================== =======================================================
 
 Flat hold at SS rose from +1.3 ps to +18.6 ps, because the buffered
 ``ack_ready`` net took the new inverter and was routed again, which slowed
 it. The flat check's chain count first failed (20,092 of 20,088 scan cells,
-the four stitched spares counted apart); the check now takes the wired
-spares from the stage's list.
+the four stitched spares counted apart). It now takes the wired spares
+from the stage's list by their full names (a first try matched the bands'
+own spares of the same cluster names too), and passed: 8 chains, 20,092
+scan flops and latches, 438 spare flops aside.
+
+The hand-off's report of the change (``flow/handoff/eco_report.tcl``)
+first failed in ``make handoff``, whose rule passed it an empty file name.
+Run on the trial's files after the fix, it gives:
+
+.. code-block:: text
+
+   Mask layers that change: M1, M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6
+   Spares used     27: AO22x1 4, BUFx2 3, INVx2 4, NAND2x1 5, NOR2x1 3, OAI21x1 4, SDFHx1 4
+   Spares left     757: AO22x1 52, AOI21x1 56, BUFx2 53, INVx2 108, NAND2x1 107, NOR2x1 109, OAI21x1 52, SDFHx1 108, XNOR2x1 56, XOR2x1 56
+   Nets added      27: ack_data[1] ack_phase_enable_term ...
+   Nets rerouted   122: _00185_ _00186_ _00187_ _00194_ _00294_ ...
+
+``ack_data[1]`` is the tie net of bits 15:1 and 27 under its new name, and
+``ack_data[0]`` counts among the rerouted nets, because the new port net
+took the old name.
 
 The floorplan check was run once with a list that left out one wired
 spare, and failed as it should:
@@ -155,5 +182,5 @@ Not done
 
 - Restoring the wires of the nets that the router took up on its own was
   not tried.
-- Idle power of the changed assembly, and the hand-off of this trial, are
-  given in the release run's record.
+- The hand-off of this trial ran with the first sign-off run's drop
+  report, whose partitions counted 0 mW, so its figures are not quoted.

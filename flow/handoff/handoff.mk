@@ -99,7 +99,7 @@ $(eval $(call level_rules,fbr_top,$(PARTITION_LIBS),$(ECO_RESULT),fbr_top_eco1))
 # The change's report for integration: masks, spares and nets
 $(HANDOFF)/fbr_top_eco1/eco.rpt: $(ECO_RESULT)/final.odb build/fbr_top/final/final.odb flow/handoff/eco_report.tcl
 	$(call run,fbr_top_eco1.report,START=build/fbr_top/final/final.odb DATABASE=$(ECO_RESULT)/final.odb \
-	  ECO_LOG=build/eco1/reports/eco.rpt OUT_FILE=$$@ $(OPENROAD) flow/handoff/eco_report.tcl,$$@)
+	  ECO_LOG=build/eco1/reports/eco.rpt OUT_FILE=$@ $(OPENROAD) flow/handoff/eco_report.tcl,$@)
 
 # Checks of the assembled design, one sta session at a time
 ASSEMBLED := $(foreach level,$(PARTITIONS),$(call final,$(level),v) $(call final,$(level),spef)) \

@@ -58,10 +58,13 @@ configuration is `signoff/fbr_top_eco1.toml`, with a `[frozen]` table
 that keeps every base layer, cell, port and pin of release 1.2. The
 change was reviewed before its RTL (doc/design_review.rst, rows E1 to E7)
 and tried on the files of run 2026-12-26-release-1.2 (run
-2026-12-27-eco1-trial): its sign-off passed every check but the `lvs`
-well row of the command's fault and the two that need the release run
-(`levels` and `record`), and every project check of the changed assembly
-passed. Release 1.3 itself needs one uninterrupted `make signoff` from a
+2026-12-27-eco1-trial). Its full sign-off run passed 26 groups, with
+setup +23.3 ps and hold +16.2 ps; `frozen` and `goals` failed there on
+the configuration, and passed in a second run once it was corrected,
+`levels` passed once the partitions' runs were in place, `lvs` stays open
+on the command's well row, and `record` needs the release run. Every
+project check of the changed assembly passed, with flat setup +3.5 ps and
+hold +18.6 ps at SS. Release 1.3 itself needs one uninterrupted `make signoff` from a
 fresh clone, which has not been run, so release 1.2 stays the released
 design.
 
