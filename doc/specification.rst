@@ -686,13 +686,18 @@ series, or a tap further down a fan-out. No cell is added, removed,
 resized or moved. The sign-off's ``[frozen]`` table keeps the base layers,
 placement, clock tree, ports, pins, pin order and outline of release 1.2,
 and the layers V0, V7, M8, V8, M9 and V9, so that only the signal metal
-M1 to M7 and its vias change. It bounds the nets routed again at 200: the
-change's 43 (27 new, 16 with new pins) and the nets that the detailed
-router takes up again in any session on this layout, 90 with no change at
-all and 113 beside the change (run 2026-12-27-eco1-trial). Those are
-clock nets with the tree's non-default rule beside the rails near the
-clock pin, whose tapered wires the router reads as too close to the
-rails, while the sign-off's DRC deck passes them.
+M1 to M7 and its vias change. It bounds the nets routed again at the
+change's 43 (27 new, 16 with new pins).
+
+In any session on this layout the detailed router reads the clock nets
+with the tree's non-default rule beside the rails near the clock pin as
+too close to the rails, and rewires them and their neighbours: 90 nets
+with no change at all, 113 beside the change (run 2026-12-27-eco1-trial),
+all far from the change, while the sign-off's DRC deck passes their wires
+of release 1.2. The ECO stage therefore gives every net that the change
+leaves alone, and whose old and new wires both stay more than 10 um
+outside the change's area, its wire of release 1.2 back, copied code by
+code from the start database and checked shape by shape with its rule.
 
 On release 1.2 the changed top met setup at SS with +23.3 ps and hold at
 FF with +16.2 ps in its sign-off, and flat timing gave setup +3.5 ps and

@@ -25,12 +25,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets routed again: the change's 27 new nets and 16 whose pins change, and
-# the nets that the detailed router takes up again in any session on this
-# layout (90 with no change at all, 113 beside the change, run 2026-12-27-eco1-trial)
+# Nets routed again: the change's 27 new nets and 16 whose pins change. The
+# ECO stage gives the nets that the router takes up away from the change
+# their wires of release 1.2 back.
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 43
 
 [[mode]]
 name = "func"

@@ -436,6 +436,52 @@ if {$markers} {
 }
 set rerouted [lsort -unique $rerouted]
 
+# Give back the wires that the router took up away from the change
+# In any session on this layout the detailed router reads the tree's
+# tapered clock wires beside the rails near the clock pin as spacing
+# errors, and rewires about a hundred nets far from the change, which the
+# sign-off's DRC passes as they were in release 1.2. Every net that the
+# change leaves alone and whose old and new wires both stay outside the
+# change's area, widened by 10 um, takes its wire of release 1.2 back.
+set start_copy [odb::dbDatabase_create]
+odb::read_db $start_copy $start_db
+set start_block [[$start_copy getChip] getBlock]
+proc wire_points {net} {
+  lmap shape [wire_shapes $net] {lrange [lindex $shape 2] 0 1}
+}
+set xs {}
+set ys {}
+foreach name $rerouted {
+  foreach point [wire_points [$block findNet $name]] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+}
+set margin [expr {10 * $dbu}]
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+proc touches_area {net} {
+  lassign $::area x0 y0 x1 y1
+  foreach point [wire_points $net] {
+    lassign $point x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set given_back 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {$name in $rerouted || ![info exists shapes_before($name)] || $shapes_before($name) eq [wire_shapes $net]} continue
+  set old [$start_block findNet $name]
+  if {[touches_area $net] || [touches_area $old]} continue
+  copy_wire $old $net
+  incr given_back
+}
+puts "eco: $given_back nets away from the change take their wires of release 1.2 back"
+
 # Count every net whose wires differ from the start, neighbours that the
 # router moved included
 set moved_nets {}
@@ -529,7 +575,8 @@ lappend lines "" \
   "Cells added     $cells_added" \
   "Cells removed   $cells_removed" \
   "Cells moved     $cells_changed" \
-  "Nets rerouted   [llength $moved_nets], [llength $rerouted] of them by the change and [expr {[llength $moved_nets] - [llength $rerouted]}] moved by the router" \
+  "Nets rerouted   [llength $moved_nets], [llength $rerouted] of them by the change and [expr {[llength $moved_nets] - [llength $rerouted]}] moved by the router beside it" \
+  "Nets given back $given_back, moved by the router away from the change" \
   "Route attempts  [expr {min($attempt, 3)}]" \
   "DRC after route $markers" \
   "Run time        [expr {[clock seconds] - $start}] s"

@@ -74,10 +74,11 @@ more):
 - `fbr_top:lvs:wells`, the command's fault, above, and the same row for
   release 1.3's changed top, `fbr_top_eco1:lvs:wells`.
 - Release 1.3 has no release run yet. In its trial the detailed router
-  took up about a hundred nets that the change does not touch, clock nets
-  with the tree's non-default rule beside the rails, as it does in a
-  session with no change at all, so the change's goal on rerouted nets is
-  200 rather than its own 43; restoring those nets' wires was not tried.
+  took up 113 nets that the change does not touch, clock nets with the
+  tree's non-default rule beside the rails near the clock pin and their
+  neighbours, as it does in a session with no change at all. The ECO stage
+  gives them their wires of release 1.2 back, so that only the change's
+  43 nets are routed again.
 - Idle power rose from 2.92 to 3.75 mW (4.01% of the workload against
   15%), all in the top's own cells: the top's clock tree now reaches its
   50 spare clusters, and its 112 spare flops take clock power
