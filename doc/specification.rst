@@ -610,7 +610,7 @@ the worst through that net at the stage, with the partitions' views:
 ============ ======================= ======= ========= ========= ========= ======== =======
 Signal       Spare                   Cluster From (um) Wire (um) Wire (ps) Setup SS Hold FF
 ============ ======================= ======= ========= ========= ========= ======== =======
-entry_0      spare_c2r3_SDFHx1_1     c2r3    6.6       11.8      11        318.09   24.74
+entry_0      spare_c2r3_SDFHx1_1     c2r3    6.6       11.8      11        316.25   24.74
 entry_1      spare_c2r3_SDFHx1_0     c2r3    6.8       9.2       8         679.37   20.16
 entry_2      spare_decoder_SDFHx1_0  decoder 16.0      38.6      38        624.14   30.94
 entry_3      spare_ack_SDFHx1_3      ack     16.7      22.8      22        610.57   18.58
@@ -618,9 +618,9 @@ enable_term  spare_c2r3_NOR2x1_0     c2r3    2.9       9.1       8         388.0
 phase_term   spare_decoder_NOR2x1_1  decoder 1.4       0.4       0         445.83   54.13
 push_phase_n spare_decoder_NAND2x1_0 decoder 4.5       0.5       0         388.06   54.13
 push_phase   spare_decoder_INVx2_0   decoder 0.3       35.3      35        388.06   54.13
-ready_n      spare_c2r3_INVx2_1      c2r3    4.4       0.8       1         133.35   46.07
-pop          spare_c2r3_NOR2x1_1     c2r3    3.4       39.7      39        133.35   46.07
-pop_n        spare_c2r3_INVx2_0      c2r3    0.6       38.4      38        133.35   58.64
+ready_n      spare_c2r3_INVx2_1      c2r3    4.4       0.8       1         135.23   45.11
+pop          spare_c2r3_NOR2x1_1     c2r3    3.4       39.7      39        135.23   45.11
+pop_n        spare_c2r3_INVx2_0      c2r3    0.6       38.4      38        135.23   57.68
 load_n_0     spare_c2r3_NAND2x1_1    c2r3    5.5       1.3       1         474.64   43.82
 held_0       spare_c2r3_OAI21x1_0    c2r3    2.8       0.2       0         474.64   31.92
 load_n_1     spare_c2r3_NAND2x1_0    c2r3    6.4       10.7      10        433.10   69.19
@@ -628,12 +628,12 @@ held_1       spare_decoder_OAI21x1_0 decoder 12.8      11.5      11        433.1
 load_n_2     spare_decoder_NAND2x1_1 decoder 9.9       3.6       3         451.87   65.13
 held_2       spare_decoder_OAI21x1_1 decoder 9.3       4.3       4         451.87   32.59
 load_n_3     spare_decoder_NAND2x1_2 decoder 8.7       35.6      35        388.06   92.45
-held_3       spare_ack_OAI21x1_1     ack     18.0      38.1      38        388.06   43.93
-next_0       spare_c2r3_AO22x1_0     c2r3    0.9       0.6       1         144.70   31.92
-next_1       spare_decoder_AO22x1_0  decoder 9.7       11.5      11        133.35   32.59
-next_2       spare_decoder_AO22x1_1  decoder 4.6       5.2       5         135.03   43.93
-next_3       spare_ack_AO22x1_1      ack     0.7       0.2       0         136.77   54.02
-ack_data_0   spare_decoder_INVx2_1   decoder 9.4       87.5      99        318.09   41.92
+held_3       spare_ack_OAI21x1_1     ack     18.0      38.1      38        388.06   43.92
+next_0       spare_c2r3_AO22x1_0     c2r3    0.9       0.6       1         146.58   31.92
+next_1       spare_decoder_AO22x1_0  decoder 9.7       11.5      11        135.23   32.59
+next_2       spare_decoder_AO22x1_1  decoder 4.6       5.2       5         136.91   43.92
+next_3       spare_ack_AO22x1_1      ack     0.7       0.2       0         138.65   53.07
+ack_data_0   spare_decoder_INVx2_1   decoder 9.4       87.5      99        316.25   42.90
 scan_0       spare_decoder_BUFx2_0   decoder 1.1       1.2       1         693.62   20.16
 scan_1       spare_ack_BUFx2_1       ack     1.8       1.5       1         658.88   30.94
 scan_2       spare_c2r3_BUFx2_0      c2r3    3.7       3.7       3         686.46   18.58
@@ -641,15 +641,15 @@ scan_2       spare_c2r3_BUFx2_0      c2r3    3.7       3.7       3         686.4
 
 The three ``scan`` buffers belong to the chain (below). The wire from
 ``spare_decoder_INVx2_1`` to the west pin of ``ack_data[0]`` is the
-longest, 87.5 um, against 400 ps of output budget and 318 ps of slack.
+longest, 87.5 um, against 400 ps of output budget and 316 ps of slack.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare flops take the ungated clock root, like the acknowledge queue's
 own registers, through the branches that the tree of 1.2 built for them.
-Their clock arrives at 544.1 to 553.2 ps at SS and 318.6 to 325.4 ps at
-FF, against 551.9 to 553.2 ps and 323.9 to 325.5 ps at the queue's
+Their clock arrives at 543.9 to 553.0 ps at SS and 318.4 to 325.2 ps at
+FF, against 551.7 to 552.9 ps and 323.7 to 325.3 ps at the queue's
 ``valid_q`` (run 2026-12-27-eco1-trial).
 
 The four flops are stitched into the nearest chain in metal, so that the
@@ -700,10 +700,11 @@ outside the change's area, its wire of release 1.2 back, copied code by
 code from the start database and checked shape by shape with its rule.
 
 On release 1.2 the changed top met setup at SS with +23.3 ps and hold at
-FF with +16.2 ps in its sign-off, and flat timing gave setup +3.5 ps and
-hold +18.6 ps at SS in mode func, and hold +4.8 ps at FF in mode shift
-(run 2026-12-27-eco1-trial). Hold on ``ack_ready`` rose from +1.3 ps,
-because that net took the new inverter's load and wire.
+FF with +15.7 ps in its sign-off, and flat timing gave setup +3.5 ps and
+hold +18.1 ps at SS in mode func, and hold +6.3 ps at FF in mode shift
+(run 2026-12-27-eco1-trial). Flat hold at SS had been +1.3 ps on
+``ack_ready``, which rose because that net took the new inverter's load
+and wire.
 
 Partition budgets
 -----------------

@@ -51,11 +51,28 @@ A variant with ``detailed_route -no_pin_access`` stopped with DRT-0218
 ("Guide is not connected to design for net ack_phase_entry_n_3") and an
 assertion in the router, and was dropped.
 
+The second pass routed every net, but the detailed router also rewired 113
+nets that the change does not touch, all near the clock pin on the south
+edge, far from the change (its sign-off counted 156 nets routed again). A
+session that read the release 1.2 top, started and ended an incremental
+global route with no change at all, and ran one iteration of the detailed
+router, found 276 ``Metal Spacing`` markers on M1 and M2, each between a
+clock net with the tree's non-default rule (``clk_delay_net_*``) and a
+rail, and rewired 90 nets, 89 of them among those 113. The sign-off's DRC
+deck passes those wires as they are in release 1.2, so the markers are
+the router's own reading of the tree's tapered wires. The stage now gives
+every net that the change leaves alone, and whose old and new wires both
+stay more than 10 um outside the change's area, its wire of release 1.2
+back, copied code by code from the start database. A first copy matched
+the shapes but not the rules of 7 tapered clock nets, which the sign-off
+still counted (50 nets), so the check of the copy now compares each
+shape's rule too. The third pass is the result below.
+
 Result
 ------
 
 ======================== ==================================================
-Figure                   Changed top
+Figure                   Changed top, third pass
 ======================== ==================================================
 Spares wired             27: 4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1,
                          3 NOR2x1, 4 INVx2, 3 BUFx2, from clusters ``c2r3``,
@@ -63,32 +80,22 @@ Spares wired             27: 4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1,
 Cells added, removed,    0, 0, 0 (stage and sign-off)
 moved
 Chain 1                  2,513 flops (2,509 in release 1.2)
-Nets of the change       43: 27 new, 16 with new pins
-Nets with other wires    149 by the stage's count, 156 by the sign-off's
-Detailed route           4 iterations, 437, 277, 276 and 0 markers, 39 min
+Nets routed again        43: 27 new, 16 with new pins (stage and sign-off)
+Nets given back          113, rewired by the router away from the change
+Detailed route           4 iterations, 437, 277, 276 and 0 markers
+Stage run time           1,468 s at 12 threads
 ======================== ==================================================
 
 The stage's report gives each spare, its cluster and distance, and the
 slack through each new net (specification, section Release 1.3 change,
-which takes its table). The spare flops' clock arrives at 544.1 to 553.2
-ps at SS, against 551.9 to 553.2 ps at the queue's own ``valid_q``.
-
-The router moves about a hundred nets that the change does not touch. A
-session that read the release 1.2 top, started and ended an incremental
-global route with no change at all, and ran one iteration of the detailed
-router, found 276 ``Metal Spacing`` markers on M1 and M2, each between a
-clock net with the tree's non-default rule (``clk_delay_net_*``, near the
-clock pin on the south edge) and a rail, and rewired 90 nets. 89 of those
-are among the nets that the change's run rewired. The sign-off's DRC deck
-passes those wires in both releases, so the markers are the router's own
-reading of the tree's tapered wires. The sign-off goal on
-``nets_rerouted`` is therefore 200: the change's 43 nets and the nets that
-the router takes up again in any session on this layout.
+which takes its table). The spare flops' clock arrives at 543.9 to 553.0
+ps at SS, against 551.7 to 552.9 ps at the queue's own ``valid_q``.
 
 Sign-off and checks
 -------------------
 
-``signoff run signoff/fbr_top_eco1.toml`` passed 26 groups, among them
+The full ``signoff run signoff/fbr_top_eco1.toml`` ran on the second
+pass, and passed 26 groups, among them
 ``equiv`` against the resynthesized patched RTL, ``rtl`` against the
 patched RTL, ``bench`` (15 of 15 with the release 1.3 cases), ``gatesim``,
 ``mutants`` (96.7% and 90.0% in control), ``slack``, ``clocks``, ``drc``
@@ -127,16 +134,29 @@ against 200 (the other goals need figures of a full run). ``--only
 power,ir`` gave 106.29 mW and a drop of 1.13% on VDD and 0.98% on VSS,
 those of release 1.2. ``record`` needs the release run.
 
+On the third pass, whose cells and netlist are those of the second and
+whose wires differ only where nets were given back, ``signoff run --only
+frozen,goals,drc,routing,slack,lvs,levels,clocks,electrical`` passed
+``frozen`` (13 of 13), ``electrical``, ``slack`` (setup +23.3 ps at SS,
+hold +15.7 ps at FF), ``clocks``, ``routing``, ``levels`` and ``drc``
+(0 violations), met ``nets_rerouted`` at 43 against 43 with every cell
+goal, and left ``lvs`` open on the tool row alone. ``goals`` reported an
+error for the two goals whose figures only a full run measures (output
+samples per cycle and die area). The other groups were not run again on
+it.
+
 The project's checks of the assembled design, with the partitions of run
-2026-12-26-release-1.2:
+2026-12-26-release-1.2, on the second pass (flat timing, skew and the
+floorplan checks on the third pass too):
 
 =============================== =======================================================
 Check                           Result
 =============================== =======================================================
-Flat timing, func at SS         setup +3.5 ps, hold +18.6 ps
-Flat timing, func at FF         hold +8.9 ps
-Flat timing, shift at SS and FF hold +18.6 and +4.8 ps
-Skew through the hierarchy      77.1 ps at SS, 64.7 ps at FF
+Flat timing, func at SS         setup +3.5 ps, hold +18.6 ps (third pass: +3.5, +18.1)
+Flat timing, func at FF         hold +8.9 ps (third pass: +8.9)
+Flat timing, shift at SS and FF hold +18.6 and +4.8 ps (third pass: +18.1, +6.3)
+Skew through the hierarchy      77.1 ps at SS, 64.7 ps at FF (third pass: 78.6, 65.0,
+                                those of release 1.2)
 SLVT share                      18.5, 22.0 and 1.7%, 18.6% over all levels
 Routed floorplan checks         pass; 27 spares wired, 2,093 of 2,093 top flops chained
 Scan shift                      pass on every chain, chain 1 at 2,513
@@ -180,7 +200,8 @@ spare, and failed as it should:
 Not done
 --------
 
-- Restoring the wires of the nets that the router took up on its own was
-  not tried.
+- Scan shift, four-state, idle power, SLVT, wells, the full sign-off and
+  the hand-off were not run again on the third pass, whose netlist is that
+  of the second.
 - The hand-off of this trial ran with the first sign-off run's drop
   report, whose partitions counted 0 mW, so its figures are not quoted.

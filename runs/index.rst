@@ -65,7 +65,8 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-26-release-1.2          fbr_synth ECO, GDS     +2.8       0            +8.9    none       0     10,739       2026-12-26-release-1.2
 2026-12-26-release-1.2          fbr_top   ECO, GDS     +23.5      0            +14.4   none       0     1,770        2026-12-26-release-1.2
 2026-12-27 ECO, unrouted        fbr_top   ECO          none       none         none    none       0     1,770        2026-12-27-eco1-trial
-2026-12-27-eco1-trial           fbr_top   ECO, GDS     +23.3      0            +16.2   none       0     1,770        2026-12-27-eco1-trial
+2026-12-27 ECO, second pass     fbr_top   ECO, GDS     +23.3      0            +16.2   none       0     1,770        2026-12-27-eco1-trial
+2026-12-27-eco1-trial           fbr_top   ECO, GDS     +23.3      0            +15.7   none       0     1,770        2026-12-27-eco1-trial
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -80,4 +81,5 @@ the files of runs 2026-12-26-release and 2026-12-26-release-attempt, and
 adds no row. The rows of
 2026-12-27 are release 1.3's change on the routed top of run
 2026-12-26-release-1.2, whose cells and area it keeps. The first left the
-change's new nets without wires, so its timing was not read.
+change's new nets without wires, so its timing was not read. The second
+also rewired 113 nets away from the change, which the third gave back.

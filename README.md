@@ -58,13 +58,15 @@ configuration is `signoff/fbr_top_eco1.toml`, with a `[frozen]` table
 that keeps every base layer, cell, port and pin of release 1.2. The
 change was reviewed before its RTL (doc/design_review.rst, rows E1 to E7)
 and tried on the files of run 2026-12-26-release-1.2 (run
-2026-12-27-eco1-trial). Its full sign-off run passed 26 groups, with
-setup +23.3 ps and hold +16.2 ps; `frozen` and `goals` failed there on
-the configuration, and passed in a second run once it was corrected,
-`levels` passed once the partitions' runs were in place, `lvs` stays open
-on the command's well row, and `record` needs the release run. Every
-project check of the changed assembly passed, with flat setup +3.5 ps and
-hold +18.6 ps at SS. Release 1.3 itself needs one uninterrupted `make signoff` from a
+2026-12-27-eco1-trial). A full sign-off run of an earlier pass of the
+stage passed 26 groups, with setup +23.3 ps and hold +16.2 ps, and every
+project check of the changed assembly passed. On the stage in its final
+form, which gives back the wires that the router took up far from the
+change, `frozen`, `goals` (43 nets routed again, no cell added, removed
+or moved), `drc`, `routing`, `slack`, `clocks`, `electrical` and `levels`
+passed, and flat timing gave setup +3.5 ps and hold +18.1 ps at SS. `lvs`
+stays open on the command's well row, and `record` needs the release
+run. Release 1.3 itself needs one uninterrupted `make signoff` from a
 fresh clone, which has not been run, so release 1.2 stays the released
 design.
 
@@ -122,7 +124,7 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
+run records `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
 `runs/2026-12-26-synth-margin.rst`, `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
 `runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
 `runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
