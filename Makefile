@@ -201,8 +201,8 @@ four-state:
 # Hand-off views, constraints and reports of every level from its final files
 HANDOFF_JOBS ?= 2
 handoff:
-	$(MAKE) -k -j $(HANDOFF_JOBS) -f flow/handoff/handoff.mk TOP_RESULT=$(TOP_RESULT) TOP_BENCH=$(TOP_BENCH) TOP_CASES=$(TOP_CASES) \
-	  TOP_SPARES_USED=$(TOP_SPARES_USED)
+	$(MAKE) -k -j $(HANDOFF_JOBS) -f flow/handoff/handoff.mk TOP_RESULT=$(TOP_RESULT) TOP_SIGNOFF=$(TOP_LEVEL) \
+	  TOP_BENCH=$(TOP_BENCH) TOP_CASES=$(TOP_CASES) TOP_SPARES_USED=$(TOP_SPARES_USED)
 
 # Picture of the routed top from its merged GDS, for a run record
 gds-picture:

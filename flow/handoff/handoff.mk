@@ -16,9 +16,11 @@ RECORD := bash flow/handoff/record.sh
 SIGNOFF_RUNS ?= build/signoff
 final = build/$(1)/final/final.$(2)
 
-# The top whose assembly the reports time: release 1.3's changed top by
-# default, or release 1.2's (TOP_RESULT=build/fbr_top/final)
+# The top whose assembly the reports time and whose drop they give: release
+# 1.3's changed top by default, or release 1.2's (TOP_RESULT=build/fbr_top/final
+# TOP_SIGNOFF=fbr_top, without the changed top's views)
 TOP_RESULT ?= build/eco1/final
+TOP_SIGNOFF ?= fbr_top_eco1
 TOP_BENCH ?= build/eco1/source/tb/fbr_tb.sv
 TOP_CASES ?= build/eco1/source/tests/cases
 TOP_SPARES_USED ?= build/eco1/final/spares_used.txt
@@ -43,13 +45,15 @@ endef
 
 view_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v _physical.v .lef .spef .pins .spares.csv \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),.$(mode).sdc))
-VIEWS := $(foreach level,$(LEVELS),$(call view_files,$(level),$(level))) \
-  $(call view_files,fbr_top_eco1,fbr_top) $(HANDOFF)/fbr_top_eco1/eco.rpt
+VIEWS := $(foreach level,$(LEVELS),$(call view_files,$(level),$(level)))
+ifeq ($(TOP_SIGNOFF),fbr_top_eco1)
+VIEWS += $(call view_files,fbr_top_eco1,fbr_top) $(HANDOFF)/fbr_top_eco1/eco.rpt
+endif
 BUDGETS := $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level).budgets.sdc) $(REPORTS)/budgets.rpt
 FLAT_TIMING := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(addprefix $(REPORTS)/flat_timing/$(mode)/$(corner)/,\
   summary.txt setup.rpt hold.rpt endpoints.rpt)))
 CLOCK_SKEW := $(foreach corner,$(CORNERS),$(REPORTS)/clock_skew/$(corner)/summary.txt)
-IR := $(foreach level,fbr_band fbr_synth fbr_top fbr_top_eco1,$(REPORTS)/ir/$(level).rpt)
+IR := $(foreach level,fbr_band fbr_synth $(TOP_SIGNOFF),$(REPORTS)/ir/$(level).rpt)
 POWER := $(REPORTS)/power/workload.rpt $(REPORTS)/power/idle.rpt
 
 .PHONY: all views reports manifest
