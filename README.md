@@ -192,7 +192,7 @@ and spare plan, shows the spare check failing on a placed band with a
 cluster removed and with one moved, runs `signoff --early` on every
 placed level, and applies release 1.3's patches to a copy of the sources,
 runs its model test and runs `signoff` (lock, design and bench) on its
-top. From an empty `build/` it takes about 20 minutes on 15 cores.
+top. From an empty `build/` it takes 21 to 25 minutes on 15 cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
 final`), then release 1.3's change of the top (`make eco-final`), runs
