@@ -221,12 +221,10 @@ ECO_DIR := build/eco1
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(addprefix eco/ack_phase/,model.patch rtl.patch bench.patch four_state.patch)
 ECO_FINAL := $(ECO_DIR)/final
-ECO_SYNTH := $(ECO_DIR)/orfs/results/asap7/fbr_top/base/1_2_yosys.v
 
 # Copy the sources, apply the patches and write the copy's cases
 eco-source:
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl model tb design.json $(ECO_SOURCE)/
 	cp tests/four_state_tb.sv $(ECO_SOURCE)/tests/
