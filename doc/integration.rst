@@ -256,8 +256,9 @@ Files in ``build/handoff/``        Release
 
 The abstract, pins and Liberty of the two tops differ only in the timing of
 ``ack_data[0]``, which release 1.3 drives from a register. A die that takes
-release 1.3 needs new masks for the signal metal and its vias (M1 to M7,
-V1 to V6) and no other. Rebuild them as follows:
+release 1.3 needs new masks for the layers that ``eco.rpt`` lists and no
+other: in run 2026-12-27-release-1.3 these were M1 to M6 and V1 to V5,
+since no wire of the change reached M7. Rebuild them as follows:
 
 =============================== ==============================================================
 Command                         Result
@@ -275,18 +276,23 @@ Command                         Result
 Results at hand-off
 -------------------
 
-The figures below come from the reports of ``make handoff``.
+The figures below come from the reports of ``make handoff`` for release
+1.3 (the changed top with release 1.2's partitions) in run
+2026-12-27-release-1.3. Release 1.2's figures are in the record of
+run 2026-12-26-release-1.2. They differ most in flat hold at SS in mode
+func (+1.3 ps there, on the input ``ack_ready``, which the change's new
+inverter slowed) and flat hold at FF in mode shift (+4.4 ps there).
 
 =============================== ============================================== ======================
 Figure                          Value                                          Run
 =============================== ============================================== ======================
-Flat setup slack, func at SS    +3.5 ps, 0 of 41,388 endpoints negative        2026-12-26-release-1.2
-Flat hold slack, func at SS     +1.3 ps, on the input ``ack_ready``            2026-12-26-release-1.2
-Flat hold slack, func at FF     +8.9 ps                                        2026-12-26-release-1.2
-Flat hold slack, shift at FF    +4.4 ps, 0 of 41,402 endpoints negative        2026-12-26-release-1.2
-Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-26-release-1.2
-Static drop, fbr_synth          VDD 0.43%, VSS 0.48%, at history bank 2        2026-12-26-release-1.2
-Static drop, fbr_top            VDD 1.13% at ``u_synth``, VSS 0.98% at         2026-12-26-release-1.2
+Flat setup slack, func at SS    +3.5 ps, 0 of 41,397 endpoints negative        2026-12-27-release-1.3
+Flat hold slack, func at SS     +18.1 ps                                       2026-12-27-release-1.3
+Flat hold slack, func at FF     +8.9 ps, 0 of 41,395 endpoints negative        2026-12-27-release-1.3
+Flat hold slack, shift at FF    +6.3 ps                                        2026-12-27-release-1.3
+Static drop, fbr_band           VDD 0.54%, VSS 0.59%, at the gain memory       2026-12-27-release-1.3
+Static drop, fbr_synth          VDD 0.43%, VSS 0.48%, at history bank 2        2026-12-27-release-1.3
+Static drop, changed top        VDD 1.13% at ``u_synth``, VSS 0.98% at         2026-12-27-release-1.3
                                 ``u_band1``
 =============================== ============================================== ======================
 
@@ -297,11 +303,11 @@ figure of 1.5 or 3 mW each):
 ============ ============ ============ ======================
 Level        Workload     Idle         Run
 ============ ============ ============ ======================
-top's own    10.00 mW     2.50 mW      2026-12-26-release-1.2
-each band    10.14 to     0.08 mW      2026-12-26-release-1.2
+top's own    10.00 mW     2.51 mW      2026-12-27-release-1.3
+each band    10.14 to     0.08 mW      2026-12-27-release-1.3
              10.16 mW
-fbr_synth    42.95 mW     0.92 mW      2026-12-26-release-1.2
-whole copy   93.55 mW     3.75 mW      2026-12-26-release-1.2
+fbr_synth    42.95 mW     0.92 mW      2026-12-27-release-1.3
+whole copy   93.55 mW     3.76 mW      2026-12-27-release-1.3
 ============ ============ ============ ======================
 
 The top's own idle power rose from 1.67 mW in release 1.1 with the spares:

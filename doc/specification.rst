@@ -601,7 +601,9 @@ port ``ack_data[0]`` is cut from the tie net that it shares with bits 15:1
 and 27, which stay tied.
 
 The ECO stage (``make eco-final``) chose the spares below on the routed
-top of release 1.2 (run 2026-12-27-eco1-trial). "From" is the distance of
+top of release 1.2, alike in the trial (run 2026-12-27-eco1-trial) and in
+release 1.3's run (run 2026-12-27-release-1.3), whose reports differ only
+in their paths and run times. "From" is the distance of
 the spare from the mean of the cells that drive its inputs, "Wire" the
 routed length of its output net and the delay that the wire adds at SS by
 the formula of section Spare cells (an estimate), and the slacks in ps are
@@ -650,7 +652,7 @@ The spare flops take the ungated clock root, like the acknowledge queue's
 own registers, through the branches that the tree of 1.2 built for them.
 Their clock arrives at 543.9 to 553.0 ps at SS and 318.4 to 325.2 ps at
 FF, against 551.7 to 552.9 ps and 323.7 to 325.3 ps at the queue's
-``valid_q`` (run 2026-12-27-eco1-trial).
+``valid_q`` (runs 2026-12-27-eco1-trial and 2026-12-27-release-1.3).
 
 The four flops are stitched into the nearest chain in metal, so that the
 design stays fully scanned. The ECO stage finds the link between two top
@@ -692,17 +694,18 @@ change's 43 (27 new, 16 with new pins).
 In any session on this layout the detailed router reads the clock nets
 with the tree's non-default rule beside the rails near the clock pin as
 too close to the rails, and rewires them and their neighbours: 90 nets
-with no change at all, 113 beside the change (run 2026-12-27-eco1-trial),
+with no change at all, 113 beside the change (runs 2026-12-27-eco1-trial
+and 2026-12-27-release-1.3),
 all far from the change, while the sign-off's DRC deck passes their wires
 of release 1.2. The ECO stage therefore gives every net that the change
 leaves alone, and whose old and new wires both stay more than 10 um
 outside the change's area, its wire of release 1.2 back, copied code by
 code from the start database and checked shape by shape with its rule.
 
-On release 1.2 the changed top met setup at SS with +23.3 ps and hold at
-FF with +15.7 ps in its sign-off, and flat timing gave setup +3.5 ps and
-hold +18.1 ps at SS in mode func, and hold +6.3 ps at FF in mode shift
-(run 2026-12-27-eco1-trial). Flat hold at SS had been +1.3 ps on
+In release 1.3 (run 2026-12-27-release-1.3, as in the trial) the changed
+top met setup at SS with +23.3 ps and hold at FF with +15.7 ps in its
+sign-off, and flat timing gave setup +3.5 ps and hold +18.1 ps at SS in
+mode func, and hold +6.3 ps at FF in mode shift. Flat hold at SS had been +1.3 ps on
 ``ack_ready``, which rose because that net took the new inverter's load
 and wire.
 

@@ -395,6 +395,23 @@ the levels.
 Results of the release run
 --------------------------
 
+On the final netlists of run 2026-12-27-release-1.3 (release 1.3, the
+metal-only change of release 1.2's top, with release 1.2's partitions),
+scan shift passed every chain of both partitions and of the assembled
+design, chain 1 of the top at its new 2,513 flops, and each level's SLVT
+share was under 25% (band 18.5%, synthesis 22.0%, top 1.7%). Flat timing
+met setup at SS in mode func (+3.5 ps) and hold at SS and FF in both
+modes (+18.1 ps at SS and +8.9 ps at FF in mode func; +18.1 ps at SS and
++6.3 ps at FF in mode shift), over every chain with 20,092 scan flops and
+latches and the 438 unwired spare flops aside. The clock spread was 78.6
+ps at SS and 65.0 ps at FF. Idle power was 4.01% of the workload,
+four-state reset passed 15 of 15 checks on the patched RTL, and the
+routed floorplan checks found every spare cluster in place, the 27 wired
+spares among the top's flops and gates, and every other spare tied and
+open. The changed top's sign-off passed ``bench`` (15 of 15 runs, the
+three release 1.3 runs among them), ``gatesim`` and ``mutants`` (96.7%,
+control 90.0%).
+
 On the final netlists of run 2026-12-26-release-1.2 (release 1.2, with the
 spares), scan shift passed every chain of both partitions and of the
 assembled design, and each level's SLVT share was under 25% (band 18.5%,

@@ -67,6 +67,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-27 ECO, unrouted        fbr_top   ECO          none       none         none    none       0     1,770        2026-12-27-eco1-trial
 2026-12-27 ECO, second pass     fbr_top   ECO, GDS     +23.3      0            +16.2   none       0     1,770        2026-12-27-eco1-trial
 2026-12-27-eco1-trial           fbr_top   ECO, GDS     +23.3      0            +15.7   none       0     1,770        2026-12-27-eco1-trial
+2026-12-27-release-1.3          fbr_band  ECO, GDS     +26.1      0            +9.3    none       0     3,621        2026-12-27-release-1.3
+2026-12-27-release-1.3          fbr_synth ECO, GDS     +2.8       0            +8.9    none       0     10,739       2026-12-27-release-1.3
+2026-12-27-release-1.3          eco1 top  ECO, GDS     +23.3      0            +15.7   none       0     1,770        2026-12-27-release-1.3
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -82,4 +85,8 @@ adds no row. The rows of
 2026-12-27 are release 1.3's change on the routed top of run
 2026-12-26-release-1.2, whose cells and area it keeps. The first left the
 change's new nets without wires, so its timing was not read. The second
-also rewired 113 nets away from the change, which the third gave back.
+also rewired 113 nets away from the change, which the third gave back. Run
+2026-12-27-release-1.3 also rebuilt release 1.2's top, whose ECO stage
+read setup +23.51 ps and hold +18.35 ps as in run
+2026-12-26-release-1.2; it was not signed off again and has no row. Its
+row "eco1 top" is release 1.3's changed top, from its sign-off.

@@ -46,3 +46,20 @@ fbr_top,setup_slack_ns,0.023515
 fbr_top,synth_cells,9597
 fbr_top,timed_endpoints,9802
 fbr_top,wire_length_um,129840
+fbr_top_eco1,bench_cycles,3126
+fbr_top_eco1,bench_impulse_latency,138
+fbr_top_eco1,bench_output_samples_per_cycle,2
+fbr_top_eco1,cell_area_um2,1980.91
+fbr_top_eco1,core_area_um2,73228.5
+fbr_top_eco1,die_area_um2,74539.6
+fbr_top_eco1,excepted_endpoints,744
+fbr_top_eco1,exceptions,10
+fbr_top_eco1,hold_slack_ns,0.015691
+fbr_top_eco1,max_delays_ns,0.888
+fbr_top_eco1,multicycles,3
+fbr_top_eco1,period_ns,0.888
+fbr_top_eco1,power_mw,106.293
+fbr_top_eco1,setup_slack_ns,0.023275
+fbr_top_eco1,synth_cells,9666
+fbr_top_eco1,timed_endpoints,9820
+fbr_top_eco1,wire_length_um,130363

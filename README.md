@@ -9,113 +9,115 @@ transform and three-tap synthesis branches into one wideband signal of two
 12-bit complex samples per cycle (2.25 GS/s). The design has four band
 partitions, one synthesis partition and the top, with 13 SRAMs.
 
-![Routed top level](runs/2026-12-26-release-1.2/fbr_top_gds.png)
+![Routed top level](runs/2026-12-27-release-1.3/fbr_top_gds.png)
 
-*Routed top level drawn from its merged GDS, with the partitions' own cells
-and wires: the four band partitions along the south edge and the synthesis
-partition above them, memories outlined in red (run 2026-12-26-release-1.2).*
+*Routed top level of release 1.3 drawn from its merged GDS, with the
+partitions' own cells and wires: the four band partitions along the south
+edge and the synthesis partition above them, memories outlined in red (run
+2026-12-27-release-1.3).*
 
 ## Status
 
-Release 1.2 is the released design. It adds spare cells to every level, in
-the base layers, for a later change of function made in metal alone. It is
-made from commit 95ccc4b, with the pending list of that commit, in run
-2026-12-26-release-1.2: one uninterrupted `make signoff` in a fresh clone
+Release 1.3 is the released design. It reports the phase bit `p` in bit 0
+of a band enable's acknowledge (interface document, section Phase bit in
+the acknowledge), as a change in metal alone on the routed top of release
+1.2, with 27 of the spares that release 1.2 placed. It is made from
+commit 7fc0d2f, with the pending list of that commit, in run
+2026-12-27-release-1.3: one uninterrupted `make signoff` in a fresh clone
 with `build/` a link to a new, empty folder, then `signoff run --release`
 at every level on the same files. The run's record is
-`runs/2026-12-26-release-1.2.rst`, and `runs/signoff.csv` holds its
-figures. Release 1.1 (commit 345eab1, run 2026-12-26-release) had no
-spares.
+`runs/2026-12-27-release-1.3.rst`, and `runs/signoff.csv` holds its
+figures. The RTL, model, bench and four-state changes are patches in
+`eco/ack_phase`, which `make eco-source` applies to a copy of the sources
+in `build/eco1/source`, and the layout change is the scripted stage
+`eco/ack_phase/eco.tcl` on release 1.2's final database (`make
+eco-final`). The changed top's sign-off configuration is
+`signoff/fbr_top_eco1.toml`, whose `[frozen]` table keeps every base
+layer, cell, port and pin of release 1.2. The change was reviewed before
+its RTL (doc/design_review.rst, rows E1 to E7) and tried first on the
+files of run 2026-12-26-release-1.2 (run 2026-12-27-eco1-trial).
+
+Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
+cells to every level. It stays buildable and signable: `make signoff
+RELEASE=1.2` signs off its top with the checks on its assembly, and its
+partitions are those of release 1.3. Release 1.1 (commit 345eab1, run
+2026-12-26-release) had no spares.
 
 The design is **not signed off**, on one item, which is a fault of the
 sign-off command. Both partitions pass sign-off and the release bars
-(`SIGNOFF PASS`). The top ends `SIGNOFF OPEN` with every check passing,
-the static drop among them (VDD 1.13%, VSS 0.98% against the top's 1.5%),
-except the `lvs` well check, which stands in `signoff/pending`. That check
-does not count the partitions' own taps at the top (signoff 1.6d listed
-the same 707 partition n-wells again in this run), and `make wells` stands
-in for it and passes on all 1,384 n-wells of the merged GDS. The top's
-`--release` run fails on that item alone, because the release bars allow
-no open item.
+(`SIGNOFF PASS`). The changed top ends `SIGNOFF OPEN` with every other
+check passing, `frozen` (13 of 13 items of release 1.2 kept) and `goals`
+(no cell added, removed or moved, 43 nets routed again against the plan's
+43) among them, except the `lvs` well check, which stands in
+`signoff/pending` as `fbr_top_eco1:lvs:wells`, as it did for release 1.2's
+top (`fbr_top:lvs:wells`). That check does not count the partitions' own
+taps at the top (signoff 1.6d listed the same 707 partition n-wells again
+in this run, and again on release 1.2's layout when tried before it), and
+`make wells` stands in for it and passes on all 1,384 n-wells of the
+merged GDS. The top's `--release` run fails on that item alone, because
+the release bars allow no open item.
 
-Every check of the assembled design that the project runs itself passed
+Every check of the changed assembly that the project runs itself passed
 inside the run: flat timing in both modes at SS and FF, over every scan
 chain in mode shift, skew through the hierarchy, the SLVT share of each
 level, scan shift, four-state reset, idle power, the routed floorplan
-checks with their spare counts, and the well taps. `make formal` proves
-the partition write bus rule that the top's two-cycle path rests on.
-`make handoff` ran inside the run and wrote each level's spare list.
-
-Release 1.3, in the making, reports the phase bit `p` in bit 0 of a
-band enable's acknowledge (interface document, section Phase bit in the
-acknowledge). It is a change in metal alone on the routed top of release
-1.2, with 27 of the spares that release 1.2 placed: the RTL, model, bench
-and four-state changes are patches in `eco/ack_phase`, which `make
-eco-source` applies to a copy of the sources in `build/eco1/source`, and
-the layout change is the scripted stage `eco/ack_phase/eco.tcl` on
-release 1.2's final database (`make eco-final`). Its own sign-off
-configuration is `signoff/fbr_top_eco1.toml`, with a `[frozen]` table
-that keeps every base layer, cell, port and pin of release 1.2. The
-change was reviewed before its RTL (doc/design_review.rst, rows E1 to E7)
-and tried on the files of run 2026-12-26-release-1.2 (run
-2026-12-27-eco1-trial). A full sign-off run of an earlier pass of the
-stage passed 26 groups, with setup +23.3 ps and hold +16.2 ps, and every
-project check of the changed assembly passed. On the stage in its final
-form, which gives back the wires that the router took up far from the
-change, `frozen`, `goals` (43 nets routed again, no cell added, removed
-or moved), `drc`, `routing`, `slack`, `clocks`, `electrical` and `levels`
-passed, and flat timing gave setup +3.5 ps and hold +18.1 ps at SS. `lvs`
-stays open on the command's well row, and `record` needs the release
-run. Release 1.3 itself needs one uninterrupted `make signoff` from a
-fresh clone, which has not been run, so release 1.2 stays the released
-design.
+checks with their spare counts and the 27 wired spares, and the well
+taps. `make formal` proves the partition write bus rule that the top's
+two-cycle path rests on. `make handoff` ran inside the run and wrote both
+tops' views, with the change's report for integration.
 
 Open, with figures and causes (the run record and the specification give
 more):
 
-- `fbr_top:lvs:wells`, the command's fault, above, and the same row for
-  release 1.3's changed top, `fbr_top_eco1:lvs:wells`.
-- Release 1.3 has no release run yet. In its trial the detailed router
-  took up 113 nets that the change does not touch, clock nets with the
-  tree's non-default rule beside the rails near the clock pin and their
-  neighbours, as it does in a session with no change at all. The ECO stage
-  gives them their wires of release 1.2 back, so that only the change's
-  43 nets are routed again.
-- Idle power rose from 2.92 to 3.75 mW (4.01% of the workload against
-  15%), all in the top's own cells: the top's clock tree now reaches its
-  50 spare clusters, and its 112 spare flops take clock power
-  (`runs/2026-12-26-idle-power.rst`). A clock gate with its enable tied
-  low in front of those flops was not tried.
-- Flat hold at SS is +1.3 ps, on the top's input `ack_ready`, whose
-  external delay the flat check refers to a gated band register clocked
-  85 ps before the acknowledge queue's register.
+- `fbr_top_eco1:lvs:wells` and `fbr_top:lvs:wells`, the command's fault,
+  above.
+- Idle power rose from 2.92 mW in release 1.1 to 3.75 mW (4.01% of the
+  workload against 15%) and stays there in release 1.3, all in the top's
+  own cells: the top's clock tree reaches its 50 spare clusters, and its
+  spare flops take clock power (`runs/2026-12-26-idle-power.rst`). A clock
+  gate with its enable tied low in front of those flops was not tried.
 - The detailed router does not repeat exactly at a fixed thread count:
   three runs of the same files routed the band at +24.2 and +26.1 ps and
-  the synthesis partition at -2.6 and -3.4 ps.
+  the synthesis partition at -2.6 and -3.4 ps. In any session on the
+  routed top it also rewires clock nets with the tree's non-default rule
+  beside the rails near the clock pin, far from any change; release 1.3's
+  ECO stage gives those 113 nets their wires of release 1.2 back.
 - The top's decoder registers and clock-gate enables that the placer puts
   into the band-to-synthesis channel stand up to about 49 um from a spare,
   over the core reach of 33 um, because no spare may stand in a channel.
 - The reconvergence credit between gated and ungated clock branches was
   not tried on the synthesis partition's worst paths, whose setup margin
   stays +2.8 ps (`runs/2026-12-26-synth-margin.rst`).
+- The release 1.3 bench does not cover an acknowledge taken at the first
+  edge that sees `rst_n` low, which the model cannot plan (verification
+  plan, section Release 1.3).
+- The net and cell bookkeeping of `eco/ack_phase/eco.tcl` repeats that of
+  `flow/eco.tcl` (the duplicates finding D1); it was not shared, because
+  `flow/eco.tcl` belongs to release 1.2's frozen flow.
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
 
-| Target | Specification | Measured | Run |
+The figures of release 1.2 come from run 2026-12-26-release-1.2 (commit
+95ccc4b), those of release 1.3 from run 2026-12-27-release-1.3 (commit
+7fc0d2f). Both releases share the partitions, whose figures that run
+rebuilt unchanged. Flat figures are of the assembled design.
+
+| Target | Specification | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (lvs, a fault of the command) | 2026-12-26-release-1.2 |
-| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +26.1 ps, synthesis +2.8 ps, top +23.5 ps; flat +3.5 ps | 2026-12-26-release-1.2 |
-| Hold at SS and FF, routed | slack at least 0 | band +9.3 ps, synthesis +8.9 ps, top +14.4 ps; flat +1.3 ps | 2026-12-26-release-1.2 |
-| Output samples per cycle | 2.0 | 2.000 | bench `workload` |
-| Equal band latency | same cycle for every band | 138 edges, every band | bench `impulse` |
-| Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% | 2026-12-24-trial |
-| SLVT share | at most 25% of cells | band 18.5%, synthesis 22.0%, top 1.7%; 18.6% over all levels, bands counted four times | 2026-12-26-release-1.2 |
-| Skew through the hierarchy | 100 ps | 78.6 ps at SS, 65.0 ps at FF | 2026-12-26-release-1.2 |
-| Clock slew at typical | 60 ps | band 38.7 ps, synthesis 43.1 ps, top 36.3 ps | 2026-12-26-release-1.2 |
-| Idle power ratio | at most 15% | 4.01% (idle 3.75 mW against workload 93.5 mW of standard cells at typical) | 2026-12-26-release-1.2 |
-| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) | 2026-12-26-release-1.2 |
-| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | 2026-12-26-release-1.2 |
-| Spare cells, release 1.2 | band 546, synthesis 126, top 784 in their planned clusters, every logic cell within reach (band 17, synthesis 99, top 33 um) | routed: band 546, synthesis 126, top 784, every cluster in place; farthest logic cell 16.2, 85.2 and 27.1 um | 2026-12-26-release-1.2 |
+| Sign-off | `SIGNOFF PASS` at every level | band PASS, synthesis PASS, top OPEN (lvs, a fault of the command) | band PASS, synthesis PASS, changed top OPEN (lvs, a fault of the command) |
+| Clock, setup at SS with OCV, routed | 888 ps, slack at least 0 | band +26.1 ps, synthesis +2.8 ps, top +23.5 ps; flat +3.5 ps | band +26.1 ps, synthesis +2.8 ps, top +23.3 ps; flat +3.5 ps |
+| Hold at SS and FF, routed | slack at least 0 | band +9.3 ps, synthesis +8.9 ps, top +14.4 ps; flat func +1.3 ps (SS), +8.9 ps (FF), shift +4.4 ps (FF) | band +9.3 ps, synthesis +8.9 ps, top +15.7 ps; flat func +18.1 ps (SS), +8.9 ps (FF), shift +6.3 ps (FF) |
+| Output samples per cycle | 2.0 | 2.000 (bench `workload`) | 2.000 (bench `workload`) |
+| Equal band latency | same cycle for every band | 138 edges, every band (bench `impulse`) | 138 edges, every band (bench `impulse`) |
+| Starting utilization | band 55%, synthesis 46% | band 55.0%, synthesis 45.5% (run 2026-12-24-trial) | the partitions of release 1.2 |
+| SLVT share | at most 25% of cells | band 18.5%, synthesis 22.0%, top 1.7%; 18.6% over all levels, bands counted four times | the same, no cell changed |
+| Skew through the hierarchy | 100 ps | 78.6 ps at SS, 65.0 ps at FF | 78.6 ps at SS, 65.0 ps at FF |
+| Clock slew at typical | 60 ps | band 38.7 ps, synthesis 43.1 ps, top 36.3 ps | band 38.7 ps, synthesis 43.1 ps, top 36.4 ps |
+| Idle power ratio | at most 15% | 4.01% (idle 3.75 mW against workload 93.5 mW of standard cells at typical) | 4.01% (idle 3.75 mW against workload 93.5 mW of standard cells at typical) |
+| Static IR drop | top 1.5%, partitions 1.0% | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) | band 0.54/0.59%, synthesis 0.43/0.48%, top 1.13/0.98% (VDD/VSS) |
+| Cells after synthesis | band 19,000, synthesis 28,000, top 8,000 | band 18,851, synthesis 63,453, top 9,597 | top 9,666 from the patched RTL (its placed cells are release 1.2's) |
+| Spare cells | band 546, synthesis 126, top 784 in their planned clusters, every logic cell within reach (band 17, synthesis 99, top 33 um) | routed: band 546, synthesis 126, top 784, every cluster in place; farthest logic cell 16.2, 85.2 and 27.1 um | top: 27 used (4 SDFHx1, 4 AO22x1, 4 OAI21x1, 5 NAND2x1, 3 NOR2x1, 4 INVx2, 3 BUFx2), 757 left; partitions' spares all left |
+| Metal-only change (`[frozen]` and goals of `signoff/fbr_top_eco1.toml`) | base layers, placement, clock tree, ports, pins, pin order, outline and V0, V7, M8, V8, M9, V9 kept; no cell added, removed or moved; nets routed again at most 43 | none | 13 of 13 items kept; 0 cells added, removed or moved; 43 nets routed again (27 new, 16 with new pins); masks of M1 to M6 and V1 to V5 change (the hand-off's `eco.rpt`) |
 
 Setup and hold of paths that touch a memory are estimates, because the
 kit's memory models have a typical view only, and so are the drop figures,
@@ -124,7 +126,7 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
+run records `runs/2026-12-27-release-1.3.rst`, `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
 `runs/2026-12-26-synth-margin.rst`, `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
 `runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
 `runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
