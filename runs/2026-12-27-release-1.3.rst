@@ -59,6 +59,14 @@ command's notes ask for every tool row: ``signoff run signoff/fbr_top.toml
 --only lvs`` on the files of run 2026-12-26-release-1.2 listed the same
 707 n-wells (``OPEN lvs 6 of 7 items passed``).
 
+The command's notes on closing were read again before the run. They now
+say that a partition's timing view of each corner must be written in a
+session of its own, since with several corners loaded the fast view gets
+the slow delays. ``flow/fbr_top/partition_views.tcl`` and
+``flow/handoff/liberty.tcl`` already read the cell libraries of one
+corner a session (``flow/fbr_top/kit.tcl``, with make running each once
+per corner), so nothing was changed for it.
+
 ``runs/signoff.csv`` holds the figures of this run, written by ``signoff
 run --record`` inside ``make signoff``: the rows of both partitions came
 out unchanged, and ``fbr_top_eco1`` has its first 17 rows.
