@@ -69,10 +69,10 @@
       "+test=impulse",
       "+test=phase,ifft_round",
       "+test=profile",
-      "+test=reset",
+      "+test=reset,ack_reset",
       "+test=synth_write",
       "+test=align",
-      "+test=phase_flip"
+      "+test=phase_flip,ack_phase,ack_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -247,7 +247,7 @@ Review of the release 1.3 change
 --------------------------------
 
 The change that reports the phase bit in the acknowledge (specification,
-section Release 1.3 change) was reviewed before its RTL patch was taken,
+section Phase bit in the acknowledge) was reviewed before its RTL patch was taken,
 by a reader who had no part in it and had the requirements, the
 specification, the interface document and the RTL that it patches. The
 review checked the gate mapping against the RTL terms with a SAT proof, and

@@ -237,9 +237,10 @@ the first two.
 Releases
 ~~~~~~~~
 
-Release 1.3 changes the top in metal alone (specification, section Release
-1.3 change), so both partitions and every base layer of the top are those
-of release 1.2. The hand-off holds both tops:
+Release 1.3 changed the top in metal alone (specification, section Phase
+bit in the acknowledge), so both partitions and every base layer of its top
+are those of release 1.2. Its hand-off, built from commit 7fc0d2f, held
+both tops:
 
 ================================== =========================================================
 Files in ``build/handoff/``        Release
@@ -250,21 +251,22 @@ Files in ``build/handoff/``        Release
                                    under the same cell name ``fbr_top``
 ``fbr_top_eco1/eco.rpt``           the change for integration: the mask layers that change,
                                    the spares used and left, the nets added and rerouted
-``reports/``                       the assembled design of the release that ``make handoff``
-                                   was run for (1.3 by default, ``RELEASE=1.2`` for 1.2)
 ================================== =========================================================
 
 The abstract, pins and Liberty of the two tops differ only in the timing of
 ``ack_data[0]``, which release 1.3 drives from a register. A die that takes
 release 1.3 needs new masks for the layers that ``eco.rpt`` lists and no
 other: in run 2026-12-27-release-1.3 these were M1 to M6 and V1 to V5,
-since no wire of the change reached M7. Rebuild them as follows:
+since no wire of the change reached M7.
+
+This tree synthesizes the phase bit with the rest of the top, so ``make
+handoff`` writes one set of views for each level, and every level is built
+anew. Rebuild the files as follows:
 
 =============================== ==============================================================
 Command                         Result
 =============================== ==============================================================
 ``make final``                  every level to GDS, in ``build/LEVEL/final``
-``make eco-final``              release 1.3's changed top, in ``build/eco1/final``
 ``make handoff``                the files above, from whatever ``make final`` left last
 ``make handoff SIGNOFF_RUNS=D`` the same, with the drop reports of the sign-off runs in
                                 ``D/LEVEL`` in place of ``build/signoff/LEVEL``

@@ -517,16 +517,17 @@ cluster is named ``cCOLUMNrROW`` and a focus cluster after its group
 (``gain``, ``config``, ``coef``, ``seq``, ``branch``, ``decoder``, ``ack``,
 ``pack``). ``get_cells spare_*`` finds them all.
 
-Release 1.3 change: phase bit in the acknowledge
-------------------------------------------------
+Phase bit in the acknowledge
+----------------------------
 
-Release 1.3 reports the phase bit ``p`` in bit 0 of a band enable's
-acknowledge (interface document, section Phase bit in the acknowledge). It
-is made in metal alone on the routed top of release 1.2, with the spare
-cells that 1.2 placed, so that every base layer of 1.2 stays as it is. The
-RTL, bench and model changes are patches in ``eco/ack_phase/``, and
-``make eco-source`` applies them to a copy of the project in
-``build/eco1/source``. ``rtl/`` stays the RTL of release 1.2.
+The top reports the phase bit ``p`` in bit 0 of a band enable's
+acknowledge (interface document, section Phase bit in the acknowledge).
+Release 1.3 added it in metal alone on the routed top of release 1.2, with
+the spare cells that 1.2 placed, so that every base layer of 1.2 stayed as
+it was (commit 7fc0d2f). Its RTL is now part of ``rtl/``, and the top is
+synthesized with it like any other logic. The sections Mapping to spares,
+Clock, reset and scan, and Timing below are the record of release 1.3's
+change.
 
 Logic
 ~~~~~
@@ -600,7 +601,7 @@ focus clusters ``ack`` and ``decoder`` and the nearest grid cluster. The
 port ``ack_data[0]`` is cut from the tie net that it shares with bits 15:1
 and 27, which stay tied.
 
-The ECO stage (``make eco-final``) chose the spares below on the routed
+Release 1.3's change stage chose the spares below on the routed
 top of release 1.2, alike in the trial (run 2026-12-27-eco1-trial) and in
 release 1.3's run (run 2026-12-27-release-1.3), whose reports differ only
 in their paths and run times. "From" is the distance of

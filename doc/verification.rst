@@ -17,15 +17,11 @@ Running the checks
 Command                          What it runs
 ================================ ===========================================================
 ``make model-test``              The model's own test (83 checks, under two seconds)
-``make bench``                   Regenerates the cases, runs the thirteen runs in Verilator, then
+``make bench``                   Regenerates the cases, runs the sixteen runs in Verilator, then
                                  each run again from two random initial states
 ``make formal``                  SBY proof of the partition write bus rule on the decoder,
                                  about 2 seconds
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
-``make eco-model-test``          The release 1.3 model's own test, in the patched copy
-``make eco-bench``               The release 1.3 bench, its cases and all runs in the patched
-                                 copy ``build/eco1/source``, also from random initial states
-``make ci-eco``                  ``signoff`` lock, design and bench of the release 1.3 top
 ``make ci-signoff``              ``signoff`` lock, design, bench, coverage and mutants at
                                  every level
 ================================ ===========================================================
@@ -405,7 +401,8 @@ modes (+18.1 ps at SS and +8.9 ps at FF in mode func; +18.1 ps at SS and
 +6.3 ps at FF in mode shift), over every chain with 20,092 scan flops and
 latches and the 438 unwired spare flops aside. The clock spread was 78.6
 ps at SS and 65.0 ps at FF. Idle power was 4.01% of the workload,
-four-state reset passed 15 of 15 checks on the patched RTL, and the
+four-state reset passed 15 of 15 checks on the patched RTL (now the RTL of
+this tree), and the
 routed floorplan checks found every spare cluster in place, the 27 wired
 spares among the top's flops and gates, and every other spare tied and
 open. The changed top's sign-off passed ``bench`` (15 of 15 runs, the
@@ -447,18 +444,16 @@ memories start unknown. Bands 1 to 3 stay gated after reset there. The bench
 does not check the edges of band-write acknowledges, and it presents no word
 that could still wait in the input buffer when a reset begins.
 
-Release 1.3
------------
+Phase bit runs
+--------------
 
-The release 1.3 bench is the bench of release 1.2 with the patch
-``eco/ack_phase/bench.patch``, which ``make eco-source`` applies to the copy
-``build/eco1/source`` after the model and RTL patches. Every existing case
-then expects the phase bit in the acknowledge of a done or refused enable,
-which the case planner works out on its own from the converters' phases and
-the delay, and checks against the model. ``+cases=DIR`` points the bench at
-the copy's cases, because ``signoff`` runs it from the project's root. Three
-runs are added, each written from the interface document, and each fails
-on the RTL of release 1.2:
+The phase bit of a band enable's acknowledge came with release 1.3, whose
+bench changes are now part of ``tb/fbr_tb.sv`` and ``model/cases.py``.
+Every case expects the phase bit in the acknowledge of a done or refused
+enable, which the case planner works out on its own from the converters'
+phases and the delay, and checks against the model. Three runs were added
+for it, each written from the interface document, and each fails on the
+RTL of release 1.2:
 
 =============== =====================================================================================
 Run             What it checks
@@ -485,7 +480,7 @@ which ``rst_n`` is low, although the queue still offers it there (design
 review E2), so ``ack_reset`` holds ``ack_ready`` low at that one edge. That
 edge is therefore not covered by the bench.
 
-The added RTL lines were mutated by hand before the patch was taken: every
+The added RTL lines were mutated by hand before release 1.3's patch was taken: every
 operand of the decoder's term and of the queue's two lines stuck at 0, at 1
 or inverted, each ``&&`` turned into ``||``, and the state compare changed,
 for each entry alone and for all together. Of 120 mutants, 113 failed a
@@ -494,4 +489,4 @@ run. The 7 that survive change only what entry 3 loads on a pop, or
 reloads the pushed bit before it is read, and a push and a pop meet on a
 full queue only if the decoder pushes with four entries valid, which it
 never does, so no port stimulus tells them apart. ``signoff``'s own
-mutants check of the release 1.3 top runs in its sign-off.
+mutants check of the top covers these lines with the rest of the RTL.

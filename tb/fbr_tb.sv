@@ -77,6 +77,7 @@ module fbr_tb;
   int    total_cycles = 0;
   realtime deadline = 0;
   string test_name = "";
+  string case_root = "tests/cases";
   string case_dir = "";
   real   period_ns = clock_period();
   bit    failed = 1'b0;
@@ -90,6 +91,7 @@ module fbr_tb;
   int quiet_checks = 0;
   int exact_words = 0;
   int exact_acks = 0;
+  int phase_acks = 0;
 
   // output window that must repeat after a second reset
   int repeat_first = 0;
@@ -173,6 +175,7 @@ module fbr_tb;
     quiet_checks = 0;
     exact_words = 0;
     exact_acks = 0;
+    phase_acks = 0;
     repeat_checks = 0;
     window_valid = 0;
     episode_count = 0;
@@ -192,7 +195,7 @@ module fbr_tb;
   task automatic load_case();
     string path;
 
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {case_root, "/", test_name};
     foreach (meta[k]) begin
       meta[k] = '0;
     end
@@ -324,6 +327,9 @@ module fbr_tb;
       end
       if (ack_edge != 0) begin
         exact_acks++;
+      end
+      if (ack_data[0]) begin
+        phase_acks++;
       end
       ack_index++;
     end
@@ -473,8 +479,8 @@ module fbr_tb;
       $display("output after the second reset: %0d cycles equal to those after the first", repeat_checks);
     end
 
-    $display("test %s: %0d output checks, %0d reset checks, %0d cfg words (%0d timed), %0d acknowledges (%0d timed)",
-             test_name, output_checks, quiet_checks, word_count, exact_words, ack_count, exact_acks);
+    $display("test %s: %0d output checks, %0d reset checks, %0d cfg words (%0d timed), %0d acknowledges (%0d timed, %0d with the phase bit set)",
+             test_name, output_checks, quiet_checks, word_count, exact_words, ack_count, exact_acks, phase_acks);
     if (window_last > 0) begin
       samples_per_cycle = 2.0 * window_valid / (window_last - window_first + 1);
       $display("FIGURE output_samples_per_cycle %0.3f", samples_per_cycle);
@@ -534,6 +540,11 @@ module fbr_tb;
     end
     if (!$value$plusargs("test=%s", test_list)) begin
       fail("no +test=NAME given");
+    end
+
+    // +cases=DIR reads the cases from another folder than tests/cases
+    if ($value$plusargs("cases=%s", case_root)) begin
+      $display("cases read from %s", case_root);
     end
     if (!failed) begin
       split_tests();

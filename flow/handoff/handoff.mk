@@ -16,16 +16,8 @@ RECORD := bash flow/handoff/record.sh
 SIGNOFF_RUNS ?= build/signoff
 final = build/$(1)/final/final.$(2)
 
-# The top whose assembly the reports time and whose drop they give: release
-# 1.3's changed top by default, or release 1.2's (TOP_RESULT=build/fbr_top/final
-# TOP_SIGNOFF=fbr_top, without the changed top's views)
-TOP_RESULT ?= build/eco1/final
-TOP_SIGNOFF ?= fbr_top_eco1
-TOP_BENCH ?= build/eco1/source/tb/fbr_tb.sv
-TOP_CASES ?= build/eco1/source/tests/cases
-TOP_SPARES_USED ?= build/eco1/final/spares_used.txt
-ECO_RESULT := build/eco1/final
-TOP_FILES := TOP_NETLIST=$(TOP_RESULT)/final.v TOP_SPEF=$(TOP_RESULT)/final.spef SPARES_USED=$(TOP_SPARES_USED)
+TOP_RESULT := build/fbr_top/final
+TOP_FILES := TOP_NETLIST=$(TOP_RESULT)/final.v TOP_SPEF=$(TOP_RESULT)/final.spef
 
 # Run a job into its log, then note its files. A job that fails stops the
 # hand-off.
@@ -46,14 +38,11 @@ endef
 view_files = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v _physical.v .lef .spef .pins .spares.csv \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),.$(mode).sdc))
 VIEWS := $(foreach level,$(LEVELS),$(call view_files,$(level),$(level)))
-ifeq ($(TOP_SIGNOFF),fbr_top_eco1)
-VIEWS += $(call view_files,fbr_top_eco1,fbr_top) $(HANDOFF)/fbr_top_eco1/eco.rpt
-endif
 BUDGETS := $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level).budgets.sdc) $(REPORTS)/budgets.rpt
 FLAT_TIMING := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(addprefix $(REPORTS)/flat_timing/$(mode)/$(corner)/,\
   summary.txt setup.rpt hold.rpt endpoints.rpt)))
 CLOCK_SKEW := $(foreach corner,$(CORNERS),$(REPORTS)/clock_skew/$(corner)/summary.txt)
-IR := $(foreach level,fbr_band fbr_synth $(TOP_SIGNOFF),$(REPORTS)/ir/$(level).rpt)
+IR := $(foreach level,$(LEVELS),$(REPORTS)/ir/$(level).rpt)
 POWER := $(REPORTS)/power/workload.rpt $(REPORTS)/power/idle.rpt
 
 .PHONY: all views reports manifest
@@ -98,12 +87,6 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,build/$(level)/final,$(level))))
 PARTITION_LIBS := $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_%.lib)
 $(eval $(call level_rules,fbr_top,$(PARTITION_LIBS),build/fbr_top/final,fbr_top))
-$(eval $(call level_rules,fbr_top,$(PARTITION_LIBS),$(ECO_RESULT),fbr_top_eco1))
-
-# The change's report for integration: masks, spares and nets
-$(HANDOFF)/fbr_top_eco1/eco.rpt: $(ECO_RESULT)/final.odb build/fbr_top/final/final.odb flow/handoff/eco_report.tcl
-	$(call run,fbr_top_eco1.report,START=build/fbr_top/final/final.odb DATABASE=$(ECO_RESULT)/final.odb \
-	  ECO_LOG=build/eco1/reports/eco.rpt OUT_FILE=$@ $(OPENROAD) flow/handoff/eco_report.tcl,$@)
 
 # Checks of the assembled design, one sta session at a time
 ASSEMBLED := $(foreach level,$(PARTITIONS),$(call final,$(level),v) $(call final,$(level),spef)) \
@@ -125,8 +108,8 @@ $(BUDGETS) &: $(ASSEMBLED) flow/handoff/budgets.tcl $(foreach level,$(PARTITIONS
 
 # Power of each level under the bench's workload and idle runs
 ACTIVITY := $(HANDOFF)/power/workload.vcd $(HANDOFF)/power/idle.vcd
-$(ACTIVITY) &: $(ASSEMBLED) tests/idle_power.sh tests/idle_power.tcl $(TOP_BENCH) | $(BUDGETS)
-	$(call report,idle_power,$(TOP_FILES) BENCH=$(TOP_BENCH) CASE_ROOT=$(TOP_CASES) POWER_BUILD_DIR=$(HANDOFF)/power \
+$(ACTIVITY) &: $(ASSEMBLED) tests/idle_power.sh tests/idle_power.tcl tb/fbr_tb.sv | $(BUDGETS)
+	$(call report,idle_power,$(TOP_FILES) POWER_BUILD_DIR=$(HANDOFF)/power \
 	  bash tests/idle_power.sh,$(ACTIVITY))
 
 $(REPORTS)/power/%.rpt: $(HANDOFF)/power/%.vcd flow/handoff/power_levels.tcl

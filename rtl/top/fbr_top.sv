@@ -53,6 +53,7 @@ module fbr_top (
 
   logic             ack_push;
   logic [15:0]      ack_word;
+  logic             ack_phase;
   logic             ack_room_next;
 
   logic [3:0]       band_cfg_valid;
@@ -152,6 +153,7 @@ module fbr_top (
     .cfg_ready        (cfg_word_ready),
     .ack_push         (ack_push),
     .ack_word         (ack_word),
+    .ack_phase        (ack_phase),
     .ack_room_next    (ack_room_next),
     .frame_update     (frame_update),
     .align_update     (align_update),
@@ -182,6 +184,7 @@ module fbr_top (
     .rst_n     (rst_sync_n),
     .push      (ack_push),
     .push_word (ack_word),
+    .push_phase(ack_phase),
     .room_next (ack_room_next),
     .ack_data  (ack_data),
     .ack_valid (ack_valid),

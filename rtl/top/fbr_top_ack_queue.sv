@@ -6,6 +6,7 @@ module fbr_top_ack_queue (
 
   input  logic        push,
   input  logic [15:0] push_word,
+  input  logic        push_phase,
   output logic        room_next,
 
   output logic [31:0] ack_data,
@@ -22,6 +23,8 @@ module fbr_top_ack_queue (
   logic [DEPTH-1:0][15:0] shifted_word;
   logic [DEPTH-1:0]       insert;
   logic [DEPTH-1:0]       valid_next;
+  logic [DEPTH-1:0]       phase_q;
+  logic [DEPTH:0]         held_phase;
 
   assign pop = valid_q[0] && ack_ready;
 
@@ -63,7 +66,23 @@ module fbr_top_ack_queue (
     end
   end
 
+  // Carry the phase bit of each entry
+  // A free entry follows the bit offered with the next push, so the entry that a push
+  // fills holds that push's bit. The entries carry no reset for the same reason.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      held_phase[slot] = valid_q[slot] ? phase_q[slot] : push_phase;
+    end
+    held_phase[DEPTH] = push_phase;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      phase_q[slot] <= pop ? held_phase[slot + 1] : held_phase[slot];
+    end
+  end
+
   assign ack_valid = valid_q[0];
-  assign ack_data  = {word_q[0], 16'd0};
+  assign ack_data  = {word_q[0], 15'd0, phase_q[0]};
 
 endmodule

@@ -12,6 +12,7 @@ module fbr_top_decoder #(
 
   output logic             ack_push,
   output logic [15:0]      ack_word,
+  output logic             ack_phase,
   input  logic             ack_room_next,
 
   input  logic             frame_update,
@@ -230,6 +231,12 @@ module fbr_top_decoder #(
   end
 
   assign ack_word = {packet_type, status, header_q[23:16]};
+
+  // Report the phase bit with an enable's acknowledge
+  // Only a profile select (type 4) or a band enable (type 5) is acknowledged at a
+  // boundary, so type bit 0 tells them apart. The term uses registers alone, as it
+  // did in release 1.3, where it was built from spare cells in metal.
+  assign ack_phase = state_q == BOUNDARY_ACK && header_q[28] && header_q[13] && phase_q;
 
   always_ff @(posedge clk) begin
     state_q <= state_next;

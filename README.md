@@ -20,37 +20,46 @@ edge and the synthesis partition above them, memories outlined in red (run
 
 Release 1.3 is the released design. It reports the phase bit `p` in bit 0
 of a band enable's acknowledge (interface document, section Phase bit in
-the acknowledge), as a change in metal alone on the routed top of release
-1.2, with 27 of the spares that release 1.2 placed. It is made from
-commit 7fc0d2f, with the pending list of that commit, in run
+the acknowledge), and was made as a change in metal alone on the routed top
+of release 1.2, with 27 of the spares that release 1.2 placed. It was built
+from commit 7fc0d2f, with the pending list of that commit, in run
 2026-12-27-release-1.3: one uninterrupted `make signoff` in a fresh clone
 with `build/` a link to a new, empty folder, then `signoff run --release`
 at every level on the same files. The run's record is
 `runs/2026-12-27-release-1.3.rst`, and `runs/signoff.csv` holds its
-figures. The RTL, model, bench and four-state changes are patches in
-`eco/ack_phase`, which `make eco-source` applies to a copy of the sources
-in `build/eco1/source`, and the layout change is the scripted stage
-`eco/ack_phase/eco.tcl` on release 1.2's final database (`make
-eco-final`). The changed top's sign-off configuration is
-`signoff/fbr_top_eco1.toml`, whose `[frozen]` table keeps every base
-layer, cell, port and pin of release 1.2. The change was reviewed before
-its RTL (doc/design_review.rst, rows E1 to E7) and tried first on the
-files of run 2026-12-26-release-1.2 (run 2026-12-27-eco1-trial).
+figures. The change was reviewed before its RTL (doc/design_review.rst,
+rows E1 to E7) and tried first on the files of run 2026-12-26-release-1.2
+(run 2026-12-27-eco1-trial).
+
+This tree carries release 1.3's function in its sources. The RTL, model,
+bench and four-state changes that release 1.3 applied as patches to a copy
+of the sources now stand in `rtl/`, `model/`, `tb/` and `tests/`, and the
+bench cases are regenerated from them, so every level is built again from
+this RTL. It is the base of release 1.4, a recovery of standard-cell power
+(specification, section Power). The bench in `tb/` is fixed, and `signoff
+lock` checks that it is unchanged, so new tests go into benches or scripts
+of their own. Until release 1.4 has its run, the figures below are those of
+releases 1.2 and 1.3, and the top of this tree has not been built to GDS or
+signed off.
 
 Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
-cells to every level. It stays buildable and signable: `make signoff
-RELEASE=1.2` signs off its top with the checks on its assembly, and its
-partitions are those of release 1.3. Release 1.1 (commit 345eab1, run
-2026-12-26-release) had no spares.
+cells to every level. Release 1.1 (commit 345eab1, run 2026-12-26-release)
+had no spares. Each earlier release is rebuilt and signed off from its own
+commit, in a fresh clone with an empty `build/`:
 
-The design is **not signed off**, on one item, which is a fault of the
+```sh
+git checkout 7fc0d2f && make signoff    # release 1.3
+git checkout 95ccc4b && make signoff    # release 1.2
+```
+
+Release 1.3 is **not signed off**, on one item, which is a fault of the
 sign-off command. Both partitions pass sign-off and the release bars
 (`SIGNOFF PASS`). The changed top ends `SIGNOFF OPEN` with every other
 check passing, `frozen` (13 of 13 items of release 1.2 kept) and `goals`
 (no cell added, removed or moved, 43 nets routed again against the plan's
-43) among them, except the `lvs` well check, which stands in
-`signoff/pending` as `fbr_top_eco1:lvs:wells`, as it did for release 1.2's
-top (`fbr_top:lvs:wells`). That check does not count the partitions' own
+43) among them, except the `lvs` well check, which stood in the pending
+list of that commit as `fbr_top_eco1:lvs:wells`, as it did for release
+1.2's top (`fbr_top:lvs:wells`, still listed for the top of this tree). That check does not count the partitions' own
 taps at the top (signoff 1.6d listed the same 707 partition n-wells again
 in this run, and again on release 1.2's layout when tried before it), and
 `make wells` stands in for it and passes on all 1,384 n-wells of the
@@ -69,8 +78,8 @@ tops' views, with the change's report for integration.
 Open, with figures and causes (the run record and the specification give
 more):
 
-- `fbr_top_eco1:lvs:wells` and `fbr_top:lvs:wells`, the command's fault,
-  above.
+- `fbr_top:lvs:wells` (and `fbr_top_eco1:lvs:wells` for release 1.3),
+  the command's fault, above.
 - Idle power rose from 2.92 mW in release 1.1 to 3.75 mW (4.01% of the
   workload against 15%) and stays there in release 1.3, all in the top's
   own cells: the top's clock tree reaches its 50 spare clusters, and its
@@ -81,19 +90,16 @@ more):
   the synthesis partition at -2.6 and -3.4 ps. In any session on the
   routed top it also rewires clock nets with the tree's non-default rule
   beside the rails near the clock pin, far from any change; release 1.3's
-  ECO stage gives those 113 nets their wires of release 1.2 back.
+  change stage gave those 113 nets their wires of release 1.2 back.
 - The top's decoder registers and clock-gate enables that the placer puts
   into the band-to-synthesis channel stand up to about 49 um from a spare,
   over the core reach of 33 um, because no spare may stand in a channel.
 - The reconvergence credit between gated and ungated clock branches was
   not tried on the synthesis partition's worst paths, whose setup margin
   stays +2.8 ps (`runs/2026-12-26-synth-margin.rst`).
-- The release 1.3 bench does not cover an acknowledge taken at the first
-  edge that sees `rst_n` low, which the model cannot plan (verification
-  plan, section Release 1.3).
-- The net and cell bookkeeping of `eco/ack_phase/eco.tcl` repeats that of
-  `flow/eco.tcl` (the duplicates finding D1); it was not shared, because
-  `flow/eco.tcl` belongs to release 1.2's frozen flow.
+- The bench does not cover an acknowledge taken at the first edge that
+  sees `rst_n` low, which the model cannot plan (verification plan,
+  section Phase bit runs).
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
 
@@ -192,17 +198,14 @@ bench, proves the partition write bus rule on the decoder, runs `signoff`
 level through placement, checks every placed level against its floorplan
 and spare plan, shows the spare check failing on a placed band with a
 cluster removed and with one moved, runs `signoff --early` on every
-placed level, and applies release 1.3's patches to a copy of the sources,
-runs its model test and runs `signoff` (lock, design and bench) on its
-top. From an empty `build/` it takes 21 to 25 minutes on 15 cores.
+placed level. From an empty `build/` it took 21 to 25 minutes on 15
+cores with release 1.3's checks of a patched copy, which this tree no
+longer runs.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
-final`), then release 1.3's change of the top (`make eco-final`), runs
-`signoff` on both partitions and the changed top and the project's own
-checks of the changed assembly, and then writes the hand-off files of both
-releases. `make signoff RELEASE=1.2` signs off the top of release 1.2 in
-its place, with the checks on its assembly, and `make signoff-fbr_top`
-runs the sign-off of that top alone. The partitions' sign-off
+final`), runs `signoff` on every level and the project's own checks of the
+assembly, and then writes the hand-off files. `make signoff-fbr_top` runs
+the sign-off of the top alone. The partitions' sign-off
 runs while the top is built, and the top's beside the project's checks
 (`SIGNOFF_PARALLEL`, 4 by default). It takes several hours and runs outside
 CI. Each step runs, and the target fails at the end if any of them failed.
@@ -214,10 +217,6 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | `make fbr_band`, `make fbr_synth` | one partition through placement |
 | `make top` | both partitions, their views and the top through placement |
 | `make final` | every level to GDS through the ECO stage, with the final files in `build/LEVEL/final` and `build/fbr_top/views` |
-| `make eco-source` | release 1.3's patched sources and cases, in `build/eco1/source` |
-| `make eco-bench`, `make eco-model-test` | release 1.3's bench and model test in the patched copy |
-| `make eco-final` | release 1.3's change of the routed top, in `build/eco1/final`, with its report in `build/eco1/reports` |
-| `make ci-eco` | `signoff` lock, design and bench of release 1.3's top |
 | `make signoff-levels` | `signoff` on every level, in `build/signoff/LEVEL` |
 | `make flat-timing` | flat timing of the assembled design, both modes at SS and FF |
 | `make clock-skew` | clock arrival over every register and memory of the flat design |
@@ -244,6 +243,5 @@ checkout if you want results to survive a fresh checkout.
 | `tb/`, `tests/` | testbench, its runner, generated cases, four-state simulation |
 | `flow/` | synthesis settings, SDC by level and mode, the Tcl stages, floorplan check |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `eco/` | release 1.3's change: patches of the sources and the layout stage |
 | `doc/` | specification, interface, verification, design review |
 | `runs/` | run table, run records and layout pictures |
