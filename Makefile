@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: all model-test cases bench formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
   $(addprefix signoff-,$(LEVELS)) signoff-scripts \
-  flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power four-state wells handoff gds-picture clean
+  flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power four-state wells power-breakdown handoff gds-picture clean
 all: bench place
 
 # Reference model and bench
@@ -103,13 +103,15 @@ final: top-final
 # Full sign-off of every level, the project's own checks, then the hand-off
 # files. With make -j the partitions' sign-off runs while the top is built,
 # and the top's beside the project's checks. Every step runs, and the target
-# fails at the end if any of them failed. The hand-off comes last, because
-# it takes the levels' drop reports.
+# fails at the end if any of them failed. The hand-off comes after them,
+# because it takes the levels' drop reports, and the power breakdown last,
+# because it takes the sign-off figures and the idle-power check's bench.
 SIGNOFF_PARALLEL ?= 4
 signoff:
 	failed=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-levels signoff-scripts || failed=1; \
 	$(MAKE) handoff || failed=1; \
+	$(MAKE) power-breakdown || failed=1; \
 	exit $$failed
 
 TOP_RESULT := build/fbr_top/final
@@ -168,6 +170,11 @@ wells:
 # No control output unknown after reset
 four-state:
 	bash tests/four_state.sh
+
+# Standard-cell power by level and group, on the final files, the sign-off
+# runs' figures and the idle-power check's gate-level bench
+power-breakdown:
+	POWER_TABLES=build/power_breakdown/tables bash scripts/power_breakdown.sh
 
 # Hand-off views, constraints and reports of every level from its final files
 HANDOFF_JOBS ?= 2
