@@ -328,3 +328,119 @@ the changed layout: the new flops become port registers of ``ack_ready``
 and ``ack_data[0]``, whose clock arrival the sign-off holds within 44.4 ps
 of the mean of the port registers, and the new loads slow the existing
 paths from the tapped registers.
+
+Review of the release 1.4 power plan
+------------------------------------
+
+The power plan (specification, section Power at the sign-off workload)
+was reviewed before any of its RTL or flow changes were taken, by a reader
+who had no part in it and had the requirements, the specification, the
+interface document, the RTL and the flow scripts that the levers touch.
+The review synthesized the top with clock gating, ran a circular-buffer
+version of the four delay lines with the bench from zero and from three
+random starts beside a shift-register reference, ran the four-state bench,
+and read release 1.2's tree reports and the breakdown's tables. The cases
+it worked and found to hold are the ring's reset and its first edge after
+a root gate opens, the ring gates' enable timing, the two-cycle exception's
+register names after synthesis with gating, chain balance, the lockup
+latches, the circular lines' validity after an enable and their pointer's
+start value, the SLVT share, the floorplan checks and the bounds'
+arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The top's tree script stops at every clock gate, so a register
+       behind a new gate gets no head chain, leaf chain or trim. Its clock
+       arrives 200 to 300 ps ahead of the target, against 100 ps of
+       skew, and hold fails at FF on the 80 output registers that the
+       ring entries feed.
+     - Serious
+     - A gate that is not a partition's root gate passes the clock on in
+       the tree script's tracing, so its registers join their branch and
+       leaf like any other, with the delay between the gate and them.
+     - The tree script's balance report listing every top flop, ``make
+       clock-skew``, and flat hold at SS and FF in both modes
+   * - W2
+     - The acknowledge queue's word gates take ``insert | pop`` as their
+       enable, whose cone holds ``ack_ready`` with 400 ps of input delay.
+       With the gate early by its registers' insertion delay, the gating
+       check fails at SS by about 100 ps.
+     - Serious
+     - Gating is limited to the alignment module, whose enables come from
+       the write pointer alone. The root-clock words stay ungated.
+     - Sign-off ``slack`` of the top, whose gating checks are timed, and
+       flat timing from ``ack_ready``
+   * - W3
+     - The synthesis script ties a new gate's test enable low, and only the
+       partitions' scan stage moves it to ``scan_en``. In mode shift a ring
+       gate passes an edge only when the write pointer, itself shifting,
+       points at its entry, so every top chain breaks.
+     - Serious
+     - The top's scan stage moves every inferred gate's test enable to
+       ``scan_en`` and removes the tie cell, and the floorplan check
+       requires every gate's test enable on ``scan_en``.
+     - ``make scan-shift`` on the top netlist and ``make
+       floorplan-check-final``
+   * - W4
+     - By the plan's own figures the first levers leave the band 0.10 to
+       0.20 mW and the synthesis partition 0.8 to 1.2 mW short of their
+       bounds.
+     - Serious
+     - The plan adds the second set (P5 to P7) and says which level needs
+       it. The second set is reviewed before its RTL is written.
+     - ``scripts/stage_power.sh`` at the clock tree for every level, and
+       ``make idle-power`` at full load
+   * - W5
+     - Counts the design contradicts: 8 of the 72 gates stand on the
+       ungated clock, the band's two butterflies hold 416 line registers,
+       the inverse transforms 1,856, the ring's clock pins take no power
+       in the idle run, and P2's settings belong to the partitions' tree
+       alone.
+     - Minor
+     - Corrected in the plan.
+     - This document against the synthesis statistics and the final
+       netlists
+   * - W6
+     - The plan cited two runs without records, and the stage power script
+       was not committed.
+     - Minor
+     - The script and both records are committed (runs
+       2026-12-27-stage-power and 2026-12-27-power-levers).
+     - ``runs/``
+   * - W7
+     - P2 returns to larger clusters and weaker buffers, which the tree
+       script once left at 64.8 ps of slew at typical on extracted wires,
+       and the plan quoted slew from placement estimates only.
+     - Minor
+     - P2 is judged again on the routed, extracted partitions at SS, TT
+       and FF, slew at every tree pin and the registers' spread, before
+       the top is balanced to the new views.
+     - The sign-off's clock slew, ``make clock-skew`` and the partitions'
+       sign-off
+   * - W8
+     - A circular line whose head is read into a register between steps
+       gives a stale head whenever the line steps on two edges in a row,
+       which happens in reset, at a band's first frame after its root gate
+       reopens and at the synthesis partition's first frame after its
+       gate reopens.
+     - Minor
+     - The head is read through a multiplexer at the pointer, so every
+       line gives the shift register's values at every edge.
+     - A side-by-side check of each line against the shift register, the
+       bench and its random-start runs
+   * - W9
+     - P4 has no cell to enable a spare gate with, since the spare kit has
+       no tie-high cell, and a gate named ``spare_*`` fails the spare
+       checks.
+     - Minor
+     - P4 stays held back. Before it is taken, the kit gains the cell and
+       the checks learn the gate.
+     - The spare checks, if P4 is taken

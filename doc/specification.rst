@@ -893,6 +893,218 @@ the 0.95% that the layer shares predicted. With release 1.0's pins the top
 dropped 1.49% on VDD and 1.81% on VSS (run 2026-12-25-release). The top's
 analysis counts every partition's power (105.2 mW in all).
 
+Power at the sign-off workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four recombiners share the package's thermal budget, so release 1.4 cuts
+the standard-cell power of every level by at least 10% against release
+1.3, with every other target held as this specification gives it. Power
+is judged at TT on two workloads of the bench run ``workload``. The
+sign-off workload is that run from its first edge to its last (3,126
+cycles), as the sign-off command simulates it. It includes the
+configuration at the start, so the root gates pass only 0.48 to 0.53 of
+the edges. The sustained window is cycles 2,071 to 3,094 of the same run,
+in which every root gate passes every edge and the idle-power check
+measures full load.
+
+The command's ``power_mw`` holds the memory models' own power and the
+fixed share of section Power (3 or 1.5 mW a macro) in ``macro_power_mw``,
+so a level's standard cells are ``power_mw - macro_power_mw``. At the top
+the macro figure also holds the partitions' whole power, so the
+difference is the top's own cells. The bounds are 90% of release 1.3's
+figures, rounded down:
+
+================================ ============= ============ ==============
+Figure                           Release 1.3   Bound        Where judged
+================================ ============= ============ ==============
+``fbr_band``, standard cells     5.036 mW      4.532 mW     goal of ``signoff/fbr_band.toml``
+``fbr_synth``, standard cells    19.930 mW     17.937 mW    goal of ``signoff/fbr_synth.toml``
+``fbr_top``, its own cells       6.300 mW      5.670 mW     goal of ``signoff/fbr_top.toml``
+Assembly at full load            93.547 mW     84.192 mW    ``make idle-power``
+================================ ============= ============ ==============
+
+The release 1.3 figures are from run 2026-12-27-release-1.3. The sum of
+``power_mw`` less the fixed share, about 73.3 mW, is not a standard-cell
+figure, because it still holds 26.9 mW of the memory models' own power.
+The command's standard cells add up to 46.4 mW over the four bands, the
+synthesis partition and the top, about half of the 93.5 mW at full load,
+because the partitions' clocks stand still for about half of the sign-off
+workload (run 2026-12-27-power-breakdown).
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+``scripts/power_breakdown.sh`` splits a release's power by level and by
+group on its final files. On release 1.3 (run
+2026-12-27-power-breakdown) the sign-off workload gives, in mW:
+
+============================= ======== ========= =======
+Group                         Band     Synthesis Top
+============================= ======== ========= =======
+Clock tree and clock nets     0.889    2.518     2.763
+Register clock pins           0.595    3.012     1.568
+Register data and outputs     0.729    2.158     0.291
+Hold buffers                  0.111    0.368     0.342
+Other repair buffers          0.281    2.869     0.355
+Logic                         2.330    8.766     0.810
+Spares                        0.056    0.013     0.159
+Leakage                       0.056    0.233     0.009
+Standard cells                5.050    19.939    6.297
+============================= ======== ========= =======
+
+The band is ``u_band0``. Its logic is mostly the transform (1.020 mW),
+the filter branches (0.781) and the gain (0.500). The synthesis
+partition's logic is mostly the inverse transforms (3.457 mW), the
+synthesis branches (2.771) and the twiddle (2.124). The top's logic is
+mostly the input alignment (0.714 mW).
+
+Four facts decide the plan. The top's 1,280 alignment ring registers get
+every edge of their band's root gate, but each 10-bit entry takes a new
+value in one edge of 16, so 0.75 mW of the top's 1.57 mW of clock pins
+changes nothing. The delay lines of the band transform's first two
+butterflies (416 registers) and of the inverse transforms' first two
+stages (1,856 registers with their head entries) shift every entry at
+every step, every other edge. A partition's root gate also opens while the
+partition only takes a configuration write or waits for valid data: a
+band's gate passes 237 of its 1,593 edges with the band disabled, and the
+synthesis partition's passes 464 of its 1,652 with no valid sample in its
+inputs or its output (run 2026-12-27-power-levers). Leakage is 0.47 mW
+over all levels with the bands counted four times, so a change of
+threshold voltage saves little.
+
+Levers
+^^^^^^
+
+Each lever is judged at placement or at the clock tree with
+``scripts/stage_power.sh``, which measures a stage's database on the
+sign-off workload (run 2026-12-27-stage-power: at the clock tree it read
+the band's final figure to 0.1% and the synthesis partition's to 1%).
+Savings are at the sign-off workload, and a negative figure is a saving.
+The first set is reviewed (design review, section Review of the release
+1.4 power plan) and judged in run 2026-12-27-power-levers. The second set
+is planned from the same breakdown and is reviewed before its RTL is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 14 40
+
+   * - Lever
+     - Change
+     - Level
+     - Saving
+     - Cost
+   * - P1
+     - Clock gates for the 64 alignment ring entries of the top, 20
+       registers each, inferred by synthesis from the entries' write
+       enables (the partitions' synthesis script, with gating limited to
+       the alignment module)
+     - top
+     - -0.7 mW
+     - Every gate stands behind a band's root gate. The top's tree traces
+       through the new gates, so that their registers are balanced like
+       any other, with the delay between the gate and its registers.
+       Each gate's enable is a decode of the write pointer, a register,
+       so its setup has about 490 ps to spare with the gate early. The
+       scan stage moves every new gate's test enable to ``scan_en``.
+       Cells after synthesis fall from 9,602 to 7,131, because the ring
+       loses its hold multiplexers. Idle power does not change, because
+       the band gates are closed in the idle run, so the idle ratio rises
+       a little
+   * - P2
+     - Partition clock trees with BUFx6f in place of BUFx12, clusters of
+       20 to 24 sinks within 15 to 20 um, and no dummy loads
+     - band, synthesis
+     - band -0.18 mW, synthesis -0.33 mW
+     - At the clock tree the band read setup +0.2 ps and hold +10.0 ps,
+       against +0.1 and +10.0 ps, and clock slew at most 53 ps at SS. The
+       partitions' views then have a different insertion delay, which the
+       top balances. Slew and spread must be read again on the routed,
+       extracted partitions
+   * - P3
+     - Delay lines of the band transform's first two butterflies and of
+       the inverse transforms' first two stages as circular buffers in
+       place of shift registers, with the head read through a
+       multiplexer at the pointer
+     - band, synthesis
+     - band -0.2 to -0.3 mW, synthesis -0.8 to -1.2 mW
+     - A pointer per line, one gate per entry (inferred) and a read
+       multiplexer in front of the butterfly's adder. Every entry stays a
+       scan flop, and every line gives the shift register's values at
+       every edge
+   * - P4
+     - Spare flops behind a clock gate whose enable is tied low
+     - every level
+     - top -0.15 mW, band -0.05 mW
+     - A change that uses a spare flop must also enable that gate in
+       metal, and the spare kit has no tie-high cell. The spare checks
+       must learn the gate
+   * - P5
+     - Multipliers left still at a unity rotation: the band transform's
+       twiddle multiplier and the inverse transforms' rotation
+       multipliers hold their operands, and the unrotated value is
+       passed on, in the 7 of 16 slots whose rotation is 1
+     - band, synthesis
+     - band -0.1 mW, synthesis -0.5 mW (estimates)
+     - A multiplexer at the multiplier's output and a delayed copy of its
+       input. The products are the same bits
+   * - P6
+     - A clock gate inside each partition for its datapath, open while
+       the partition is enabled or holds valid data, with the
+       configuration and memory write port on the partition's clock
+     - band, synthesis
+     - band -0.2 mW, synthesis up to -1.5 mW (estimates)
+     - The gate's enable must see every sample in flight and open before
+       the first edge that a sample needs. A frozen datapath keeps its
+       contents across a write, which only frames marked invalid see
+   * - P7
+     - Load enables for the synthesis partition's registers that rarely
+       change but stand behind no gate (the coefficient write data, the
+       combiner's input words and the low halves of the multipliers'
+       products)
+     - synthesis
+     - -0.3 mW (estimate)
+     - Each enable must hold the register only where its value is not
+       read
+
+P1, P2 and P3 are the first set. P4 is held back, because it makes every
+later change that uses a spare flop touch one cell more. P1 is not an RTL
+change, because synthesis infers the gates from the enables that the RTL
+already has. P3, P5, P6 and P7 are. Each keeps the function exactly (the
+bench's cases are unchanged and every band's impulse latency stays 138
+edges), and every register stays scan-testable.
+
+With the first set the band reaches -0.38 to -0.48 mW of the 0.504 mW
+that its bound needs, the synthesis partition -1.1 to -1.5 mW of 1.993
+mW, and the top -0.7 mW of 0.630 mW. The band and the synthesis
+partition therefore need the second set. At full load a partition's
+saving about doubles, because its root gate is open in every edge, so the
+assembly's bound (9.355 mW below release 1.3) is met when every level
+meets its own.
+
+The levers not taken:
+
+- Threshold voltage. Leakage is 0.47 mW over all levels at TT.
+- Fewer placement buffers (``global_placement -keep_resize_below_overflow
+  0``). The synthesis partition then missed setup by 211 ps after
+  placement, against 28 ps with them.
+- Power recovery by downsizing (``repair_timing -recover_power``) after
+  the tree. The band's setup slack there is 0.5 ps, so there is nothing to
+  recover, and the synthesis partition's is negative.
+- Operand isolation beyond P5. The datapath registers already hold their
+  values in the edges between samples, so the logic behind them does not
+  toggle there.
+- Clock gates for the top's words on the ungated clock (acknowledge queue,
+  configuration buffer, decoder data), worth about 0.23 mW. The queue's
+  and the buffer's enables come from ``ack_ready`` and ``cfg_valid``,
+  whose 400-ps input budgets leave an early gate no setup (design review,
+  row W2).
+- Area-oriented logic mapping (``ABC_AREA = 0``) in the band. It gave
+  20,560 cells against 18,853 and missed setup by 124 ps after placement,
+  where the current mapping meets it with +2.6 ps.
+- Gating the memories' clocks. Their power is outside the standard-cell
+  figures.
+
 RTL freeze
 ----------
 

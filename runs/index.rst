@@ -70,6 +70,12 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-27-release-1.3          fbr_band  ECO, GDS     +26.1      0            +9.3    none       0     3,621        2026-12-27-release-1.3
 2026-12-27-release-1.3          fbr_synth ECO, GDS     +2.8       0            +8.9    none       0     10,739       2026-12-27-release-1.3
 2026-12-27-release-1.3          eco1 top  ECO, GDS     +23.3      0            +15.7   none       0     1,770        2026-12-27-release-1.3
+2026-12-27 synth no GPL buffers fbr_synth placement    -211.5     -160,382     none    none       none  9,873        2026-12-27-power-levers
+2026-12-27 band no GPL buffers  fbr_band  placement    -3.4       -6.9         none    none       none  3,304        2026-12-27-power-levers
+2026-12-27 band ABC_AREA 0      fbr_band  placement    -124.4     -11,510      none    none       none  3,756        2026-12-27-power-levers
+2026-12-27 band tree H          fbr_band  clock tree   +0.01      0            +10.0   none       none  3,549        2026-12-27-power-levers
+2026-12-27 synth tree G         fbr_synth clock tree   -1.5       -4.0         +9.7    none       none  10,534       2026-12-27-power-levers
+2026-12-27 top ring gates       fbr_top   clock tree   0.0        0            +7.2    none       none  1,923        2026-12-27-power-levers
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -89,4 +95,8 @@ also rewired 113 nets away from the change, which the third gave back. Run
 2026-12-27-release-1.3 also rebuilt release 1.2's top, whose ECO stage
 read setup +23.51 ps and hold +18.35 ps as in run
 2026-12-26-release-1.2; it was not signed off again and has no row. Its
-row "eco1 top" is release 1.3's changed top, from its sign-off.
+row "eco1 top" is release 1.3's changed top, from its sign-off. The rows
+of 2026-12-27-power-levers are single stages run again from release 1.3's
+databases with one setting changed. Their clock tree rows give setup and
+hold after the tree's repair with placement estimates, and the top's area
+is its own cells.

@@ -48,3 +48,10 @@ input_ns = [0.02, 0.25]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Release 1.4: standard cells at the sign-off workload at least 10% under
+# release 1.3's 5.036 mW (specification, section Power at the sign-off workload)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.532

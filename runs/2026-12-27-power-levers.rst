@@ -1,0 +1,175 @@
+Power levers at placement and the clock tree
+============================================
+
+Release 1.4 must take every level's standard-cell power at the sign-off
+workload 10% under release 1.3's (specification, section Power at the
+sign-off workload). This run judged the levers of the plan on release
+1.3's databases of run 2026-12-27-release-1.3, one stage at a time, with
+``scripts/stage_power.sh`` (run 2026-12-27-stage-power) for the power, the
+stage's own timing report for setup and hold, and a clock slew read at
+every register clock pin. Nothing here went to GDS, so every figure is a
+stage figure and is judged against the same stage of release 1.3.
+
+What was run
+------------
+
+Each experiment started from release 1.3's database of the stage before,
+in a separate checkout and build folder, and ran the flow's own stage
+script with one setting changed through the environment. The settings
+that were kept are now in ``flow/cts.tcl``, ``flow/synth.tcl``,
+``flow/fbr_top/config.mk``, ``flow/fbr_top/cts.tcl`` and
+``flow/fbr_top/scan_swap.tcl``. Power is at TT on the whole ``workload``
+run of the bench, 3,126 cycles, with placement estimates for the wires. At
+the clock tree the script read the band's final figure to 0.1%, so a
+difference of 0.01 mW between two trees is real.
+
+``root_gate_states.py`` in this folder counts, at every edge that a
+partition's root gate passes, whether the partition is enabled and whether
+its output is valid, on the whole-run dump of run
+2026-12-27-power-breakdown. Its output is ``root_gate_states.txt``. A band
+is disabled in 237 of the 1,593 edges that its gate passes, and the
+synthesis partition sees no valid sample at its inputs or its output in 464
+of 1,652. Those edges drive the second set of levers (P5 to P7), which
+needs RTL and a review of its own, and was not tried here.
+
+Clock tree of the partitions (P2)
+---------------------------------
+
+Every band tree started from release 1.3's placed band. The tree builder's
+buffer list, cluster size, cluster diameter and dummy loads were changed,
+with the gate balancing buffer of the same kind. Clock slew is the worst
+at any register clock pin, with placement estimates, at SS and TT:
+
+======== ============================================ ========= ======== ======= ===== ============= =============
+Tree     Settings                                     Power mW  Setup ps Hold ps Hold  Slew SS ps    Slew TT ps
+                                                                                 cells
+======== ============================================ ========= ======== ======= ===== ============= =============
+1.3      BUFx12, 16 sinks, dummy loads                5.0657    +0.10    +10.01  2,597 43.9          37.0
+A        BUFx4, x6f and x12, 16 sinks                 5.0825    -0.70    +10.01  2,598 not read      not read
+B        as A, no dummy loads                         5.0370    +0.01    +10.03  2,504 not read      not read
+C        as B, 24 sinks                               4.9691    +0.55    +9.75   2,494 50.7          43.7
+D        BUFx4 and x6f, 32 sinks, no dummy loads      4.8444    -0.42    +10.01  2,398 112.1         76.9
+E        BUFx6f, 24 sinks, no dummy loads             4.8840    +0.63    +9.19   2,612 74.5          53.7
+F        BUFx6f and x12, 24 sinks within 20 um        5.0051    +0.23    +9.91   2,594 29.5          21.2
+G        BUFx6f, 20 sinks within 15 um                4.9481    +0.16    +10.01  2,475 53.3          37.1
+H        BUFx6f, 24 sinks within 20 um                4.8835    +0.01    +10.01  2,512 41.5          29.0
+I        BUFx6f, 28 sinks within 18 um                4.8819    +0.23    +10.01  2,502 47.4          33.2
+======== ============================================ ========= ======== ======= ===== ============= =============
+
+The tree is the only thing that moves: the registers' and the logic's
+power stay within 0.03 mW in every row. Given BUFx4 and BUFx6f beside
+BUFx12 (A), the builder kept BUFx12, so the buffer list alone changes
+nothing. Larger clusters save the most, but without a diameter they leave
+far registers on a weak buffer: D put 1,007 clock pins over 60 ps at SS
+and 160 over at TT, and E 27 over at SS, most of them spare flops that
+stand apart from the logic. With the diameter at 20 um, H gives the
+lowest power whose slew stays well inside 60 ps at SS (41.5 ps), with
+setup and hold as in release 1.3, and it is the setting taken:
+``-buf_list BUFx6f_ASAP7_75t_L``, ``-sink_clustering_size 24``,
+``-sink_clustering_max_diameter 20`` and ``-dont_use_dummy_load``. The tree
+falls from 0.917 to 0.745 mW, and the band from 5.066 to 4.884 mW (-0.182
+mW, -3.6%).
+
+The synthesis partition's trees started from its placed database of
+release 1.3. Setup and hold are after the tree's repair, which in release
+1.3 left -4.14 ps of setup for routing to recover:
+
+======== ============================================ ========= ======== ======= ===== =============
+Tree     Settings                                     Power mW  Setup ps Hold ps Hold  Slew SS ps
+                                                                                 cells
+======== ============================================ ========= ======== ======= ===== =============
+1.3      BUFx12, 16 sinks, dummy loads                19.7594   -4.14    +9.94   2,376 50.2
+C        BUFx4, x6f and x12, 24 sinks, no dummy loads 19.4299   -7.11    +9.05   not   not read
+                                                                                 read
+F        BUFx6f and x12, 24 sinks within 20 um        19.3844   -2.93    +9.58   not   not read
+                                                                                 read
+G        BUFx6f, 20 sinks within 15 um                19.1150   -1.49    +9.72   2,312 50.2
+H        BUFx6f, 24 sinks within 20 um                19.0966   -32.98   +9.64   not   not read
+                                                                                 read
+======== ============================================ ========= ======== ======= ===== =============
+
+H, the band's choice, saved the most but left the branch multipliers'
+products 55 ps of clock skew between two neighbouring leaves
+(``u_branch.g_mul[2].g_part[2].f[3]`` to ``u_branch.p_q[382]``, -32.98 ps).
+The tighter clusters of G kept setup better than release 1.3's and saved
+0.644 mW (-3.3%), with the tree at 1.93 mW against 2.57 mW, so each
+partition's plan now gives its own cluster size and diameter (24 within
+20 um in the band, 20 within 15 um in the synthesis partition).
+
+Clock gates of the alignment ring (P1)
+--------------------------------------
+
+The top was synthesized with the partitions' synthesis script, which infers
+a clock gate for every group of four or more registers with one load
+enable, and then placed and given its tree, from release 1.3's partition
+views.
+
+============================== ========= ======== ======= ===== ======= ============== =================
+Top                            Power mW  Setup ps Hold ps Hold  Gates   Cells after    Tree spread at
+                                                          cells         synthesis      SS and FF, ps
+============================== ========= ======== ======= ===== ======= ============== =================
+1.3                            6.1432    +0.04    +9.19   821   5       9,602          not read, 54.6
+Every enabled word gated       not read  -38.71   -30.57  29    77      6,463          60.5, 58.5
+Alignment ring only            5.3392    0.00     +7.23   1,294 69      7,131          59.5, 57.5
+============================== ========= ======== ======= ===== ======= ============== =================
+
+With every enabled word gated, the worst setup path ran from ``ack_ready``
+(400 ps of input delay) to the clock gating check of an acknowledge queue
+word's gate, which the tree clocks ahead of its registers, and hold repair
+stopped after 29 buffers with 1,194 endpoints left. Gating was therefore
+limited to the alignment module, whose 64 ring entries take their enables
+from the write pointer alone (design review, rows W1 and W2). Yosys's
+``clockgate`` gates whole modules only: given a selection of cells or
+wires it gated none, so the synthesis script keeps the hierarchy until the
+gates are in when ``CLOCK_GATE_MODULES`` names the modules, and flattens
+after. The tree script traces through a gate that is not a partition's
+root gate, so the ring's registers join their branch and leaf and are
+balanced with the delay after their gate. The top's own cells fell from
+6.143 to 5.339 mW at the tree (-0.804 mW, -13.1%), all of it in the
+registers (2.019 to 1.441 mW) and the logic (1.256 to 1.127 mW), while the
+tree kept 2.77 mW with 1,606 cells against 864. Hold took 473 buffers
+more, which the routed top must be read for.
+
+The scan stage now moves each inferred gate's test enable from its tie
+cell to ``scan_en``, and the floorplan check at every level requires every
+gate's test enable to come from ``scan_en`` through buffers alone. The
+check first read 0 of 84 on the routed band, because repair buffers
+``scan_en``, and was corrected to trace through them. On the top's tree
+database with one ring gate's test enable tied low by hand it failed, as
+it must::
+
+    FAIL  gate test enables      68 of 69 clock gates take scan_en on SE, not: _11533_
+
+Levers judged and not taken
+---------------------------
+
+================================ ========= ================================= ====================================
+Lever                            Level     Result                            Reference
+================================ ========= ================================= ====================================
+Placement without its repair     fbr_synth setup -211.45 ps after placement  -27.89 ps, release 1.3's placement
+buffers                                    (TNS -160,382 ps), 9,873 um2
+The same                         fbr_band  setup -3.42 ps after placement,    +2.58 ps, 3,274 um2, 4.2078 mW
+                                           3,304 um2, 4.2789 mW
+Area-oriented logic mapping      fbr_band  20,560 cells, setup -124.36 ps     18,853 cells, +2.58 ps
+                                           after placement
+Power recovery by downsizing     fbr_band  stopped after ten minutes in its  setup slack +0.5 ps at the tree,
+after the tree                             first pass, no figure             nothing to recover
+================================ ========= ================================= ====================================
+
+Placement without its repair buffers is ``global_placement
+-keep_resize_below_overflow 0``, and the area-oriented mapping is ``ABC_AREA
+= 0``. The synthesis partition's 8,284 placement buffers carry its timing,
+so they stay. Without them the band took more power at placement, not less (4.279
+against 4.208 mW, ideal clock), because the repairs after placement then
+sized up more gates.
+
+Not run or not read
+-------------------
+
+- No lever went to GDS, so slew, skew and timing on extracted wires are
+  not known yet (design review, row W7).
+- P3 (circular delay lines) needs RTL and is judged separately.
+- P4 is held back (design review, row W9). P5 to P7 wait for their
+  review.
+- The top with every enabled word gated was not read for power, because
+  its timing ruled it out.
