@@ -477,8 +477,24 @@ Run             What it checks
 
 The model cannot plan an acknowledge that is taken at the first edge at
 which ``rst_n`` is low, although the queue still offers it there (design
-review E2), so ``ack_reset`` holds ``ack_ready`` low at that one edge. That
-edge is therefore not covered by the bench.
+review E2), so ``ack_reset`` holds ``ack_ready`` low at that one edge. The
+extra bench ``tests/ack_reset_edge_tb.sv`` covers that edge without the
+model. It sends a band enable or a gain write, holds its acknowledge in
+the queue, and lets ``rst_n`` fall just after an edge, in mid-cycle or just
+before the next, with ``ack_ready`` high at the reset's first edge in the
+run ``+test=taken`` and low in ``+test=held``. It expects each
+acknowledge word from the interface document (type, status, tag and the
+phase bit from the delay and the bands already enabled), the word still
+offered up to that edge, ``ack_valid`` low from it on, nothing of the
+dropped packets after the reset, and a normal write and acknowledge after
+every reset: 24 episodes in all. The sign-off of the top runs it beside
+the main bench, where it counts for coverage and mutants but not at a
+release. It failed on three broken copies of the queue (cleared
+asynchronously, reset one edge late, never reset) and on a wrong phase bit
+or tag in its own expectations. The interface does not say whether the
+word is taken or dropped at that edge when ``ack_ready`` is high, beyond
+the handshake at the edge, so a design that empties the queue there while
+ignoring ``ack_ready`` would also pass.
 
 The added RTL lines were mutated by hand before release 1.3's patch was taken: every
 operand of the decoder's term and of the queue's two lines stuck at 0, at 1

@@ -6,6 +6,13 @@ synth = "build/fbr_top/orfs/results/asap7/fbr_top/base/1_2_yosys.v"
 odb = "build/fbr_top/final/final.odb"
 gds = "build/fbr_top/final/final.gds"
 
+# Acknowledge taken at the first edge that sees rst_n low, which the main
+# bench's model cannot plan
+[[extra_bench]]
+top = "ack_reset_edge_tb"
+files = ["tests/ack_reset_edge_tb.sv"]
+plusargs = ["+test=taken", "+test=held"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fbr_top.func.sdc"]
@@ -118,3 +125,10 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in mode func, so every scan flop takes its D input and the chains carry no data"
+
+# Release 1.4: the top's own cells at the sign-off workload at least 10% under
+# release 1.3's 6.300 mW (specification, section Power at the sign-off workload)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 5.670
