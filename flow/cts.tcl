@@ -47,14 +47,21 @@ foreach inst [$block getInsts] {
 # The tree builder does not size its leaves to this limit. With its default
 # clusters a leaf of 25 registers spanned 23 um from a buffer at one end,
 # and 12 clock pins of the band partition read 64.8 ps at typical on the
-# extracted wires against 60 ps. Clusters are therefore kept to 16 sinks,
-# and each leaf buffer is moved to the middle of its registers.
+# extracted wires against 60 ps. Clusters are therefore kept within a
+# diameter (20 um in the band, 15 in the synthesis partition), and each leaf
+# buffer is moved to the middle of its registers. BUFx6f drives such
+# clusters of 20 to 24 sinks within the limit, and with no dummy loads it
+# took the band's tree from 0.92 to 0.74 mW at the sign-off workload and
+# the synthesis partition's from 2.57 to 1.93 mW, with setup and hold after
+# the tree as good as before.
 set_max_transition 60 -clock_path [all_clocks]
 clock_tree_synthesis \
-  -buf_list BUFx12_ASAP7_75t_L \
+  -buf_list BUFx6f_ASAP7_75t_L \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
+  -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
+  -dont_use_dummy_load \
   -repair_clock_nets
 source $flow_dir/clock_leaves.tcl
 move_leaf_buffers $block
@@ -142,7 +149,7 @@ set_propagated_clock [all_clocks]
 
 # Balance the gated registers against the ungated ones
 estimate_parasitics -placement
-balance_clock_gates $block BUFx12_ASAP7_75t_L
+balance_clock_gates $block BUFx6f_ASAP7_75t_L
 
 # Legalize the tree
 detailed_placement

@@ -4,10 +4,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Elaborate and flatten
+# Elaborate, and flatten unless clock gates go into named modules only
+# The clockgate pass gates only whole modules of a selection, so a level that
+# gates some modules keeps its hierarchy until the gates are in.
+set gated_modules [env_var_or_empty CLOCK_GATE_MODULES]
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+if {[llength $gated_modules]} {
+  synth -run :fine {*}$synth_args
+} else {
+  synth -flatten -run :fine {*}$synth_args
+}
 
 # Stop on memories left as flops
 json -o $::env(RESULTS_DIR)/mem.json
@@ -26,7 +33,14 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # Gate clocks of enabled registers
 # The test enable is tied low here and moved to scan_en by the scan stage.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+if {[llength $gated_modules]} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) \
+    {*}[lmap module $gated_modules {string cat * $module *}]
+  flatten
+  opt_clean
+} else {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+}
 
 # Map flops
 dfflibmap {*}$lib_args {*}$lib_dont_use_args

@@ -30,5 +30,9 @@ set top_layer M5
 set strap_layers {M5}
 set supply_pin_layer M5
 
+# Clock tree: sinks a leaf cluster, cluster diameter in um
+set tree_cluster_size 24
+set tree_cluster_diameter 20
+
 # Scan
 set scan_chains 2

@@ -59,6 +59,10 @@ set m6_strap_offset 0.536
 set memory_strap_pitch 2.7
 set memory_strap_offset 1.0
 
+# Clock tree: sinks a leaf cluster, cluster diameter in um
+set tree_cluster_size 20
+set tree_cluster_diameter 15
+
 # Scan
 set scan_chains 8
 

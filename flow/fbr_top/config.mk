@@ -31,3 +31,11 @@ export ADDER_MAP_FILE =
 # partitions, which need it.
 export ASAP7_USE_VT = RVT LVT
 export ABC_AREA = 1
+
+# Gate each alignment ring entry's clock, as the partitions gate theirs.
+# The other words of the top stay on their clocks, because the enables of
+# the acknowledge queue and the configuration buffer come from ports with
+# 400 ps of input delay, which leave an early gate no setup time.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 4
+export CLOCK_GATE_MODULES = fbr_top_align

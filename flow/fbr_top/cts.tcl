@@ -39,6 +39,16 @@ foreach partition $partitions {
   set gate($name) [$driver getInst]
 }
 
+# Clock gates from synthesis pass the clock on to their registers, while a
+# root gate ends a branch
+set root_gate_names [lmap partition $partitions {$gate([$partition getName]) getName}]
+proc root_gate {master inst} {
+  expr {[$master isBlock] || ([string match ICG* [$master getName]] && [$inst getName] in $::root_gate_names)}
+}
+proc passes_clock {master inst} {
+  expr {[regexp {^(BUF|INV|HB)} [$master getName]] || ([string match ICG* [$master getName]] && [$inst getName] ni $::root_gate_names)}
+}
+
 # Move each root clock gate beside its partition's clock pin
 # The partitions need their clock early, by their own latency, and a gate
 # far from the pin would spend that on wire. The enables have the rest of
@@ -177,12 +187,11 @@ proc tree_sinks {net} {
   set registers {}
   set gates {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[root_gate $master $inst]} {
       lappend gates $pin
-    } elseif {[$master isSequential]} {
-      lappend registers $pin
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[passes_clock $master $inst]} {
       set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} {
@@ -190,6 +199,8 @@ proc tree_sinks {net} {
         lappend registers {*}$more_registers
         lappend gates {*}$more_gates
       }
+    } elseif {[$master isSequential]} {
+      lappend registers $pin
     }
   }
   return [list $registers $gates]
@@ -201,9 +212,10 @@ proc register_branches {net} {
   set loads {}
   set registers {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {[$master isSequential]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[root_gate $master $inst]} continue
+    if {![passes_clock $master $inst] && [$master isSequential]} {
       lappend loads $pin
       lappend registers $pin
       continue
@@ -328,16 +340,17 @@ proc leaf_branches {net} {
   set leaves {}
   set registers {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {[$master isSequential]} {
-      lappend registers $pin
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[root_gate $master $inst]} continue
+    if {[passes_clock $master $inst]} {
       set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} {
         lappend leaves {*}[leaf_branches $next]
       }
+    } elseif {[$master isSequential]} {
+      lappend registers $pin
     }
   }
   if {[llength $registers]} {

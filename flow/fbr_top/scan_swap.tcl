@@ -32,6 +32,29 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: swapped $swapped flops, kept [llength $kept] off the chains: $kept"
+
+# Move the test enable of each synthesized clock gate from its tie cell to
+# scan_en. The root gates take scan_en in the RTL already.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "scan: [$inst getName]/SE is neither scan_en nor tied low"
+  }
+  $pin disconnect
+  $pin connect $scan_enable
+  if {[llength [$net getITerms]] == 1} {
+    set tie [$driver getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr gates
+}
+puts "scan: moved $gates clock gate test enables to scan_en"
 foreach entry $kept {
   if {![string match *DFFASRHQN* $entry]} {
     error "scan: $entry has no scan twin"
