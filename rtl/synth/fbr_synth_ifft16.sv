@@ -13,8 +13,8 @@
 // 4. The first stage sends c in the order p = 4*c + q2 with r1 = 0, 2, 1, 3
 // for c = 0 to 3 (p = 0 with s = 12). The second stage sends S in the order
 // i = 4*c + k with r1 from c and r2 = 0, 2, 1, 3 for k = 0 to 3 (i = 0 with
-// p = 3), so n2 is i with its four bits reversed. The next frame's samples
-// push the stored values out.
+// p = 3), so n2 is i with its four bits reversed. The stored values leave
+// the lines at the next frame's steps.
 
 module fbr_synth_ifft16 (
   input  logic        clk,
@@ -43,6 +43,13 @@ module fbr_synth_ifft16 (
 
   // ------------------------------------------------------ stage 1, over q1
 
+  // Both lines of this stage are circular and share one pointer, the delay-4
+  // line taking its two low bits. A step reads the head at the pointer and
+  // overwrites it, so that only one entry of each line is clocked.
+  // The pointer has no reset, because any start value gives the same delay.
+  // A four-state simulation therefore keeps the lines and u_* unknown.
+  logic [2:0] pointer;
+
   // Butterfly over a, delay 8: B[a = 0] +- B[a = 1]
   // The delay lines are packed, because synthesis joins the entries of an
   // unpacked line into wide memory words, and its flops then lose the
@@ -56,8 +63,8 @@ module fbr_synth_ifft16 (
 
   assign bx_re = {b_re[17], b_re};
   assign bx_im = {b_im[17], b_im};
-  assign h1_re = dl1_re[7];
-  assign h1_im = dl1_im[7];
+  assign h1_re = dl1_re[pointer];
+  assign h1_im = dl1_im[pointer];
   assign ps_re = bx_re + h1_re;
   assign ps_im = bx_im + h1_im;
   assign pd_re = bx_re - h1_re;
@@ -76,8 +83,8 @@ module fbr_synth_ifft16 (
   logic               r0;
 
   assign r0    = !in_a0;
-  assign h2_re = dl2_re[3];
-  assign h2_im = dl2_im[3];
+  assign h2_re = dl2_re[pointer[1:0]];
+  assign h2_im = dl2_im[pointer[1:0]];
   assign v_re  = r0 ? {p_im[18], p_im} : {p_re[18], p_re};
   assign v_im  = r0 ? {p_re[18], p_re} : {p_im[18], p_im};
   assign cs_re = r0 ? h2_re - v_re : h2_re + v_re;
@@ -89,19 +96,24 @@ module fbr_synth_ifft16 (
 
   logic signed [19:0] co_re, co_im;
 
+  // Overwrite the heads, each entry under its own enable for its own clock
+  // gate. The heads are selected straight from the entries rather than loaded
+  // into registers between steps, because in_shift can be high on
+  // consecutive edges.
   always_ff @(posedge clk) begin
     if (in_shift) begin
-      dl1_re[0] <= in_a0 ? pd_re : bx_re;
-      dl1_im[0] <= in_a0 ? pd_im : bx_im;
-      for (int k = 1; k < 8; k++) begin
-        dl1_re[k] <= dl1_re[k-1];
-        dl1_im[k] <= dl1_im[k-1];
+      pointer <= pointer + 3'd1;
+      for (int k = 0; k < 8; k++) begin
+        if (pointer == 3'(k)) begin
+          dl1_re[k] <= in_a0 ? pd_re : bx_re;
+          dl1_im[k] <= in_a0 ? pd_im : bx_im;
+        end
       end
-      dl2_re[0] <= in_b ? cd_re : {p_re[18], p_re};
-      dl2_im[0] <= in_b ? cd_im : {p_im[18], p_im};
-      for (int k = 1; k < 4; k++) begin
-        dl2_re[k] <= dl2_re[k-1];
-        dl2_im[k] <= dl2_im[k-1];
+      for (int k = 0; k < 4; k++) begin
+        if (pointer[1:0] == 2'(k)) begin
+          dl2_re[k] <= in_b ? cd_re : {p_re[18], p_re};
+          dl2_im[k] <= in_b ? cd_im : {p_im[18], p_im};
+        end
       end
       co_re <= cx_re;
       co_im <= cx_im;
