@@ -444,3 +444,84 @@ arithmetic.
      - P4 stays held back. Before it is taken, the kit gains the cell and
        the checks learn the gate.
      - The spare checks, if P4 is taken
+
+A second reader, who had no part in the plan or the first review, took
+the second set of levers (P5 to P7) and the corrected P1 before their RTL
+was written. It ran modified copies of the RTL through the bench from zero
+and from two random starts, synthesized the top, and ran both rotation
+multipliers at gate level. It found the corrected P1 to hold (64 ring
+gates, 7,131 cells, the constraints' register names unchanged, the scan
+stage and the tree script as the plan says), the unity products of P5 to
+be bit-exact at full scale with the rotation at 1 in 7 of 16 slots, and
+P5's and P6's workload estimates to be plausible, the synthesis
+partition's P6 figure as a ceiling of about 1.4 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W10
+     - P6 with the band's input stage behind the new gate. In the run
+       ``reset`` band 3's gate closes with the frame phase frozen at 3
+       while frames are still present, the gain port's read request stays
+       high, and a gain write to band 3 never issues. In ``ack_queue`` the
+       gate closes before the validity history is cleared, so a frame
+       after the re-enable is marked valid one frame early. The
+       ``band_en`` pin, 594 ps after the band's mean clock, also leaves a
+       gate at the head of the tree no setup.
+     - Serious
+     - The input stage (frame phase, validity history, memory ports)
+       stays on the partition's clock, and the gate's enable comes from
+       its registers.
+     - Bench runs ``reset`` and ``ack_queue`` from zero and random starts
+       with P6 in
+   * - W11
+     - P6's enable has no reset term. A synthesis partition that starts
+       with every enable term low and its frame counter at 6 keeps the
+       gate closed through reset, and its first valid frame goes to a
+       history bank that does not exist: 15 of 16 runs lose it.
+     - Serious
+     - The enable holds the gate open while reset is asserted, as the
+       root gates' do.
+     - Bench from the start state of the failing case, and the
+       four-state run
+   * - W12
+     - The plan said the assembly's full-load bound follows from the
+       levels' bounds. In the sustained window every band is enabled and
+       valid, so P6 saves nothing there, and the plan's own figures give
+       8.9 to 10.5 mW at full load against the 9.355 mW needed.
+     - Serious
+     - Each lever has a full-load figure beside its workload figure, with
+       P6 at zero, and the plan says that the assembly's bound is at risk.
+     - ``make idle-power`` (full-load bound) and the stage power of the
+       sustained window
+   * - W13
+     - P7's 0.3 mW is the five words' whole clock-pin power. Only the
+       edges in which a word keeps its value can be saved (0.195 mW), and
+       the plan's rule holds the multipliers' low halves in 21 of 1,651
+       edges. Synthesis also merges the odd bank's write data into the
+       even bank's word.
+     - Minor
+     - P7 is restated at about 0.1 to 0.15 mW, with a value rule for the
+       low halves and one enable for both write-data words.
+     - Bench with the enables, and the stage power at the tree
+   * - W14
+     - P5's single delayed copy of the input is overwritten between two
+       unity slots in a row, which gives a wrong value in 4 of the 7
+       unity slots of a frame (samples 0 to 3 in the band, slots 12 to 15
+       in the inverse transforms).
+     - Minor
+     - The copy has two stages, or both output halves are registered at
+       the first output edge.
+     - Bench, all runs, and a side-by-side check against the multiplier
+   * - W15
+     - The plan cited run 2026-12-27-stage-power, whose record was not in
+       ``runs/``.
+     - Minor
+     - The record is committed with the script.
+     - ``runs/``

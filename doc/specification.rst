@@ -982,8 +982,8 @@ the band's final figure to 0.1% and the synthesis partition's to 1%).
 Savings are at the sign-off workload, and a negative figure is a saving.
 The first set is reviewed (design review, section Review of the release
 1.4 power plan) and judged in run 2026-12-27-power-levers. The second set
-is planned from the same breakdown and is reviewed before its RTL is
-written.
+is planned from the same breakdown and was reviewed before its RTL (rows
+W10 to W15), which is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -1045,27 +1045,31 @@ written.
        multipliers hold their operands, and the unrotated value is
        passed on, in the 7 of 16 slots whose rotation is 1
      - band, synthesis
-     - band -0.1 mW, synthesis -0.5 mW (estimates)
-     - A multiplexer at the multiplier's output and a delayed copy of its
-       input. The products are the same bits
+     - band -0.1 mW, synthesis up to -0.5 mW (estimates)
+     - A multiplexer at the multiplier's output and a copy of its input
+       delayed in two stages, because two unity slots can follow each
+       other. The products are the same bits
    * - P6
      - A clock gate inside each partition for its datapath, open while
-       the partition is enabled or holds valid data, with the
-       configuration and memory write port on the partition's clock
+       the partition is enabled or holds valid data and while reset is
+       asserted. The input stage (frame phase, validity history and the
+       memory ports) stays on the partition's clock
      - band, synthesis
-     - band -0.2 mW, synthesis up to -1.5 mW (estimates)
-     - The gate's enable must see every sample in flight and open before
-       the first edge that a sample needs. A frozen datapath keeps its
-       contents across a write, which only frames marked invalid see
+     - band -0.2 mW, synthesis up to -1.4 mW (estimates), nothing at full
+       load
+     - The gate's enable comes from the input stage's registers, not from
+       a pin, and must see every sample in flight. A frozen datapath keeps
+       its contents across a write, which only frames marked invalid see
    * - P7
      - Load enables for the synthesis partition's registers that rarely
        change but stand behind no gate (the coefficient write data, the
        combiner's input words and the low halves of the multipliers'
        products)
      - synthesis
-     - -0.3 mW (estimate)
-     - Each enable must hold the register only where its value is not
-       read
+     - -0.1 to -0.15 mW (estimate)
+     - Each enable must hold the register only where its value is kept
+       or not read. The two banks' write data share one word and one
+       enable
 
 P1, P2 and P3 are the first set. P4 is held back, because it makes every
 later change that uses a spare flop touch one cell more. P1 is not an RTL
@@ -1078,9 +1082,12 @@ With the first set the band reaches -0.38 to -0.48 mW of the 0.504 mW
 that its bound needs, the synthesis partition -1.1 to -1.5 mW of 1.993
 mW, and the top -0.7 mW of 0.630 mW. The band and the synthesis
 partition therefore need the second set. At full load a partition's
-saving about doubles, because its root gate is open in every edge, so the
-assembly's bound (9.355 mW below release 1.3) is met when every level
-meets its own.
+saving from P2, P3 and P5 about doubles, because its root gate is open in
+every edge, P1 saves the ring's 1.49 mW of idle clock pins, P7 about 0.3
+mW, and P6 nothing, because every partition is enabled and valid there.
+That gives 8.9 to 10.5 mW at full load against the 9.355 mW that the
+assembly's bound needs, so that bound is at risk even where every level
+meets its own (design review, row W12).
 
 The levers not taken:
 
