@@ -1000,7 +1000,7 @@ W10 to W15), which is not written yet.
        enables (the partitions' synthesis script, with gating limited to
        the alignment module)
      - top
-     - -0.7 mW
+     - -0.80 mW at the tree
      - Every gate stands behind a band's root gate. The top's tree traces
        through the new gates, so that their registers are balanced like
        any other, with the delay between the gate and its registers.
@@ -1015,9 +1015,10 @@ W10 to W15), which is not written yet.
      - Partition clock trees with BUFx6f in place of BUFx12, clusters of
        20 to 24 sinks within 15 to 20 um, and no dummy loads
      - band, synthesis
-     - band -0.18 mW, synthesis -0.33 mW
-     - At the clock tree the band read setup +0.2 ps and hold +10.0 ps,
-       against +0.1 and +10.0 ps, and clock slew at most 53 ps at SS. The
+     - band -0.18 mW, synthesis -0.64 mW at the tree
+     - At the clock tree the band read setup +0.01 ps and hold +10.0 ps,
+       against +0.10 and +10.0 ps, and clock slew at most 42 ps at SS,
+       and the synthesis partition setup -1.5 ps against -4.1 ps. The
        partitions' views then have a different insertion delay, which the
        top balances. Slew and spread must be read again on the routed,
        extracted partitions
@@ -1027,9 +1028,11 @@ W10 to W15), which is not written yet.
        place of shift registers, with the head read through a
        multiplexer at the pointer
      - band, synthesis
-     - band -0.2 to -0.3 mW, synthesis -0.8 to -1.2 mW
+     - band -0.04 mW, synthesis -0.72 mW at the tree (the plan's
+       estimate was -0.2 to -0.3 and -0.8 to -1.2 mW)
      - A pointer per line, one gate per entry (inferred) and a read
-       multiplexer in front of the butterfly's adder. Every entry stays a
+       multiplexer in front of the butterfly's adder, whose logic and
+       gates took back most of the band's saving in its registers. Every entry stays a
        scan flop, and every line gives the shift register's values at
        every edge
    * - P4
@@ -1078,10 +1081,11 @@ already has. P3, P5, P6 and P7 are. Each keeps the function exactly (the
 bench's cases are unchanged and every band's impulse latency stays 138
 edges), and every register stays scan-testable.
 
-With the first set the band reaches -0.38 to -0.48 mW of the 0.504 mW
-that its bound needs, the synthesis partition -1.1 to -1.5 mW of 1.993
-mW, and the top -0.7 mW of 0.630 mW. The band and the synthesis
-partition therefore need the second set. At full load a partition's
+Measured at the clock tree (run 2026-12-27-power-levers), the first set
+took the band 0.226 mW under release 1.3's tree, of the 0.504 mW that its
+bound needs, the synthesis partition 1.363 mW of 1.993 mW, and the top
+0.800 mW of 0.630 mW. The band and the synthesis partition therefore need
+the second set. At full load a partition's
 saving from P2, P3 and P5 about doubles, because its root gate is open in
 every edge, P1 saves the ring's 1.49 mW of idle clock pins, P7 about 0.3
 mW, and P6 nothing, because every partition is enabled and valid there.

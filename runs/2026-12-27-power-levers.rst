@@ -108,9 +108,9 @@ views.
 Top                            Power mW  Setup ps Hold ps Hold  Gates   Cells after    Tree spread at
                                                           cells         synthesis      SS and FF, ps
 ============================== ========= ======== ======= ===== ======= ============== =================
-1.3                            6.1432    +0.04    +9.19   821   5       9,602          not read, 54.6
+1.3                            6.170     +0.04    +9.19   821   5       9,602          not read, 54.6
 Every enabled word gated       not read  -38.71   -30.57  29    77      6,463          60.5, 58.5
-Alignment ring only            5.3392    0.00     +7.23   1,294 69      7,131          59.5, 57.5
+Alignment ring only            5.370     0.00     +7.23   1,885 69      7,131          59.5, 57.5
 ============================== ========= ======== ======= ===== ======= ============== =================
 
 With every enabled word gated, the worst setup path ran from ``ack_ready``
@@ -125,10 +125,13 @@ gates are in when ``CLOCK_GATE_MODULES`` names the modules, and flattens
 after. The tree script traces through a gate that is not a partition's
 root gate, so the ring's registers join their branch and leaf and are
 balanced with the delay after their gate. The top's own cells fell from
-6.143 to 5.339 mW at the tree (-0.804 mW, -13.1%), all of it in the
-registers (2.019 to 1.441 mW) and the logic (1.256 to 1.127 mW), while the
-tree kept 2.77 mW with 1,606 cells against 864. Hold took 473 buffers
-more, which the routed top must be read for.
+6.170 to 5.370 mW at the tree (-0.800 mW, -13.0%), mostly in the registers
+(to 1.447 mW) and the logic (to 1.166 mW), while the tree kept 2.76 mW with
+1,606 cells against 864. Hold took 1,885 buffers against 821. The
+likely cause, not yet read path by path, is that each ring entry now takes
+its data straight from the port register with no multiplexer in front,
+while its clock passes one gate more. The routed top must be read for
+them.
 
 The scan stage now moves each inferred gate's test enable from its tie
 cell to ``scan_en``, and the floorplan check at every level requires every
@@ -139,6 +142,50 @@ database with one ring gate's test enable tied low by hand it failed, as
 it must::
 
     FAIL  gate test enables      68 of 69 clock gates take scan_en on SE, not: _11533_
+
+Circular delay lines (P3)
+-------------------------
+
+The RTL with the circular lines was synthesized, placed and given the tree
+of P2 in full, from the synthesis on, so placement differs from release
+1.3's. Against tree H alone, on release 1.3's placement:
+
+================= ========= ======== ======= ============ ========== ============= ============
+Band              Power mW  Setup ps Hold ps Clock mW     Registers  Logic mW      Clock gates
+                                             (cells)      mW
+================= ========= ======== ======= ============ ========== ============= ============
+Tree H            4.8835    +0.01    +10.01  0.745 (507)  1.391      2.748         84
+Tree H and P3     4.8397    +0.28    +9.88   0.809 (598)  1.213      2.818         96
+================= ========= ======== ======= ============ ========== ============= ============
+
+The registers took 0.18 mW less, because a step now clocks one entry of a
+line in place of all of them, but the read multiplexers added 0.07 mW of
+logic and the twelve new gates and their leaves 0.06 mW of tree, so the
+band gained only 0.044 mW from P3 (-0.9%), against the plan's 0.2 to 0.3
+mW. With P2 the band is at 4.840 mW at the tree, 0.226 mW (4.5%) under
+release 1.3's tree.
+
+In the synthesis partition the same gave 18.396 mW at the tree against
+19.115 mW for tree G alone (-0.719 mW), with setup -0.85 ps and hold
++5.05 ps after the tree's repair. Its registers took 0.76 mW less (5.169 to
+4.411 mW), the logic 0.08 mW more and the tree 0.04 mW less, with 58 gates
+against 10. With P2 the synthesis partition is at 18.396 mW, 1.363 mW
+(6.9%) under release 1.3's tree.
+
+============ ========== ========== =========== ============= =============
+Level        1.3 tree   P2 or P1   P2 and P3   Bound at the  Still needed
+                                               tree
+============ ========== ========== =========== ============= =============
+fbr_band     5.066      4.884      4.840       4.532         0.31
+fbr_synth    19.759     19.115     18.396      17.768        0.63
+fbr_top      6.170      5.370                  5.548         none
+============ ========== ========== =========== ============= =============
+
+The bound at the tree is each level's bound less the rise from the tree to
+the final figure that release 1.3 showed in run 2026-12-27-stage-power
+(0.000, 0.169 and 0.122 mW), so that it can be read against a tree
+figure. The top's figures are in mW of its own cells, with release 1.3's
+partitions.
 
 Levers judged and not taken
 ---------------------------

@@ -36,11 +36,31 @@ bench and four-state changes that release 1.3 applied as patches to a copy
 of the sources now stand in `rtl/`, `model/`, `tb/` and `tests/`, and the
 bench cases are regenerated from them, so every level is built again from
 this RTL. It is the base of release 1.4, a recovery of standard-cell power
-(specification, section Power). The bench in `tb/` is fixed, and `signoff
-lock` checks that it is unchanged, so new tests go into benches or scripts
-of their own. Until release 1.4 has its run, the figures below are those of
-releases 1.2 and 1.3, and the top of this tree has not been built to GDS or
-signed off.
+(specification, section Power at the sign-off workload). The bench in
+`tb/` is fixed, and `signoff lock` checks that it is unchanged, so new
+tests go into benches or scripts of their own, such as
+`tests/ack_reset_edge_tb.sv`. Until release 1.4 has its run, the figures
+below are those of releases 1.2 and 1.3, and no level of this tree has
+been built to GDS or signed off.
+
+Release 1.4 must take each level's standard cells at the sign-off
+workload 10% under release 1.3's: at most 4.532 mW in a band, 17.937 mW in
+the synthesis partition and 5.670 mW in the top's own cells, goals of each
+level's sign-off configuration, and at most 84.192 mW for the whole copy
+at full load, which `make idle-power` checks. The breakdown of release 1.3
+(`runs/2026-12-27-power-breakdown.rst`, `make power-breakdown`) puts a
+third of the power in the clock trees and clock pins. The plan and its
+levers are in the specification, its review in the design review, and the
+levers' trials at placement and the clock tree in
+`runs/2026-12-27-power-levers.rst`. The first set is in this tree: clock
+gates for the top's alignment ring entries (-0.80 mW of the top's 6.17 mW
+at the tree), lighter partition clock trees (-0.18 mW in a band, -0.64 mW
+in the synthesis partition) and circular delay lines in the band transform
+and the inverse transforms. By the plan's own figures the band and the
+synthesis partition still need the second set (P5 to P7), reviewed and
+not yet written, and the whole copy's full-load bound is at risk even
+then, because the partition datapath gates of P6 save nothing at full
+load.
 
 Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
 cells to every level. Release 1.1 (commit 345eab1, run 2026-12-26-release)
@@ -97,11 +117,20 @@ more):
 - The reconvergence credit between gated and ungated clock branches was
   not tried on the synthesis partition's worst paths, whose setup margin
   stays +2.8 ps (`runs/2026-12-26-synth-margin.rst`).
-- The bench does not cover an acknowledge taken at the first edge that
-  sees `rst_n` low, which the model cannot plan (verification plan,
-  section Phase bit runs).
+- The main bench does not cover an acknowledge taken at the first edge
+  that sees `rst_n` low, which its model cannot plan. The extra bench
+  `tests/ack_reset_edge_tb.sv` covers it in the top's sign-off, where it
+  counts for coverage and mutants but not at a release (verification
+  plan, section Phase bit runs).
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
+- Release 1.4: no level is built to GDS with the first set of levers yet,
+  and the power goals and the full-load bound are unmet until then. The
+  top's ring gates took 473 hold buffers more at the tree, because the
+  ring's data now comes straight from the port registers.
+- The circular delay lines' pointers have no reset, so a four-state
+  simulation keeps the lines and the transforms' outputs unknown. The
+  four-state check reads only the control outputs, which stay known.
 
 The figures of release 1.2 come from run 2026-12-26-release-1.2 (commit
 95ccc4b), those of release 1.3 from run 2026-12-27-release-1.3 (commit
