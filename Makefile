@@ -27,6 +27,20 @@ bench: cases
 # sby's exit code covers a failed, undecided or timed-out task, and the status
 # files are read as well, so that a task that never ran also fails.
 FORMAL_DIR := build/formal
+
+# Circular delay lines of the butterflies and the inverse transform, proved
+# equal to the shift registers they replace. The wrong versions in
+# tests/cases must fail, which shows that the proofs see a skipped
+# or early entry. Each task runs in an sby of its own, because sby does not
+# return the job slot of a solver that it stops after a counterexample, and
+# the tasks queued behind it would then wait forever. Old task folders are
+# removed first, so that a task that never ran has no status file.
+CIRCULAR_RIGHT := butterfly_d8_related butterfly_d8_fill butterfly_d4_related butterfly_d4_fill \
+  butterfly_d2_related butterfly_d1_related butterfly_d8_reach butterfly_d4_reach \
+  ifft16_related ifft16_fill ifft16_reach
+CIRCULAR_WRONG := butterfly_d8_skip butterfly_d8_prefetch butterfly_d4_skip ifft16_skip
+CIRCULAR_SUMMARY := $(FORMAL_DIR)/circular_lines.txt
+
 formal:
 	mkdir -p $(FORMAL_DIR)
 	sby -f -j 2 --prefix $(FORMAL_DIR)/cfg_bus formal/cfg_bus.sby
@@ -34,6 +48,28 @@ formal:
 	  grep -q '^PASS ' $(FORMAL_DIR)/cfg_bus_$$task/status || { echo "FORMAL FAIL cfg_bus $$task"; exit 1; }; \
 	  echo "FORMAL PASS cfg_bus $$task"; \
 	done
+	rm -rf $(FORMAL_DIR)/circular_lines_* $(CIRCULAR_SUMMARY)
+	status=0; \
+	for name in $(CIRCULAR_RIGHT); do \
+	  if sby -f -j 2 --prefix $(FORMAL_DIR)/circular_lines_$${name%%_*} \
+	       formal/circular_lines/$${name%%_*}.sby $${name#*_} && \
+	     grep -q '^PASS ' $(FORMAL_DIR)/circular_lines_$$name/status; then \
+	    echo "FORMAL PASS circular_lines $$name" | tee -a $(CIRCULAR_SUMMARY); \
+	  else \
+	    echo "FORMAL FAIL circular_lines $$name" | tee -a $(CIRCULAR_SUMMARY); status=1; \
+	  fi; \
+	done; \
+	for name in $(CIRCULAR_WRONG); do \
+	  if sby -f -j 2 --prefix $(FORMAL_DIR)/circular_lines_$${name%%_*} \
+	       formal/circular_lines/$${name%%_*}.sby $${name#*_} && \
+	     grep -q '^FAIL ' $(FORMAL_DIR)/circular_lines_$$name/status; then \
+	    echo "FORMAL EXPECTED FAIL circular_lines $$name (wrong version)" | tee -a $(CIRCULAR_SUMMARY); \
+	  else \
+	    echo "FORMAL FAIL circular_lines $$name (wrong version not refuted)" | tee -a $(CIRCULAR_SUMMARY); status=1; \
+	  fi; \
+	done; \
+	cat $(CIRCULAR_SUMMARY); \
+	exit $$status
 
 # Partitions, through placement
 partitions: fbr_band fbr_synth

@@ -19,8 +19,8 @@ Command                          What it runs
 ``make model-test``              The model's own test (83 checks, under two seconds)
 ``make bench``                   Regenerates the cases, runs the sixteen runs in Verilator, then
                                  each run again from two random initial states
-``make formal``                  SBY proof of the partition write bus rule on the decoder,
-                                 about 2 seconds
+``make formal``                  SBY proofs of the partition write bus rule on the decoder
+                                 and of the circular delay lines, about 2.5 minutes
 ``bash tests/four_state.sh``     Icarus four-state run: no control output unknown after reset
 ``make ci-signoff``              ``signoff`` lock, design, bench, coverage and mutants at
                                  every level
@@ -431,6 +431,27 @@ In release 1.0 (run 2026-12-25-release) mode shift timed only 717
 endpoints, none on the partitions' chains. Timed again on that release's
 files with the corrected set-up, mode shift timed 41,404 setup and 41,402
 hold endpoints, with hold +18.2 ps at SS and +8.0 ps at FF.
+
+Circular delay lines
+--------------------
+
+The delay lines of the band transform's butterflies and of the inverse
+transforms' first stage write one entry per step at a pointer, in place of
+shifting every entry (specification, section Power at the sign-off
+workload, lever P3). ``make formal`` proves each line equal to the shift
+register that it replaced, kept in ``formal/circular_lines`` as the
+reference model: with every entry of the shift register tied to the
+circular entry at the pointer's offset and the pointer at any value, every
+register and output stays equal at every edge, and from unrelated start
+states the outputs are equal once their entries no longer depend on the
+start. The butterfly is proved at depths 8, 4, 2 and 1 on Yices, and the
+inverse transform's first stage on Z3, which holds whatever follows it,
+because the rest of the transform reads that stage only through its
+output register. Three wrong versions in ``tests/cases`` (a pointer that
+skips an entry, and a head read into a register between steps) must fail,
+and do, at the first step. The wrong versions stand as files, not folders,
+because the bench runs every folder of ``tests/cases`` as a case. Depths
+that are not a power of two are not proved, and the design has none.
 
 What is not covered
 -------------------
