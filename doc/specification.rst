@@ -244,7 +244,21 @@ gate is clocked ahead of the top's registers by its partition's clock
 latency and leaves its enable only part of the cycle. A gate therefore opens
 and closes one edge after the conditions above. Clock
 gates inside the partitions come from synthesis, and their test-enable pins
-are tied to ``scan_en``.
+are tied to ``scan_en``. The top's synthesis also gives each alignment ring
+entry a gate of its own, behind its band's root gate.
+
+Each band also has one datapath gate (``u_datapath_gate``, through the
+clock gate wrapper), which clocks the history, the transform and the
+datapath registers of the filter and the gain. It is open while reset was
+seen at the previous edge, while the band was enabled at the last frame
+boundary, and while a frame marked valid is still held, looked up or
+output, all of them registers on the band's clock. The input stage, the
+configuration port, the two memories' ports and the validity flags stay on
+the band's clock, so a write to a disabled band completes as before. While
+the datapath gate is closed, ``sub_i`` and ``sub_q`` hold their last values
+with ``sub_valid`` low, and the frames that follow the next enable and are
+marked invalid start from the held contents. Every output that is marked
+valid, and every top output, is the same at every edge.
 
 Clock tree
 ~~~~~~~~~~
@@ -258,7 +272,8 @@ middle of its registers, and each leaf is delayed on its own to the latest
 mean arrival at SS. A partition is delayed between its gate and its clock
 pin by the difference between that arrival and its own tree's latency, so
 that its registers meet the top's. The partitions' own trees keep their
-leaves to 16 sinks with the buffer in the middle.
+leaves to 24 sinks within 20 um in the band and 20 within 15 um in the
+synthesis partition, with a BUFx6f in the middle of each.
 
 The clock arrival at SS, in ps:
 

@@ -41,6 +41,7 @@ module fbr_band #(
   logic [4:0]               frame_phase;
   logic                     frame_present;
   logic                     frame_valid;
+  logic                     frame_enabled;
   logic [2:0]               frame_set;
   logic [1:0]               frame_profile;
 
@@ -61,9 +62,36 @@ module fbr_band #(
   logic signed [15:0]       branch_q;
   logic signed [15:0]       bin_i;
   logic signed [15:0]       bin_q;
+  logic                     valid_pending;
+
+  logic                     datapath_reset;
+  logic                     datapath_enable;
+  logic                     datapath_clk;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
+
+  // Hold the datapath clock through reset
+  // The reset term is registered, so the datapath resets from the second edge
+  // of a reset, one edge after the rest of the band.
+  always_ff @(posedge clk) begin
+    datapath_reset <= !rst_n;
+  end
+
+  // Datapath clock gate
+  // The input stage, the configuration port and both memory ports stay on clk,
+  // so that a write to a disabled band still completes and returns cfg_done.
+  // The enable comes from registers only, because the gate stands at the head
+  // of the tree, ahead of every register. A stopped datapath keeps its
+  // contents, which only frames marked invalid read after the next enable.
+  assign datapath_enable = datapath_reset || frame_enabled || valid_pending;
+
+  fbr_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
 
   fbr_band_input #(
     .TAPS   (TAPS),
@@ -86,6 +114,7 @@ module fbr_band #(
     .frame_phase   (frame_phase),
     .frame_present (frame_present),
     .frame_valid   (frame_valid),
+    .frame_enabled (frame_enabled),
     .frame_set     (frame_set),
     .frame_profile (frame_profile)
   );
@@ -94,7 +123,7 @@ module fbr_band #(
     .TAPS   (TAPS),
     .SLOT_W (SLOT_W)
   ) u_history (
-    .clk           (clk),
+    .clk           (datapath_clk),
     .sample_valid  (sample_valid),
     .sample_branch (sample_branch),
     .sample_slot   (sample_slot),
@@ -129,6 +158,7 @@ module fbr_band #(
     .SLOT_W (SLOT_W)
   ) u_filter (
     .clk           (clk),
+    .datapath_clk  (datapath_clk),
     .rst_n         (rst_n),
     .sample_valid  (sample_valid),
     .sample_branch (sample_branch),
@@ -147,7 +177,7 @@ module fbr_band #(
   );
 
   fbr_band_transform u_transform (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .rst_n        (rst_n),
     .branch_i     (branch_i),
     .branch_q     (branch_q),
@@ -158,6 +188,7 @@ module fbr_band #(
 
   fbr_band_gain u_gain (
     .clk           (clk),
+    .datapath_clk  (datapath_clk),
     .rst_n         (rst_n),
     .bin_i         (bin_i),
     .bin_q         (bin_q),
@@ -173,7 +204,8 @@ module fbr_band #(
     .sub_valid     (sub_valid),
     .sub_first     (sub_first),
     .sub_i         (sub_i),
-    .sub_q         (sub_q)
+    .sub_q         (sub_q),
+    .valid_pending (valid_pending)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module fbr_band_filter #(
   parameter int SLOT_W = 2
 ) (
   input  logic                      clk,
+  input  logic                      datapath_clk,
   input  logic                      rst_n,
 
   input  logic                      sample_valid,
@@ -99,14 +100,14 @@ module fbr_band_filter #(
     .rdata  (coef_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (read_valid) begin
       coef_word <= coef_rdata[TAPS*CW-1:0];
     end
   end
 
   // Track each branch through the memory and multiply stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       addr_valid <= 1'b0;
       read_valid <= 1'b0;
@@ -126,7 +127,7 @@ module fbr_band_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sample_valid) begin
       addr_branch <= sample_branch;
       addr_slot <= sample_slot;
@@ -147,7 +148,7 @@ module fbr_band_filter #(
 
   for (genvar slot = 0; slot < TAPS; slot++) begin : g_tap
     // Align the taps to the circular history
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (word_valid) begin
         for (int tap = 0; tap < TAPS; tap++) begin
           if (word_slot == SLOT_W'((slot + tap) % TAPS)) begin
@@ -157,14 +158,14 @@ module fbr_band_filter #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (word_valid || operand_valid) begin
         sample_operand[slot] <= history_data[10*slot +: 10];
       end
     end
 
     // Multiply
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (operand_valid || product_valid) begin
         product[slot] <= sample_operand[slot] * coef_operand[slot];
       end
@@ -179,7 +180,7 @@ module fbr_band_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (product_valid || sum_valid) begin
       sum <= total;
     end
@@ -198,7 +199,7 @@ module fbr_band_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sum_valid) begin
       branch_i <= clipped;
     end

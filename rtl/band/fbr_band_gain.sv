@@ -2,6 +2,7 @@
 
 module fbr_band_gain (
   input  logic               clk,
+  input  logic               datapath_clk,
   input  logic               rst_n,
 
   input  logic signed [15:0] bin_i,
@@ -20,7 +21,9 @@ module fbr_band_gain (
   output logic               sub_valid,
   output logic               sub_first,
   output logic signed [15:0] sub_i,
-  output logic signed [15:0] sub_q
+  output logic signed [15:0] sub_q,
+
+  output logic               valid_pending
 );
 
   // Frame phases of the schedule
@@ -71,6 +74,9 @@ module fbr_band_gain (
   endfunction
 
   // Hand the frame settings along
+  // The frame flags, the memory port and the output flags stay on clk, so that
+  // the port's reads and writes, sub_valid and sub_first keep to the frame
+  // phase while the datapath clock is stopped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_present <= 1'b0;
@@ -142,14 +148,14 @@ module fbr_band_gain (
     .rdata  (gain_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (word_capture) begin
       gain_word <= gain_rdata;
     end
   end
 
   // Pair gi with I and gq with Q on even phases, swap them on odd phases
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (frame_phase[0]) begin
       gain_a <= gain_word[27:14];
       gain_b <= gain_word[13:0];
@@ -160,7 +166,7 @@ module fbr_band_gain (
   end
 
   // Multiply, I products on odd phases and Q products on even phases
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (frame_phase[0]) begin
       product_ii <= bin_i * gain_a;
       product_qq <= bin_q * gain_b;
@@ -174,7 +180,7 @@ module fbr_band_gain (
   assign sum_i = 31'(product_ii) - 31'(product_qq) + 31'sd2048;
   assign sum_q = 31'(product_iq) + 31'(product_qi) + 31'sd2048;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (frame_phase[0]) begin
       sub_i <= saturate16(sum_i >>> 12);
       sub_q <= saturate16(sum_q >>> 12);
@@ -190,5 +196,9 @@ module fbr_band_gain (
       sub_valid <= output_valid && frame_phase[0];
     end
   end
+
+  // Keep the datapath clocked until the last valid frame is out
+  // sub_valid is left out, because it is only high while output_valid is.
+  assign valid_pending = held_valid || lookup_valid || output_valid;
 
 endmodule

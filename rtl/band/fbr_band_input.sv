@@ -24,6 +24,7 @@ module fbr_band_input #(
   output logic [4:0]        frame_phase,
   output logic              frame_present,
   output logic              frame_valid,
+  output logic              frame_enabled,
   output logic [2:0]        frame_set,
   output logic [1:0]        frame_profile
 );
@@ -127,5 +128,11 @@ module fbr_band_input #(
       frame_profile <= port_profile;
     end
   end
+
+  // Datapath clock term
+  // The enable taken at the last boundary opens the datapath clock rather than
+  // the port register, because only a frame whose boundary found the band
+  // enabled has samples that a valid frame reads.
+  assign frame_enabled = enable_history[0];
 
 endmodule
