@@ -1073,8 +1073,8 @@ W10 to W15), which is not written yet.
        asserted. The input stage (frame phase, validity history and the
        memory ports) stays on the partition's clock
      - band, synthesis
-     - band -0.2 mW, synthesis up to -1.4 mW (estimates), nothing at full
-       load
+     - band -0.30 mW at the tree, synthesis up to -1.4 mW (estimate),
+       nothing at full load
      - The gate's enable comes from the input stage's registers, not from
        a pin, and must see every sample in flight. A frozen datapath keeps
        its contents across a write, which only frames marked invalid see

@@ -456,6 +456,17 @@ that are not a power of two are not proved, and the design has none.
 What is not covered
 -------------------
 
+The band's datapath gate (specification, section Clocks, resets and
+modes) leaves three mutants alive: its registered reset term stuck at 1,
+the same term and the band's enable together stuck at 1, and the gate's
+clock inverted. The first two keep the gate open, so only ``sub_i`` and
+``sub_q`` differ, and only while ``sub_valid`` is low. The third clocks the
+datapath on the falling edge, and every stage then still loads in time for
+the next rising edge, so no sample at a rising edge sees it. A band-level
+bench that checks that ``sub_i`` and ``sub_q`` hold while the datapath is
+stopped and change only just after a rising edge would catch all three. It
+was not written.
+
 The partition write bus check runs on the RTL only, in ``make bench``
 (section Bench runs), and ``make formal`` proves the decoder's part of the
 two-cycle rule on the RTL. No netlist run checks the rule. The proof reaches

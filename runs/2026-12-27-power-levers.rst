@@ -187,6 +187,37 @@ the final figure that release 1.3 showed in run 2026-12-27-stage-power
 figure. The top's figures are in mW of its own cells, with release 1.3's
 partitions.
 
+Band datapath gate (P6)
+-----------------------
+
+The band with the datapath gate was synthesized, placed and given its tree
+in full (at 4 threads, so its placement differs again):
+
+================= ========= ======== ======= ============ ========== ============= ============
+Band              Power mW  Setup ps Hold ps Clock mW     Registers  Logic mW      Clock gates
+                                             (cells)      mW
+================= ========= ======== ======= ============ ========== ============= ============
+P2 and P3         4.8397    +0.28    +9.88   0.809 (598)  1.213      2.818         96
+P2, P3 and P6     4.5390    +0.63    +9.96   0.898 (635)  1.088      2.553         97
+================= ========= ======== ======= ============ ========== ============= ============
+
+The gate stops 229 of the 1,592 edges that band 0's root gate passes in
+the workload, and the band fell by 0.301 mW, to 7 uW above its bound at
+the tree. The tree took 0.09 mW more: the ungated registers' mean arrival
+moved from 287 to 379 ps, with 42 delay buffers against 13, because the
+tree builder balances the few registers left on the band's clock (65
+flops) against the gated ones. The gate balancing of ``flow/cts.tcl``
+corrects every gate from one set of offsets, so the buffer it gave the
+datapath gate (+15.7 ps) also landed on the 73 gates behind it, and 10 of
+them end more than 10 ps late. Balancing the outer gate first and
+measuring again before the inner ones was not tried.
+
+The same band without P6, routed and extracted, read 4.830 mW at final,
+setup +21.15 ps and hold +5.04 ps at the ECO stage, and a clock slew of at
+most 42.5 ps at SS, 31.3 ps at TT and 26.1 ps at FF at every register
+clock pin on the extracted wires. The slew at the tree's own buffer pins
+was not read.
+
 Levers judged and not taken
 ---------------------------
 
@@ -215,8 +246,7 @@ Not run or not read
 
 - No lever went to GDS, so slew, skew and timing on extracted wires are
   not known yet (design review, row W7).
-- P3 (circular delay lines) needs RTL and is judged separately.
-- P4 is held back (design review, row W9). P5 to P7 wait for their
-  review.
+- P4 is held back (design review, row W9). P5 and P7 were not judged at
+  the tree, and P6 in the synthesis partition is not written.
 - The top with every enabled word gated was not read for power, because
   its timing ruled it out.

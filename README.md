@@ -128,6 +128,14 @@ more):
   and the power goals and the full-load bound are unmet until then. The
   top's ring gates took 473 hold buffers more at the tree, because the
   ring's data now comes straight from the port registers.
+- The band's datapath gate leaves three mutants that the benches do not
+  catch (the sign-off's mutants bar still passes at 93.3%): its reset
+  term stuck at 1, twice, and its clock inverted. The first two keep the
+  gate open, which changes only `sub_i` and `sub_q` while `sub_valid` is
+  low; the third clocks the datapath on the falling edge, which no
+  rising-edge sample sees. A band-level bench that checks that `sub_i`
+  and `sub_q` hold while the band is stopped and change only after a
+  rising edge was not written.
 - The circular delay lines' pointers have no reset, so a four-state
   simulation keeps the lines and the transforms' outputs unknown. The
   four-state check reads only the control outputs, which stay known.
