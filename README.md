@@ -230,14 +230,14 @@ make -j 3 ci
 ```
 
 It runs the model's own test, regenerates the bench cases and runs the
-bench, proves the partition write bus rule on the decoder, runs `signoff`
-(lock, design, bench, coverage and mutants) at every level, takes every
-level through placement, checks every placed level against its floorplan
-and spare plan, shows the spare check failing on a placed band with a
-cluster removed and with one moved, runs `signoff --early` on every
-placed level. From an empty `build/` it took 21 to 25 minutes on 15
-cores with release 1.3's checks of a patched copy, which this tree no
-longer runs.
+bench, proves the partition write bus rule on the decoder and the
+circular delay lines, runs `signoff` (lock, design, bench, coverage and
+mutants) at every level, takes every level through placement, checks
+every placed level against its floorplan and spare plan, shows the spare
+check failing on a placed band with a cluster removed and with one moved,
+and runs `signoff --early` on every placed level. From an empty `build/`
+it took 618 s on 15 cores at commit 5fb2264, in a fresh clone with an
+empty home folder.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
 final`), runs `signoff` on every level and the project's own checks of the
