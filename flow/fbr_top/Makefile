@@ -47,7 +47,7 @@ views: $(VIEWS)
 # once (a half-written mem.json stopped CI's synthesis of the top).
 synth: $(SYNTH_DB)
 $(SYNTH_DB): $(VIEWS) $(wildcard $(PROJECT_DIR)/rtl/top/*.sv) $(FLOW_DIR)/config.mk \
-    $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
+    $(PROJECT_DIR)/flow/synth.tcl $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
 	mkdir -p $(LOGS)
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD)/orfs \
 	  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
