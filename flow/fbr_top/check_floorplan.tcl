@@ -319,35 +319,8 @@ check "scan chains" [expr {![llength $broken] && [dict size $chained] == [llengt
   (the reset synchronizer's 2 allowed), broken: [expr {[llength $broken] ? $broken : "none"}]"
 
 # Check that every clock gate passes the clock in mode shift
-# A gate's test enable may come through the buffers that repair put on
-# scan_en.
-proc buffered_from {net port} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {$bterm eq $port} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-set scan_port [$block findBTerm scan_en]
-set gates 0
-set stuck {}
-foreach inst $cells {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  incr gates
-  if {![buffered_from [[$inst findITerm SE] getNet] $scan_port]} {
-    lappend stuck [$inst getName]
-  }
-}
-check "gate test enables" [expr {$gates > 0 && ![llength $stuck]}] \
-  "[expr {$gates - [llength $stuck]}] of $gates clock gates take scan_en on SE[expr {[llength $stuck] ? ", not: [lrange $stuck 0 4]" : ""}]"
+source flow/gate_checks.tcl
+check {*}[gate_test_enable_finding $block]
 
 # Check the spares against the plan
 # A metal-only change lists the spares that it wired in SPARES_USED. Those
