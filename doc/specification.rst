@@ -260,6 +260,20 @@ with ``sub_valid`` low, and the frames that follow the next enable and are
 marked invalid start from the held contents. Every output that is marked
 valid, and every top output, is the same at every edge.
 
+A band that is disabled at boundary E(j) passes no datapath edge after
+E(j) + 72 (its latency of 69 edges and three more), and its ``sub_i`` and
+``sub_q`` then hold up to and including the next boundary at which
+``band_en`` is high. After a reset they hold from the first edge at which
+the band's ``rst_n`` is high until that boundary. In a valid frame m,
+``sub_valid`` is high for the one cycle after edge E(m) + 69 + 2k, with
+subchannel k on ``sub_i`` and ``sub_q``, and low after every other edge.
+The band lowers ``cfg_ready`` after the edge that takes a write and raises
+``cfg_done`` after exactly one edge for each write. With no write open,
+``cfg_ready`` is high and ``cfg_done`` low. Every band output comes from a
+register on the rising edge of ``clk``, so it changes only just after a
+rising edge. The band-level bench ``tests/band_gate_tb.sv`` checks these
+rules.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1060,13 +1074,16 @@ W10 to W15), which is not written yet.
    * - P5
      - Multipliers left still at a unity rotation: the band transform's
        twiddle multiplier and the inverse transforms' rotation
-       multipliers hold their operands, and the unrotated value is
-       passed on, in the 7 of 16 slots whose rotation is 1
+       multipliers take a zero constant and hold their products, and the
+       unrotated value is passed on, in the 7 of 16 slots whose rotation
+       is 1
      - band, synthesis
-     - band -0.1 mW, synthesis up to -0.5 mW (estimates)
-     - A multiplexer at the multiplier's output and a copy of its input
-       delayed in two stages, because two unity slots can follow each
-       other. The products are the same bits
+     - band -0.176 mW at the tree, synthesis -0.219 mW at the tree with
+       P7
+     - A multiplexer at the multiplier's output and a copy of its input,
+       taken with the products and read at the next edge, so that two
+       unity slots in a row each read their own copy. The products are
+       the same bits
    * - P6
      - A clock gate inside each partition for its datapath, open while
        the partition is enabled or holds valid data and while reset is
@@ -1080,14 +1097,16 @@ W10 to W15), which is not written yet.
        its contents across a write, which only frames marked invalid see
    * - P7
      - Load enables for the synthesis partition's registers that rarely
-       change but stand behind no gate (the coefficient write data, the
-       combiner's input words and the low halves of the multipliers'
-       products)
+       change but stand behind no gate (the coefficient write data and
+       the combiner's input words)
      - synthesis
-     - -0.1 to -0.15 mW (estimate)
+     - with P5, above
      - Each enable must hold the register only where its value is kept
        or not read. The two banks' write data share one word and one
-       enable
+       enable. Holding the multipliers' low halves by the value rule of
+       design review row W13 was tried and dropped: its comparators and
+       gates took back what the registers saved, and it cost 9 ps of
+       setup
 
 P1, P2 and P3 are the first set. P4 is held back, because it makes every
 later change that uses a spare flop touch one cell more. P1 is not an RTL
@@ -1100,13 +1119,22 @@ Measured at the clock tree (run 2026-12-27-power-levers), the first set
 took the band 0.226 mW under release 1.3's tree, of the 0.504 mW that its
 bound needs, the synthesis partition 1.363 mW of 1.993 mW, and the top
 0.800 mW of 0.630 mW. The band and the synthesis partition therefore need
-the second set. At full load a partition's
-saving from P2, P3 and P5 about doubles, because its root gate is open in
-every edge, P1 saves the ring's 1.49 mW of idle clock pins, P7 about 0.3
-mW, and P6 nothing, because every partition is enabled and valid there.
-That gives 8.9 to 10.5 mW at full load against the 9.355 mW that the
-assembly's bound needs, so that bound is at risk even where every level
-meets its own (design review, row W12).
+the second set. With the band's P6 and P5, the band reads 4.363 mW at the
+tree, and with P5 and P7 the synthesis partition reads 18.177 mW, still
+0.41 mW above its bound there, so it needs its own P6.
+
+The plan expected a partition's saving from P2, P3 and P5 to about double
+at full load, because its root gate is open in every edge, with P1 saving
+the ring's 1.49 mW of idle clock pins, P7 about 0.3 mW and P6 nothing,
+because every partition is enabled and valid there. That gave 8.9 to 10.5
+mW at full load against the 9.355 mW that the assembly's bound needs, so
+that bound is at risk even where every level meets its own (design review,
+row W12). Measured at the tree over the workload's throughput window, the
+band with P2, P3 and P6 draws 10.148 mW, as much as release 1.3's routed
+band (10.143 mW), and 9.738 mW with P5. The synthesis partition with P5
+and P7 draws 39.239 mW against 42.889 mW. The bands' saving at full load
+is therefore about 1.6 mW, not the 1.8 to 2.4 mW planned, and the
+assembly's bound stays at risk.
 
 The levers not taken:
 

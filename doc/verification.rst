@@ -281,6 +281,10 @@ synth 95    the imaginary delay line of the first transform stage     In the top
 synth 104   the delay line of the second transform stage's first      As synth 95, with ``mid_shift``, whose inputs
             butterfly (imaginary part) of transform n1 = 2 shifting   ``d_im``, ``mid_hi`` and ``mid_odd`` also hold over
             when ``mid_shift`` is low                                 the edge after each sample edge
+synth 16,   the unity mark of a rotation multiplier missing the       A cycle whose mark is missed multiplies by 16384
+synth 99    order (16384, 0) between loads, its ``w_b == 0`` term     and 0, and the rounded, saturated product is the
+            stuck at 0 or inverted (transforms n1 = 0 and 2)          operand itself, the value the mark passes on. Only
+                                                                      the multiplier's power changes
 =========== ========================================================= ===================================================
 
 Checks of the assembled design
@@ -457,15 +461,24 @@ What is not covered
 -------------------
 
 The band's datapath gate (specification, section Clocks, resets and
-modes) leaves three mutants alive: its registered reset term stuck at 1,
-the same term and the band's enable together stuck at 1, and the gate's
-clock inverted. The first two keep the gate open, so only ``sub_i`` and
-``sub_q`` differ, and only while ``sub_valid`` is low. The third clocks the
-datapath on the falling edge, and every stage then still loads in time for
-the next rising edge, so no sample at a rising edge sees it. A band-level
-bench that checks that ``sub_i`` and ``sub_q`` hold while the datapath is
-stopped and change only just after a rising edge would catch all three. It
-was not written.
+modes) left three mutants alive in the main bench: its registered reset
+term stuck at 1, the same term and the band's enable together stuck at 1,
+and the gate's clock inverted. The first two keep the gate open, so only
+``sub_i`` and ``sub_q`` differ, and only while ``sub_valid`` is low. The
+third clocks the datapath on the falling edge, which no sample at a rising
+edge sees. The band-level bench ``tests/band_gate_tb.sv``, an extra bench
+of the band's sign-off, catches all three. It drives ``fbr_band`` alone and
+checks that ``sub_i`` and ``sub_q`` hold while the band is stopped and
+after a reset, that every output is steady from just after a rising edge
+to the next one, the frames' validity and subchannel 0 of each valid frame
+(``+test=hold``), and a reset of the minimum length while the band is
+stopped (``+test=reset``). It fails on each of the three mutants and passes
+on the RTL. Its value check runs in Verilator only, because the circular
+lines' pointers have no reset and stay unknown in Icarus, and it reads
+subchannel 0 with constant inputs, which does not exercise the transform's
+rotations. The sign-off counts extra benches for coverage and mutants, not
+at a release, so the main bench alone still gives the band's release
+score.
 
 The partition write bus check runs on the RTL only, in ``make bench``
 (section Bench runs), and ``make formal`` proves the decoder's part of the

@@ -218,6 +218,49 @@ most 42.5 ps at SS, 31.3 ps at TT and 26.1 ps at FF at every register
 clock pin on the extracted wires. The slew at the tree's own buffer pins
 was not read.
 
+Unity rotations and load enables (P5, P7)
+-----------------------------------------
+
+The second set was synthesized, placed and given its tree in full, at 6
+threads, on the RTL with P2, P3 and the band's P6, against the same RTL
+without it in the same flow. The band's figure without it, 4.5390 mW,
+came out to the last digit of the P6 row above. In the band only P5
+applies, the twiddle multiplier held at a unity rotation with the
+unrotated value passed on. The synthesis partition was run with P5 in the
+inverse transforms' rotation multipliers and P7 (the write data as one
+word loaded with each write, the combiner's input words loaded only for a
+slot that is present), once with the multipliers' low halves held by the
+value rule of design review row W13 (A) and once without it (B):
+
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+Level and RTL       Power mW  Setup ps Hold ps Clock mW     Registers  Logic mW   Cells     Full load
+                                               (cells)      mW                    after     mW
+                                                                                  synthesis
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+fbr_band, P6        4.5390    +0.63    +9.96   0.898 (635)  1.088      2.553      19,190    10.148
+fbr_band, P6 and P5 4.3626    +0.46    +10.01  0.880 (636)  1.070      2.413      18,752    9.738
+fbr_synth, P3       18.3959   -0.85    +5.05   1.890 (651)  4.411      12.095     63,810    not read
+fbr_synth, A        18.3621   -9.64    +9.68   1.994 (736)  4.128      12.240     66,238    not read
+fbr_synth, B        18.1774   -0.90    +9.85   1.870 (695)  4.143      12.164     65,113    39.239
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+
+The full-load column is the same stage with the activity of the workload's
+throughput window (cycles 2,071 to 3,094), which ``scripts/stage_power.sh
+--window sustained`` cuts from the run. On release 1.3's routed band it
+read 10.143 mW against the power breakdown's 10.133 mW for ``u_band0``.
+At full load the band with P2, P3 and P6 is where release 1.3 was (10.148
+against 10.143 mW final), and P5 takes it 0.41 mW lower. The synthesis
+partition with B reads 39.239 mW against release 1.3's 42.889 mW.
+
+P5 takes the band 0.176 mW under P6 alone at the tree, which leaves 0.17
+mW under its bound there. In the synthesis partition the value rule of A
+saved register power (-0.28 mW) but took it back in the comparators and
+the gates that synthesis inferred from the new enables (85 more tree
+cells), and cost 9 ps of setup. B keeps the register saving with less
+logic and saves 0.219 mW with setup as before, so B is taken. The
+synthesis partition is then 0.41 mW above its bound at the tree, so it
+needs its datapath gate (P6).
+
 Levers judged and not taken
 ---------------------------
 
@@ -246,7 +289,6 @@ Not run or not read
 
 - No lever went to GDS, so slew, skew and timing on extracted wires are
   not known yet (design review, row W7).
-- P4 is held back (design review, row W9). P5 and P7 were not judged at
-  the tree, and P6 in the synthesis partition is not written.
+- P4 is held back (design review, row W9).
 - The top with every enabled word gated was not read for power, because
   its timing ruled it out.

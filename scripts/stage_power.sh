@@ -5,8 +5,9 @@ set -u
 set -o pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/stage_power.sh LEVEL DATABASE [--stage place|cts|grt|final] [--spef FILE]
-  LEVEL is fbr_band, fbr_synth or fbr_top. Without --stage the stage follows the
+usage="usage: scripts/stage_power.sh LEVEL DATABASE [--stage place|cts|grt|final] [--spef FILE] [--window run|sustained]
+  LEVEL is fbr_band, fbr_synth or fbr_top. The activity is the whole workload
+  run, or with --window sustained its throughput window only (full load). Without --stage the stage follows the
   database name (4_place, 5_cts, 6_1_global_route, 6_route, 7_eco, final and the
   top's place, cts, groute, route, eco). At final the SPEF beside the database is
   read unless --spef names one. STAGE_POWER_DIR sets the work folder, and at the
@@ -20,10 +21,12 @@ database=$2
 shift 2
 stage=""
 spef=""
+window=run
 while [ $# -gt 0 ]; do
   case $1 in
     --stage) stage=${2:-}; shift 2 || { echo "$usage"; exit 1; } ;;
     --spef) spef=${2:-}; shift 2 || { echo "$usage"; exit 1; } ;;
+    --window) window=${2:-}; shift 2 || { echo "$usage"; exit 1; } ;;
     *) echo "$usage"; exit 1 ;;
   esac
 done
@@ -42,20 +45,25 @@ case $stage in
   place | cts | grt | final) ;;
   *) echo "$usage"; exit 1 ;;
 esac
+case $window in
+  run | sustained) ;;
+  *) echo "$usage"; exit 1 ;;
+esac
 if [ "$stage" = final ] && [ -z "$spef" ]; then
   spef=${database%.odb}.spef
 fi
 
 threads=4
 min_coverage=0.99
-period_ns=0.888
+period_ps=888
+period_ns=$(awk -v ps=$period_ps 'BEGIN { printf "%.3f", ps / 1000 }')
 case_root=tests/cases
 bench=tb/fbr_tb.sv
-work=${STAGE_POWER_DIR:-build/stage_power/$level-$stage}
+work=${STAGE_POWER_DIR:-build/stage_power/$level-$stage-$window}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 models=$work/models
-echo "stage power: $level at $stage from $database, work folder $work"
+echo "stage power: $level at $stage from $database over the $window, work folder $work"
 
 # Check the tools and inputs
 for tool in openroad verilator yosys python3 /usr/bin/time; do
@@ -183,15 +191,38 @@ step build verilator --binary --timing --trace --trace-underscore -j $threads -W
   --timescale 1ns/1ps --top-module fbr_tb --Mdir "$work/obj" -o fbr_tb "$trace_config" \
   "$models/liberty_cells.v" "$models/special_cells.v" "${sources[@]}" || exit 1
 
+# Take the dumped span from the case: every cycle, or the throughput window
+# The dump opens a quarter period into its first cycle, as the idle-power
+# check's does, so that no edge falls on either end.
+meta_word() {
+  printf '%d' "0x$(sed -n "$(($1 + 1))p" "$case_root/workload/meta.hex")"
+}
+if [ "$window" = run ]; then
+  open_ps=0
+  close_ps=0
+else
+  first=$(meta_word 3)
+  last=$(meta_word 4)
+  if [ "$last" -le "$first" ]; then
+    echo "no throughput window in the workload: cycles $first to $last"
+    exit 1
+  fi
+  open_ps=$((first * period_ps + period_ps / 4))
+  close_ps=$((open_ps + (last - first + 1) * period_ps))
+  echo "window: cycles $first to $last, $open_ps to $close_ps ps"
+fi
+open_ns=$(awk -v ps=$open_ps 'BEGIN { printf "%.3f", ps / 1000 }')
+
 # Run the workload from time 0 and dump its activity
 raw=$work/workload.raw.vcd
 activity=$work/workload.vcd
 rm -f "$raw" "$activity"
-step simulate "$work/obj/fbr_tb" +test=workload +cases="$case_root" +period_ns=$period_ns +dump_file="$raw" || exit 1
+step simulate "$work/obj/fbr_tb" +test=workload +cases="$case_root" +period_ns=$period_ns +dump_file="$raw" \
+  +dump_from_ns="$open_ns" || exit 1
 grep -e '^DUMP' -e '^BENCH' -e '^FIGURE cycles' "$work/simulate.log"
 if [ "$(grep -v -e '^- ' -e '^FIGURE ' -e '^DUMP' "$work/simulate.log" | tail -n 1)" != "BENCH PASS" ] || \
-    ! grep -q '^DUMP open at 0.000 ns' "$work/simulate.log" || ! grep -q '^DUMP closed' "$work/simulate.log"; then
-  echo "the workload did not pass from time 0, see $work/simulate.log"
+    ! grep -q "^DUMP open at $open_ns ns" "$work/simulate.log" || ! grep -q '^DUMP closed' "$work/simulate.log"; then
+  echo "the workload did not pass with the dump open at $open_ns ns, see $work/simulate.log"
   exit 1
 fi
 
@@ -199,15 +230,25 @@ fi
 # and drop the bench's real variables
 # OpenSTA reads a real value's identifier as a token of its own, and one
 # that begins with # is then taken for a time and stops the reader.
-if ! awk '
+# In the window the dump must open at the window's first time and is closed a
+# whole number of cycles later, with a time stamp of its own where no value
+# changes then.
+if ! awk -v open_ps="$open_ps" -v close_ps="$close_ps" '
   !header_done && /^ *\$scope/ { gsub(/\[/, "\\["); gsub(/\]/, "\\]") }
   !header_done && /^ *\$var real / { next }
   header_done && /^[rs]/ { next }
   /\$enddefinitions/ { header_done = 1 }
+  close_ps > 0 && /^#[0-9]+$/ {
+    now = substr($0, 2) + 0
+    if (!seen_open && now != open_ps) { exit 1 }
+    seen_open = 1
+    if (now > close_ps) { print "#" close_ps; seen_close = 1; exit 0 }
+    if (now == close_ps) { seen_close = 1 }
+  }
   { print }
-  END { if (!header_done) exit 1 }
+  END { if (!header_done || (close_ps > 0 && !seen_close)) exit 1 }
 ' "$raw" > "$activity"; then
-  echo "$raw has no VCD header"
+  echo "$raw has no VCD header, or does not span $open_ps to $close_ps ps"
   exit 1
 fi
 rm -f "$raw"

@@ -5,14 +5,17 @@
 module stage_power_dump;
 
   string dump_file;
+  real   dump_from_ns = 0.0;
 
-  // dump from time 0 to the end of the run
+  // Dump from time 0 or +dump_from_ns to the end of the run
   initial begin
     if (!$value$plusargs("dump_file=%s", dump_file)) begin
       $display("DUMP FAIL give +dump_file");
       $finish;
     end
+    void'($value$plusargs("dump_from_ns=%f", dump_from_ns));
     $dumpfile(dump_file);
+    #(dump_from_ns);
     $dumpvars;
     $display("DUMP open at %0.3f ns", $realtime);
   end

@@ -6,6 +6,14 @@ synth = "build/fbr_band/results/asap7/fbr_band/base/1_2_yosys.v"
 odb = "build/fbr_band/final/final.odb"
 gds = "build/fbr_band/final/final.gds"
 
+# Datapath gate, with sub_i and sub_q held while the band is stopped and every
+# output steady over the falling edge, which the main bench does not see because
+# it samples valid data at rising edges
+[[extra_bench]]
+top = "band_gate_tb"
+files = ["tests/band_gate_tb.sv"]
+plusargs = ["+test=hold", "+test=reset"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fbr_band.func.sdc"]

@@ -117,14 +117,15 @@ module fbr_synth_ifft16_shift (
     .CW (16),
     .OW (20)
   ) u_mul (
-    .clk  (clk),
-    .ph   (mul_ph),
-    .a_re (co_re),
-    .a_im (co_im),
-    .w_a  (w_a),
-    .w_b  (w_b),
-    .y_re (d_re),
-    .y_im (d_im)
+    .clk   (clk),
+    .ph    (mul_ph),
+    .unity (1'b0),
+    .a_re  (co_re),
+    .a_im  (co_im),
+    .w_a   (w_a),
+    .w_b   (w_b),
+    .y_re  (d_re),
+    .y_im  (d_im)
   );
 
   // ------------------------------------------------------ stage 2, over q2

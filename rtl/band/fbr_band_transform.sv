@@ -43,8 +43,13 @@ module fbr_band_transform (
   logic [3:0]         exponent;
   logic signed [15:0] twiddle_a;
   logic signed [15:0] twiddle_b;
+  logic               twiddle_unity;
+  logic               twiddle_odd;
   logic signed [33:0] product_a;
   logic signed [33:0] product_b;
+  logic               product_unity;
+  logic               product_odd;
+  logic signed [17:0] unrotated;
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
   logic signed [17:0] b_i;
@@ -152,31 +157,62 @@ module fbr_band_transform (
   assign exponent = {2'b00, twiddle_n2} * {2'b00, twiddle_k1};
 
   // Pair the constants for I on odd phases and for Q on even phases
+  // At a unity rotation both constants are cleared instead. The constant is
+  // the operand that the Booth multiplier recodes, so a zero constant selects
+  // no partial products and the multiplier stays still while a_i and a_q move.
   always_ff @(posedge clk) begin
-    if (frame_phase[0]) begin
+    if (exponent == 4'd0) begin
+      twiddle_a <= 16'sd0;
+      twiddle_b <= 16'sd0;
+    end else if (frame_phase[0]) begin
       twiddle_a <= twiddle_cos(exponent);
       twiddle_b <= twiddle_sin(exponent);
     end else begin
       twiddle_a <= twiddle_sin(exponent);
       twiddle_b <= twiddle_cos(exponent);
     end
+    twiddle_unity <= exponent == 4'd0;
+    twiddle_odd <= frame_phase[0];
   end
 
-  // Multiply
+  // Multiply, holding the products at a unity rotation
   always_ff @(posedge clk) begin
-    product_a <= a_i * twiddle_a;
-    product_b <= a_q * twiddle_b;
+    if (!twiddle_unity) begin
+      product_a <= a_i * twiddle_a;
+      product_b <= a_q * twiddle_b;
+    end
+  end
+
+  // Keep the operand that the unity constant passes
+  // An odd phase pairs (1, 0) and passes a_i, an even phase pairs (0, 1) and
+  // passes a_q. The copy is taken with the products, so each copy is read at
+  // the next edge and unity samples in a row never overwrite one too early.
+  always_ff @(posedge clk) begin
+    if (twiddle_unity) begin
+      unrotated <= twiddle_odd ? a_i : a_q;
+    end
+    product_unity <= twiddle_unity;
+    product_odd <= twiddle_odd;
   end
 
   // Round and saturate, I on odd phases and Q on even phases
   assign sum_i = 35'(product_a) - 35'(product_b) + 35'sd8192;
   assign sum_q = 35'(product_a) + 35'(product_b) + 35'sd8192;
 
+  // Pass the unrotated value where the products were held
+  // The values are those of the unity products. I from an even-phase pair is
+  // -a_q, saturated, which only a frame restart on an even phase can select.
   always_ff @(posedge clk) begin
     if (frame_phase[0]) begin
-      b_i <= saturate18(sum_i >>> 14);
+      if (!product_unity) begin
+        b_i <= saturate18(sum_i >>> 14);
+      end else if (product_odd) begin
+        b_i <= unrotated;
+      end else begin
+        b_i <= saturate18(-35'(unrotated));
+      end
     end else begin
-      b_q <= saturate18(sum_q >>> 14);
+      b_q <= product_unity ? unrotated : saturate18(sum_q >>> 14);
     end
   end
 

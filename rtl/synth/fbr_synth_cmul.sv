@@ -6,6 +6,9 @@
 // at X + 1 (ar*wr, ai*wi) and X + 2 (ar*wi, ai*wr), and the rounded,
 // saturated parts at X + 2 (real) and X + 3 (imaginary):
 // y = sat(round(a * w, 14)), both valid in the cycle after X + 3.
+// The caller raises unity in a cycle whose constant is 16384 and 0, in the
+// order (16384, 0) if ph is high and in either order if ph is low. The
+// products are then held and y takes the operand that the constant passes.
 
 module fbr_synth_cmul #(
   parameter int AW = 18,  // operand width
@@ -15,6 +18,7 @@ module fbr_synth_cmul #(
   input  logic                 clk,
 
   input  logic                 ph,     // first cycle after the operands were loaded
+  input  logic                 unity,  // the constant is 16384 and 0 in this cycle
   input  logic signed [AW-1:0] a_re,
   input  logic signed [AW-1:0] a_im,
   input  logic signed [CW-1:0] w_a,
@@ -30,6 +34,16 @@ module fbr_synth_cmul #(
 
   localparam int HW = CW / 2;  // low half of the constant
 
+  // Clear the constant at a unity rotation
+  // The constant is the operand that the Booth multipliers recode, so a zero
+  // constant selects no partial products and the multipliers stay still
+  // while a_re and a_im change.
+  logic signed [CW-1:0]     wa_used;
+  logic signed [CW-1:0]     wb_used;
+
+  assign wa_used = unity ? '0 : w_a;
+  assign wb_used = unity ? '0 : w_b;
+
   // Split each product at bit HW of the constant. The halves are summed in
   // the next stage, so that a product never takes a whole cycle alone.
   logic signed [CW-HW-1:0]  wa_high;
@@ -37,10 +51,10 @@ module fbr_synth_cmul #(
   logic signed [CW-HW-1:0]  wb_high;
   logic signed [HW:0]       wb_low;
 
-  assign wa_high = w_a[CW-1:HW];
-  assign wa_low  = {1'b0, w_a[HW-1:0]};
-  assign wb_high = w_b[CW-1:HW];
-  assign wb_low  = {1'b0, w_b[HW-1:0]};
+  assign wa_high = wa_used[CW-1:HW];
+  assign wa_low  = {1'b0, wa_used[HW-1:0]};
+  assign wb_high = wb_used[CW-1:HW];
+  assign wb_low  = {1'b0, wb_used[HW-1:0]};
 
   logic signed [AW+CW-HW-1:0] m1_high;
   logic signed [AW+HW:0]      m1_low;
@@ -48,13 +62,27 @@ module fbr_synth_cmul #(
   logic signed [AW+HW:0]      m2_low;
   logic                       ph1;
 
-  // Partial products
+  // Partial products, held at a unity rotation
   always_ff @(posedge clk) begin
-    m1_high <= a_re * wa_high;
-    m1_low  <= a_re * wa_low;
-    m2_high <= a_im * wb_high;
-    m2_low  <= a_im * wb_low;
-    ph1     <= ph;
+    if (!unity) begin
+      m1_high <= a_re * wa_high;
+      m1_low  <= a_re * wa_low;
+      m2_high <= a_im * wb_high;
+      m2_low  <= a_im * wb_low;
+    end
+    ph1 <= ph;
+  end
+
+  // Keep the operand that the unity constant passes
+  // The copy is read at the next edge, so unity cycles in a row need only one.
+  logic signed [AW-1:0]       unrotated;
+  logic                       pass1;
+
+  always_ff @(posedge clk) begin
+    if (unity) begin
+      unrotated <= w_a[CW-2] ? a_re : a_im;
+    end
+    pass1 <= unity;
   end
 
   // Join the halves
@@ -81,11 +109,12 @@ module fbr_synth_cmul #(
     return v[RW-1] ? {1'b1, {(OW-1){1'b0}}} : {1'b0, {(OW-1){1'b1}}};
   endfunction
 
+  // Pass the unrotated value where the products were held
   always_ff @(posedge clk) begin
     if (ph1) begin
-      y_re <= sat(sh);
+      y_re <= pass1 ? sat(RW'(unrotated)) : sat(sh);
     end else begin
-      y_im <= sat(sh);
+      y_im <= pass1 ? sat(RW'(unrotated)) : sat(sh);
     end
   end
 

@@ -33,7 +33,7 @@ module fbr_synth_coef (
   // Registers at the banks' pins
   logic        en_e_q, we_e_q, en_o_q, we_o_q;
   logic [6:0]  addr_e_q, addr_o_q;
-  logic [63:0] wd_e_q, wd_o_q;
+  logic [63:0] wd_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,8 +56,13 @@ module fbr_synth_coef (
   always_ff @(posedge clk) begin
     addr_e_q <= (xfer && !cfg_sel) ? cfg_addr : {rd_set, rd_word};
     addr_o_q <= (xfer && cfg_sel) ? cfg_addr : {rd_set, rd_word};
-    wd_e_q   <= cfg_data;
-    wd_o_q   <= cfg_data;
+  end
+
+  // Write data, one word for both banks, loaded with each write
+  always_ff @(posedge clk) begin
+    if (xfer) begin
+      wd_q <= cfg_data;
+    end
   end
 
   logic [63:0] rd_e, rd_o;
@@ -67,7 +72,7 @@ module fbr_synth_coef (
     .enable (en_e_q),
     .write  (we_e_q),
     .addr   (addr_e_q),
-    .wdata  (wd_e_q),
+    .wdata  (wd_q),
     .rdata  (rd_e)
   );
 
@@ -76,7 +81,7 @@ module fbr_synth_coef (
     .enable (en_o_q),
     .write  (we_o_q),
     .addr   (addr_o_q),
-    .wdata  (wd_o_q),
+    .wdata  (wd_q),
     .rdata  (rd_o)
   );
 

@@ -47,11 +47,6 @@ module fbr_synth_comb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    i_q <= sub_i;
-    q_q <= sub_q;
-  end
-
   // Position of the registered sample in its frame: 0 with sub_first, 32 idle
   logic [5:0] count_q;
   logic [5:0] pos;
@@ -67,6 +62,20 @@ module fbr_synth_comb (
       count_q <= 6'd32;
     end else begin
       count_q <= pos + 6'd1;
+    end
+  end
+
+  // Load the input words only for a slot that is present after this edge
+  // The combiner reads them only in that case. The load ignores reset, which
+  // only adds loads.
+  logic next_present;
+
+  assign next_present = sub_first || (pos[0] && !pos[5] && pos != 6'd31);
+
+  always_ff @(posedge clk) begin
+    if (next_present) begin
+      i_q <= sub_i;
+      q_q <= sub_q;
     end
   end
 

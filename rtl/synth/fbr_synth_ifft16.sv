@@ -122,6 +122,22 @@ module fbr_synth_ifft16 (
 
   // ---------------------------------------------------------------- twiddle
 
+  // Mark the cycles whose constant is 16384 and 0
+  // A load in the last quarter of the frame (a = 0, b = 1) takes U16[0] as
+  // (16384, 0). Between loads the constant only swaps or holds, so the cycle
+  // after a non-loading edge keeps a unity pair, in either order and with
+  // mul_ph low. Slots 0, 4 and 8 are marked from their second cycle, because
+  // their constant is only known once it is loaded.
+  logic mul_unity;
+
+  always_ff @(posedge clk) begin
+    if (in_shift) begin
+      mul_unity <= in_a0 && in_b;
+    end else begin
+      mul_unity <= (w_a == 16'h4000 && w_b == 16'h0000) || (w_a == 16'h0000 && w_b == 16'h4000);
+    end
+  end
+
   logic signed [19:0] d_re, d_im;
 
   fbr_synth_cmul #(
@@ -129,14 +145,15 @@ module fbr_synth_ifft16 (
     .CW (16),
     .OW (20)
   ) u_mul (
-    .clk  (clk),
-    .ph   (mul_ph),
-    .a_re (co_re),
-    .a_im (co_im),
-    .w_a  (w_a),
-    .w_b  (w_b),
-    .y_re (d_re),
-    .y_im (d_im)
+    .clk   (clk),
+    .ph    (mul_ph),
+    .unity (mul_unity),
+    .a_re  (co_re),
+    .a_im  (co_im),
+    .w_a   (w_a),
+    .w_b   (w_b),
+    .y_re  (d_re),
+    .y_im  (d_im)
   );
 
   // ------------------------------------------------------ stage 2, over q2

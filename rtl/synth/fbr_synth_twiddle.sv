@@ -106,14 +106,15 @@ module fbr_synth_twiddle (
       .CW (16),
       .OW (18)
     ) u_mul (
-      .clk  (clk),
-      .ph   (a_pres),
-      .a_re (a_re[n1]),
-      .a_im (a_im[n1]),
-      .w_a  (w_a[n1]),
-      .w_b  (w_b[n1]),
-      .y_re (b_re[n1]),
-      .y_im (b_im[n1])
+      .clk   (clk),
+      .ph    (a_pres),
+      .unity (1'b0),
+      .a_re  (a_re[n1]),
+      .a_im  (a_im[n1]),
+      .w_a   (w_a[n1]),
+      .w_b   (w_b[n1]),
+      .y_re  (b_re[n1]),
+      .y_im  (b_im[n1])
     );
   end
 

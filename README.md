@@ -128,14 +128,12 @@ more):
   and the power goals and the full-load bound are unmet until then. The
   top's ring gates took 473 hold buffers more at the tree, because the
   ring's data now comes straight from the port registers.
-- The band's datapath gate leaves three mutants that the benches do not
-  catch (the sign-off's mutants bar still passes at 93.3%): its reset
-  term stuck at 1, twice, and its clock inverted. The first two keep the
-  gate open, which changes only `sub_i` and `sub_q` while `sub_valid` is
-  low; the third clocks the datapath on the falling edge, which no
-  rising-edge sample sees. A band-level bench that checks that `sub_i`
-  and `sub_q` hold while the band is stopped and change only after a
-  rising edge was not written.
+- The band-level bench `tests/band_gate_tb.sv` (an extra bench of the
+  band's sign-off) catches the datapath gate's three mutants that the main
+  bench misses. Lever P5 leaves mutants that no port can show in the
+  synthesis partition (a missed unity mark multiplies by 1 and gives the
+  same bits), and band mutant 16, an even-phase frame restart through the
+  unity path, is still open.
 - The circular delay lines' pointers have no reset, so a four-state
   simulation keeps the lines and the transforms' outputs unknown. The
   four-state check reads only the control outputs, which stay known.
