@@ -257,8 +257,13 @@ configuration port, the two memories' ports and the validity flags stay on
 the band's clock, so a write to a disabled band completes as before. While
 the datapath gate is closed, ``sub_i`` and ``sub_q`` hold their last values
 with ``sub_valid`` low, and the frames that follow the next enable and are
-marked invalid start from the held contents. Every output that is marked
-valid, and every top output, is the same at every edge.
+marked invalid start from the held contents. In every frame marked
+invalid, ``sub_i`` and ``sub_q`` carry the band's arithmetic (section Band
+partition) applied to the samples and results that the band holds, with
+every unity rotation exact, so a band that has taken only zero samples
+since its last valid frame drives zero after every edge. A band takes
+``smp_first`` only at the boundaries of the frame timer. Every output that
+is marked valid, and every top output, is the same at every edge.
 
 A band that is disabled at boundary E(j) passes no datapath edge after
 E(j) + 72 (its latency of 69 edges and three more), and its ``sub_i`` and

@@ -473,7 +473,30 @@ after a reset, that every output is steady from just after a rising edge
 to the next one, the frames' validity and subchannel 0 of each valid frame
 (``+test=hold``), and a reset of the minimum length while the band is
 stopped (``+test=reset``). It fails on each of the three mutants and passes
-on the RTL. Its value check runs in Verilator only, because the circular
+on the RTL.
+
+A third run of that bench, ``+test=restart``, catches the band's mutant 16,
+in which the negative clamp of one saturation in the transform is always
+taken. That saturation gives the I part of a unity rotation whose constants
+were paired on an even frame phase, and the transform selects it only when
+it resumes as after a frame restart on an even phase. The band's ports never
+restart a frame off the frame timer's boundaries, but the datapath gate has
+the same effect, because its last edge before a stop sees frame phase 2 and
+its first edge after the next enable sees phase 0. The value then reaches
+only the frames marked invalid after the enable. The main bench's enable and
+reset runs reach the path, but the combiner takes zero from a band whose
+``sub_valid`` is low, so no top output shows the value and the mutant
+survived there. The run drives zero samples, stops the band until its datapath clock
+is off, enables it again, and requires ``sub_i`` and ``sub_q`` to be zero
+after every edge from the first valid frame on. The specification fixes no
+value in a frame marked invalid. The rule follows instead from the
+arithmetic, in which every value is zero for zero samples, and from the
+frames after an enable starting from the held contents. On the mutant the
+run fails eleven edges after the enable, with ``sub_i`` at 0x8000 and
+``sub_q`` at 0x4000. It passes on the RTL and on the transform without lever
+P5, from zero, all-ones and random starts.
+
+The bench's value check runs in Verilator only, because the circular
 lines' pointers have no reset and stay unknown in Icarus, and it reads
 subchannel 0 with constant inputs, which does not exercise the transform's
 rotations. The sign-off counts extra benches for coverage and mutants, not

@@ -8,11 +8,12 @@ gds = "build/fbr_band/final/final.gds"
 
 # Datapath gate, with sub_i and sub_q held while the band is stopped and every
 # output steady over the falling edge, which the main bench does not see because
-# it samples valid data at rising edges
+# it samples valid data at rising edges. The restart run also checks sub_i and
+# sub_q in the invalid frames after an enable, which the main bench never reads.
 [[extra_bench]]
 top = "band_gate_tb"
 files = ["tests/band_gate_tb.sv"]
-plusargs = ["+test=hold", "+test=reset"]
+plusargs = ["+test=hold", "+test=reset", "+test=restart"]
 
 [[mode]]
 name = "func"

@@ -15,6 +15,7 @@ module band_gate_tb;
   localparam int DRAIN_EDGES = BAND_LATENCY + 3;
   localparam int HOLD_FRAMES = 20;
   localparam int RESET_HOLD_FRAMES = 6;
+  localparam int RESTART_HOLD_FRAMES = 4;
   localparam int CHECKED_FRAMES = 4;
   localparam int CFG_LIMIT = 16;
   localparam int DONE_LIMIT = 8;
@@ -75,6 +76,7 @@ module band_gate_tb;
   int         frame_origin = 0;
   int         boundaries = 0;
   int         epoch_first = 1;
+  bit         zero_samples = 1'b0;
   logic       next_en = 1'b0;
   logic [2:0] next_set = '0;
   logic [1:0] next_profile = '0;
@@ -106,6 +108,7 @@ module band_gate_tb;
   int          hold_to = -1;
   logic [15:0] held_i;
   logic [15:0] held_q;
+  int          quiet_from = -1;
 
   // results
   int edge_checks = 0;
@@ -113,6 +116,7 @@ module band_gate_tb;
   int reset_checks = 0;
   int hold_checks = 0;
   int holds_done = 0;
+  int quiet_checks = 0;
   int slots_checked = 0;
   int valid_frames = 0;
   int writes_done = 0;
@@ -287,6 +291,15 @@ module band_gate_tb;
       end
     end
 
+    // subchannel outputs after zero samples
+    if (quiet_from >= 0 && n >= quiet_from) begin
+      if (sub_i !== 16'd0 || sub_q !== 16'd0) begin
+        fail($sformatf("after edge %0d: zero samples only, sub_i %h sub_q %h, expected 0 0 after every edge from %0d",
+                       n, sub_i, sub_q, quiet_from));
+      end
+      quiet_checks++;
+    end
+
     // configuration port at rest
     if (!write_open && (cfg_ready !== 1'b1 || cfg_done !== 1'b0)) begin
       fail($sformatf("after edge %0d: no write open, expected cfg_ready 1 cfg_done 0, seen %b %b", n, cfg_ready, cfg_done));
@@ -344,7 +357,8 @@ module band_gate_tb;
 
   // Drive the band ports for edge e, as the top does.
   // Converter samples are constant through a frame that starts with the band
-  // enabled, so its bins are known, and random in every other frame.
+  // enabled, so its bins are known, and random in every other frame. With
+  // zero_samples set, every sample is zero.
   task automatic drive_inputs(input int e);
     int position;
     int k;
@@ -353,8 +367,8 @@ module band_gate_tb;
     smp_first = 1'b0;
     if (rst_n === 1'b0) begin
       smp_valid = 1'b0;
-      smp_i = 10'($urandom);
-      smp_q = 10'($urandom);
+      smp_i = zero_samples ? 10'd0 : 10'($urandom);
+      smp_q = zero_samples ? 10'd0 : 10'($urandom);
       return;
     end
     if (position > 0 && position % FRAME_CYCLES == 0) begin
@@ -368,8 +382,8 @@ module band_gate_tb;
       frame_en[k] = next_en;
       frame_set[k] = next_set;
       frame_profile[k] = next_profile;
-      frame_dc_i[k] = (97 * k) % 801 - 400;
-      frame_dc_q[k] = 350 - (61 * k) % 701;
+      frame_dc_i[k] = zero_samples ? 0 : (97 * k) % 801 - 400;
+      frame_dc_q[k] = zero_samples ? 0 : 350 - (61 * k) % 701;
       band_en = next_en;
       coef_set = next_set;
       gain_profile = next_profile;
@@ -380,8 +394,8 @@ module band_gate_tb;
       smp_i = 10'(frame_dc_i[boundaries]);
       smp_q = 10'(frame_dc_q[boundaries]);
     end else begin
-      smp_i = 10'($urandom);
-      smp_q = 10'($urandom);
+      smp_i = zero_samples ? 10'd0 : 10'($urandom);
+      smp_q = zero_samples ? 10'd0 : 10'($urandom);
     end
   endtask
 
@@ -540,6 +554,12 @@ module band_gate_tb;
     end
   endtask
 
+  // Check that sub_i and sub_q are zero after every edge from 'from' on, valid or not.
+  task automatic quiet_outputs(input int from);
+    quiet_from = from;
+    $display("zero: sub_i and sub_q must be 0 after every edge from %0d, valid or not", from);
+  endtask
+
   // Run to the end of each frame's output window and report it.
   task automatic expect_frames(input int first, input int last);
     logic [15:0] zi;
@@ -621,20 +641,49 @@ module band_gate_tb;
     expect_frames(restart, restart + TAPS);
   endtask
 
+  // Stop until the datapath clock is off, then enable again, all on zero samples.
+  // The datapath clock's last edge before the stop sees frame phase 2 and its
+  // first edge after the enable sees phase 0, so the transform resumes as after a
+  // frame restart on an even phase. Zero samples give zero in every value of the
+  // band's arithmetic, held contents included, so every cycle is checked.
+  task automatic run_restart();
+    int release_edge;
+    int start;
+    int stop;
+    int restart;
+
+    $display("test restart: zero samples, band stopped for %0d frames until its datapath clock is off, then enabled again",
+             RESTART_HOLD_FRAMES);
+    zero_samples = 1'b1;
+    apply_reset(FIRST_RESET, release_edge);
+    hold_outputs(release_edge, -1);
+    write_set(0, 8192, 4096, -2048);
+    write_profile(0, 4096, -2048);
+    stream_and_stop(release_edge, start, stop);
+    quiet_outputs(boundary_edge(start + TAPS - 1) + BAND_LATENCY);
+    restart = stop + RESTART_HOLD_FRAMES;
+    hold_outputs(boundary_edge(stop) + DRAIN_EDGES, boundary_edge(restart));
+    expect_frames(start, stop);
+    set_boundary(restart, 1'b1, 0, 0);
+    expect_frames(restart, restart + TAPS);
+  endtask
+
   // main sequence
   initial begin
     string test_name;
     bit run_hold_test;
     bit run_reset_test;
+    bit run_restart_test;
 
-    // +test=all (default), hold or reset
+    // +test=all (default), hold, reset or restart
     test_name = "all";
     void'($value$plusargs("test=%s", test_name));
     run_hold_test = test_name == "all" || test_name == "hold";
     run_reset_test = test_name == "all" || test_name == "reset";
+    run_restart_test = test_name == "all" || test_name == "restart";
     @(negedge clk);
-    if (!run_hold_test && !run_reset_test) begin
-      fail($sformatf("unknown +test=%s, expected all, hold or reset", test_name));
+    if (!run_hold_test && !run_reset_test && !run_restart_test) begin
+      fail($sformatf("unknown +test=%s, expected all, hold, reset or restart", test_name));
     end
     $display("test %s: clock %0.3f ns", test_name, period_ns);
     if (run_hold_test && !failed) begin
@@ -642,6 +691,9 @@ module band_gate_tb;
     end
     if (run_reset_test && !failed) begin
       run_reset();
+    end
+    if (run_restart_test && !failed) begin
+      run_restart();
     end
     tick();
 
@@ -651,7 +703,11 @@ module band_gate_tb;
                edge_checks, fall_checks, reset_checks, writes_done);
       $display("%0d valid frames and %0d valid slots checked, %0d held edges over %0d stopped periods",
                valid_frames, slots_checked, hold_checks, holds_done);
-      if (valid_frames == 0 || hold_checks == 0 || (run_reset_test && reset_checks == 0)) begin
+      if (run_restart_test) begin
+        $display("%0d edges with sub_i and sub_q checked at zero", quiet_checks);
+      end
+      if (valid_frames == 0 || hold_checks == 0 || (run_reset_test && reset_checks == 0) ||
+          (run_restart_test && quiet_checks == 0)) begin
         fail("a check did not run");
       end
     end

@@ -129,11 +129,13 @@ more):
   top's ring gates took 473 hold buffers more at the tree, because the
   ring's data now comes straight from the port registers.
 - The band-level bench `tests/band_gate_tb.sv` (an extra bench of the
-  band's sign-off) catches the datapath gate's three mutants that the main
-  bench misses. Lever P5 leaves mutants that no port can show in the
-  synthesis partition (a missed unity mark multiplies by 1 and gives the
-  same bits), and band mutant 16, an even-phase frame restart through the
-  unity path, is still open.
+  band's sign-off) catches the datapath gate's three mutants and band
+  mutant 16 (an even-phase restart through the unity path), which the main
+  bench misses, so its value rule for invalid frames rests on the
+  specification's arithmetic. Extra benches do not count at a release,
+  where the band's main bench alone gives 90% and 95%. Lever P5 leaves
+  mutants that no port can show in the synthesis partition (a missed unity
+  mark multiplies by 1 and gives the same bits).
 - The circular delay lines' pointers have no reset, so a four-state
   simulation keeps the lines and the transforms' outputs unknown. The
   four-state check reads only the control outputs, which stay known.
