@@ -2,6 +2,7 @@
   "top": "fbr_synth",
   "files": [
     "rtl/fbr_pkg.sv",
+    "rtl/common/fbr_clock_gate.sv",
     "rtl/common/fbr_ram_128x64.sv",
     "rtl/common/fbr_regfile_64x64.sv",
     "rtl/synth/fbr_synth.sv",
@@ -30,7 +31,6 @@
   "bench": {
     "top": "fbr_tb",
     "files": [
-      "rtl/common/fbr_clock_gate.sv",
       "rtl/common/fbr_ram_64x28.sv",
       "rtl/common/fbr_reset_sync.sv",
       "rtl/band/fbr_band.sv",

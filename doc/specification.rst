@@ -279,6 +279,24 @@ register on the rising edge of ``clk``, so it changes only just after a
 rising edge. The band-level bench ``tests/band_gate_tb.sv`` checks these
 rules.
 
+The synthesis partition has a datapath gate of its own
+(``u_datapath_gate``), which clocks the twiddle, the four inverse
+transforms with their constant copies, the history's data registers and
+the synthesis branches' datapath. It is open while reset was seen at the
+previous edge, while a valid sample of the current frame has reached the
+partition's input register, while the combiner holds a valid frame
+(``f_any``) and while a valid output word is on its way (``v_q``), all of
+them registers on the partition's clock. The reads of the three output
+frames that use a valid frame keep ``v_q`` busy without a gap, so the gate
+stays open over the drain of the history. The combiner, the coefficient
+unit with both coefficient banks, the sequencer's counters and flags, the
+history banks' ports and the output's valid flag stay on the partition's
+clock, so a coefficient write with every band disabled completes as
+before. While the gate is closed, the history banks take writes of held
+data into frames that are marked invalid, and ``syn_i0`` to ``syn_q1``
+hold with ``syn_valid`` low. A band marks every slot of a frame valid or
+none, so valid data reaches the gate's registers from slot 0 on.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1095,7 +1113,7 @@ W10 to W15), which is not written yet.
        asserted. The input stage (frame phase, validity history and the
        memory ports) stays on the partition's clock
      - band, synthesis
-     - band -0.30 mW at the tree, synthesis up to -1.4 mW (estimate),
+     - band -0.30 mW at the tree, synthesis -1.45 mW at the tree,
        nothing at full load
      - The gate's enable comes from the input stage's registers, not from
        a pin, and must see every sample in flight. A frozen datapath keeps
@@ -1126,7 +1144,8 @@ bound needs, the synthesis partition 1.363 mW of 1.993 mW, and the top
 0.800 mW of 0.630 mW. The band and the synthesis partition therefore need
 the second set. With the band's P6 and P5, the band reads 4.363 mW at the
 tree, and with P5 and P7 the synthesis partition reads 18.177 mW, still
-0.41 mW above its bound there, so it needs its own P6.
+0.41 mW above its bound there. With its own P6 it reads 16.726 mW, 1.04 mW
+under that bound.
 
 The plan expected a partition's saving from P2, P3 and P5 to about double
 at full load, because its root gate is open in every edge, with P1 saving
@@ -1137,9 +1156,10 @@ that bound is at risk even where every level meets its own (design review,
 row W12). Measured at the tree over the workload's throughput window, the
 band with P2, P3 and P6 draws 10.148 mW, as much as release 1.3's routed
 band (10.143 mW), and 9.738 mW with P5. The synthesis partition with P5
-and P7 draws 39.239 mW against 42.889 mW. The bands' saving at full load
-is therefore about 1.6 mW, not the 1.8 to 2.4 mW planned, and the
-assembly's bound stays at risk.
+and P7 draws 39.239 mW against 42.889 mW, and 41.294 mW with P6, whose
+placement kept 2,446 placement buffers and 922 hold buffers more. The
+bands' saving at full load is therefore about 1.6 mW, not the 1.8 to 2.4
+mW planned, and the assembly's bound stays at risk.
 
 The levers not taken:
 

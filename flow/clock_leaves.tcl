@@ -92,66 +92,96 @@ proc clock_gate_offsets {block} {
   return [list $free_mean $offsets]
 }
 
+# Balance one gate by its offset, counting added buffers in added_name
+proc balance_clock_gate {block master name offset added_name} {
+  upvar $added_name added
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+
+  # List the nets up the gate's chain of delay buffers, with their arrivals
+  set arrival [sink_arrival $clock]
+  set choices [list [list [$clock getNet] 0.0]]
+  set net [$clock getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    lappend choices [list $net [expr {$arrival - [sink_arrival $input]}]]
+  }
+
+  # Skip delay buffers or add buffers, whichever brings the gate nearest
+  # the ungated registers
+  # An added buffer of the tree's kind, driving the gate alone, takes
+  # about 30 ps at the slow corner.
+  set step 30.0
+  set best ""
+  foreach choice $choices {
+    lassign $choice net saved
+    set cost [balance_cost [expr {$offset - $saved}]]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $saved 0]
+    }
+  }
+  for {set count 1} {$count < 4} {incr count} {
+    set cost [balance_cost [expr {$offset + $count * $step}]]
+    if {$cost < [lindex $best 0]} {
+      set best [list $cost [$clock getNet] 0.0 $count]
+    }
+  }
+  lassign $best cost net saved count
+  if {$net ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $net
+  }
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master clkbuf_gate_$added]
+    set output [odb::dbNet_create $block clknet_gate_$added]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$clock getNet]
+    [$buffer findITerm Y] connect $output
+    $clock disconnect
+    $clock connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "Gate %s: registers %+.1f ps from the ungated, %.1f ps of delay buffers skipped, %d buffers added" \
+    $name $offset $saved $count]
+}
+
+proc gate_depth {gate} {
+  set depth 0
+  set iterm [$gate findITerm CLK]
+  while {[set outer [clock_gate_of $iterm]] ne ""} {
+    incr depth
+    set iterm [$outer findITerm CLK]
+  }
+  return $depth
+}
+
+# Gates behind other gates are balanced after them, from arrivals measured
+# again, because moving an outer gate also moves every register behind its
+# inner gates.
 proc balance_clock_gates {block buffer_cell} {
   set master [[ord::get_db] findMaster $buffer_cell]
-  lassign [clock_gate_offsets $block] free_mean offsets
-  puts [format "Ungated registers: mean clock arrival %.1f ps" $free_mean]
+  array set depth_of {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set depth_of([$inst getName]) [gate_depth $inst]
+    }
+  }
+  set deepest [tcl::mathfunc::max 0 {*}[lmap {name depth} [array get depth_of] {set depth}]]
   set added 0
-  foreach {name offset} $offsets {
-    set gate [$block findInst $name]
-    set clock [$gate findITerm CLK]
-
-    # List the nets up the gate's chain of delay buffers, with their arrivals
-    set arrival [sink_arrival $clock]
-    set choices [list [list [$clock getNet] 0.0]]
-    set net [$clock getNet]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
-      set input [[$driver getInst] findITerm A]
-      set net [$input getNet]
-      lappend choices [list $net [expr {$arrival - [sink_arrival $input]}]]
+  for {set depth 0} {$depth <= $deepest} {incr depth} {
+    estimate_parasitics -placement
+    lassign [clock_gate_offsets $block] free_mean offsets
+    puts [format "Ungated registers: mean clock arrival %.1f ps, balancing gates at depth %d" $free_mean $depth]
+    foreach {name offset} $offsets {
+      if {$depth_of($name) != $depth} continue
+      balance_clock_gate $block $master $name $offset added
     }
-
-    # Skip delay buffers or add buffers, whichever brings the gate nearest
-    # the ungated registers
-    # An added buffer of the tree's kind, driving the gate alone, takes
-    # about 30 ps at the slow corner.
-    set step 30.0
-    set best ""
-    foreach choice $choices {
-      lassign $choice net saved
-      set cost [balance_cost [expr {$offset - $saved}]]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $saved 0]
-      }
-    }
-    for {set count 1} {$count < 4} {incr count} {
-      set cost [balance_cost [expr {$offset + $count * $step}]]
-      if {$cost < [lindex $best 0]} {
-        set best [list $cost [$clock getNet] 0.0 $count]
-      }
-    }
-    lassign $best cost net saved count
-    if {$net ne [$clock getNet]} {
-      $clock disconnect
-      $clock connect $net
-    }
-    lassign [$gate getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $master clkbuf_gate_$added]
-      set output [odb::dbNet_create $block clknet_gate_$added]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect [$clock getNet]
-      [$buffer findITerm Y] connect $output
-      $clock disconnect
-      $clock connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-    }
-    puts [format "Gate %s: registers %+.1f ps from the ungated, %.1f ps of delay buffers skipped, %d buffers added" \
-      $name $offset $saved $count]
   }
 
   # Remove delay buffers left without loads

@@ -261,6 +261,48 @@ logic and saves 0.219 mW with setup as before, so B is taken. The
 synthesis partition is then 0.41 mW above its bound at the tree, so it
 needs its datapath gate (P6).
 
+Synthesis datapath gate (P6)
+----------------------------
+
+The synthesis partition with its datapath gate, on the RTL of B, was
+synthesized, placed and given its tree in full at 6 threads. The tree
+script now balances the gates behind another gate after that gate, from
+arrivals measured again (``flow/clock_leaves.tcl``). On the band, whose
+datapath gate needed no correction in the first pass, the new order gave
+the same tree to the last digit (4.3626 mW, setup +0.46 ps).
+
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+Synthesis partition Power mW  Setup ps Hold ps Clock mW     Registers  Logic mW   Cells     Full load
+                                               (cells)      mW                    after     mW
+                                                                                  synthesis
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+B                   18.1774   -0.90    +9.85   1.870 (695)  4.143      12.164     65,113    39.239
+B and P6            16.7258   -1.13    +9.82   1.728 (754)  3.739      11.259     65,328    41.294
+=================== ========= ======== ======= ============ ========== ========== ========= =========
+
+The gate passes 1,229 of the 1,651 edges that the partition's root gate
+passes in the workload. It stops 422, all of them between edges 1,235 and
+1,908, while the coefficients are written and the bands are enabled
+again. The partition fell by 1.452 mW, to 1.04 mW under its bound at the
+tree. The logic took 0.9 mW less as well, because the multipliers no
+longer see the constant and sample registers change in the stopped
+edges. The ungated registers' mean arrival at SS rose from 385 to 498 ps,
+with 45 delay buffers from the tree builder, because only 480 registers
+hang on the partition's clock without a gate, against 4,986 behind it.
+After balancing, every gate's registers lie between -32.2 and +8.8 ps of
+the ungated ones.
+
+At full load the same tree reads 41.294 mW against B's 39.239 mW. The gate
+is open in every edge of that window, so the 2.06 mW come from the
+placement, not from the gate. Timing-driven placement kept 10,140
+placement buffers against 7,694 for B, and the tree's hold repair added
+4,820 hold buffers against 3,898, with the logic at 28.42 mW against
+26.97 mW. The netlists after synthesis differ by 215 cells, and the
+placement of P6 started from setup -37.8 ps against -21.6 ps. How much of
+that is the gate's own effect on placement and how much the spread
+between two placements of nearly the same netlist was not measured, and
+the full-load figure is at least that uncertain.
+
 Levers judged and not taken
 ---------------------------
 

@@ -41,6 +41,12 @@ module fbr_synth (
   output logic [15:0] syn_q1
 );
 
+  logic             input_valid;
+  logic             datapath_reset;
+  logic             datapath_enable;
+  logic             datapath_clk;
+  logic             valid_pending;
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -77,7 +83,7 @@ module fbr_synth (
   logic [3:0][17:0] b_im;
 
   fbr_synth_twiddle u_twiddle (
-    .clk    (clk),
+    .clk    (datapath_clk),
     .p_pres (p_pres),
     .p_slot (p_slot),
     .a_pres (a_pres),
@@ -110,32 +116,76 @@ module fbr_synth (
   logic            o_valid;
 
   fbr_synth_seq u_seq (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .a_pres    (a_pres),
-    .a_slot    (a_slot),
-    .f_any     (f_any),
-    .f_set     (f_set),
-    .in_shift  (in_shift),
-    .in_a0     (in_a0),
-    .in_b      (in_b),
-    .mul_ph    (mul_ph),
-    .w_a_next  (w_a_next),
-    .w_b_next  (w_b_next),
-    .mid_shift (mid_shift),
-    .mid_hi    (mid_hi),
-    .mid_odd   (mid_odd),
-    .wr_go     (wr_go),
-    .wr_hi     (wr_hi),
-    .wr_bank   (wr_bank),
-    .wr_addr   (wr_addr),
-    .o_go      (o_go),
-    .o_word    (o_word),
-    .o_set     (o_set),
-    .o_half    (o_half),
-    .o_keep    (o_keep),
-    .o_tap     (o_tap),
-    .o_valid   (o_valid)
+    .clk          (clk),
+    .datapath_clk (datapath_clk),
+    .rst_n        (rst_n),
+    .a_pres       (a_pres),
+    .a_slot       (a_slot),
+    .f_any        (f_any),
+    .f_set        (f_set),
+    .in_shift     (in_shift),
+    .in_a0        (in_a0),
+    .in_b         (in_b),
+    .mul_ph       (mul_ph),
+    .w_a_next     (w_a_next),
+    .w_b_next     (w_b_next),
+    .mid_shift    (mid_shift),
+    .mid_hi       (mid_hi),
+    .mid_odd      (mid_odd),
+    .wr_go        (wr_go),
+    .wr_hi        (wr_hi),
+    .wr_bank      (wr_bank),
+    .wr_addr      (wr_addr),
+    .o_go         (o_go),
+    .o_word       (o_word),
+    .o_set        (o_set),
+    .o_half       (o_half),
+    .o_keep       (o_keep),
+    .o_tap        (o_tap),
+    .o_valid      (o_valid)
+  );
+
+  // Note a valid sample in the frame at the input register
+  // The flag clears with the next frame's first slot, by which edge the
+  // combiner's f_any holds the validity of the whole frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (sub_first) begin
+      input_valid <= sub0_valid || sub1_valid || sub2_valid || sub3_valid;
+    end else if (sub0_valid || sub1_valid || sub2_valid || sub3_valid) begin
+      input_valid <= 1'b1;
+    end
+  end
+
+  // Hold the datapath clock through reset
+  // The reset term is registered, so the datapath is clocked from the second
+  // edge of a reset on.
+  always_ff @(posedge clk) begin
+    datapath_reset <= !rst_n;
+  end
+
+  // Datapath clock gate
+  // The combiner, the sequencing, the coefficient banks and the history
+  // banks' ports stay on clk, so frame positions, frame flags, bank addresses
+  // and configuration writes go on while the datapath is stopped. The gate
+  // opens with the first valid sample of a frame, which is its first slot,
+  // because a band marks every slot of a frame valid or none. From the
+  // frame's last slot f_any holds it open for at least 32 edges, past the
+  // start of the first output frame that reads the frame (59 edges after its
+  // first slot), and the words of the three output frames that read it keep
+  // it open until the last of them is in the output registers. The stopped
+  // datapath keeps its contents. After the gate opens, the transforms pass
+  // the held values on as words of the frame before the valid one. The gate
+  // was closed, so that frame and the one before it are marked invalid and
+  // read as zero.
+  assign datapath_enable = datapath_reset || input_valid || f_any || valid_pending;
+
+  fbr_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
   );
 
   // Inverse transforms, one per n1
@@ -147,13 +197,13 @@ module fbr_synth (
     (* keep *) logic [15:0] w_b;
 
     // Copy the constant next to this transform
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       w_a <= w_a_next;
       w_b <= w_b_next;
     end
 
     fbr_synth_ifft16 u_fft (
-      .clk       (clk),
+      .clk       (datapath_clk),
       .b_re      (b_re[n1]),
       .b_im      (b_im[n1]),
       .in_shift  (in_shift),
@@ -174,19 +224,20 @@ module fbr_synth (
   logic [2:0][63:0] h_data;
 
   fbr_synth_hist u_hist (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .wr_go   (wr_go),
-    .wr_hi   (wr_hi),
-    .wr_bank (wr_bank),
-    .wr_addr (wr_addr),
-    .u_re    (u_re),
-    .u_im    (u_im),
-    .rd_go   (o_go),
-    .rd_word (o_word),
-    .rd_half (o_half),
-    .rd_keep (o_keep),
-    .h_data  (h_data)
+    .clk          (clk),
+    .datapath_clk (datapath_clk),
+    .rst_n        (rst_n),
+    .wr_go        (wr_go),
+    .wr_hi        (wr_hi),
+    .wr_bank      (wr_bank),
+    .wr_addr      (wr_addr),
+    .u_re         (u_re),
+    .u_im         (u_im),
+    .rd_go        (o_go),
+    .rd_word      (o_word),
+    .rd_half      (o_half),
+    .rd_keep      (o_keep),
+    .h_data       (h_data)
   );
 
   // Coefficient banks and configuration writes
@@ -212,18 +263,20 @@ module fbr_synth (
 
   // Synthesis branches
   fbr_synth_branch u_branch (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .o_go      (o_go),
-    .o_valid   (o_valid),
-    .h_data    (h_data),
-    .f_even    (f_even),
-    .f_odd     (f_odd),
-    .syn_valid (syn_valid),
-    .syn_i0    (syn_i0),
-    .syn_q0    (syn_q0),
-    .syn_i1    (syn_i1),
-    .syn_q1    (syn_q1)
+    .clk           (clk),
+    .datapath_clk  (datapath_clk),
+    .rst_n         (rst_n),
+    .o_go          (o_go),
+    .o_valid       (o_valid),
+    .h_data        (h_data),
+    .f_even        (f_even),
+    .f_odd         (f_odd),
+    .syn_valid     (syn_valid),
+    .syn_i0        (syn_i0),
+    .syn_q0        (syn_q0),
+    .syn_i1        (syn_i1),
+    .syn_q1        (syn_q1),
+    .valid_pending (valid_pending)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 
 module fbr_synth_branch (
   input  logic             clk,
+  input  logic             datapath_clk,
   input  logic             rst_n,
 
   input  logic             o_go,      // edge Y: word requested
@@ -18,7 +19,9 @@ module fbr_synth_branch (
   output logic [15:0]      syn_i0,
   output logic [15:0]      syn_q0,
   output logic [15:0]      syn_i1,
-  output logic [15:0]      syn_q1
+  output logic [15:0]      syn_q1,
+
+  output logic             valid_pending  // a valid word is in v_q
 );
 
   // Valid travels with the word
@@ -34,6 +37,8 @@ module fbr_synth_branch (
     end
   end
 
+  assign valid_pending = |v_q;
+
   // Products: part 0 I even, 1 Q even, 2 I odd, 3 Q odd, of history bank b
   logic [2:0][3:0][31:0] p_q;
 
@@ -44,12 +49,12 @@ module fbr_synth_branch (
 
       // Register the operands next to the multiplier, because the tap
       // selection and the history read leave too little of the cycle.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge datapath_clk) begin
         u <= h_data[b][16*k +: 16];
         f <= (k < 2) ? f_even[b] : f_odd[b];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge datapath_clk) begin
         p_q[b][k] <= u * f;
       end
     end
@@ -69,7 +74,10 @@ module fbr_synth_branch (
                 : sh[18] ? 16'h8000 : 16'h7fff;
   end
 
-  always_ff @(posedge clk) begin
+  // Output registers, held while the datapath clock is stopped
+  // syn_valid is low then, because the datapath gate closes only once v_q is
+  // empty.
+  always_ff @(posedge datapath_clk) begin
     syn_i0 <= y[0];
     syn_q0 <= y[1];
     syn_i1 <= y[2];

@@ -7,6 +7,7 @@
 
 module fbr_synth_hist (
   input  logic             clk,
+  input  logic             datapath_clk,
   input  logic             rst_n,
 
   // write of one word, registered here
@@ -74,10 +75,15 @@ module fbr_synth_hist (
 
     always_ff @(posedge clk) begin
       waddr_q <= wr_addr;
-      wdata_q <= wdata;
       raddr_q <= {half_a[b], word_a};
-      keep_b  <= keep_a[b];
-      keep_c  <= keep_b;
+    end
+
+    // Take the write data on the datapath clock
+    // While that clock is stopped, the bank still writes the words of frames
+    // marked invalid, with held data. Those words read as zero, and a valid
+    // frame writes every word of its half before the word is read.
+    always_ff @(posedge datapath_clk) begin
+      wdata_q <= wdata;
     end
 
     fbr_regfile_64x64 u_bank (
@@ -91,7 +97,9 @@ module fbr_synth_hist (
     );
 
     // Output register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
+      keep_b    <= keep_a[b];
+      keep_c    <= keep_b;
       h_data[b] <= keep_c ? rdata : 64'd0;
     end
   end

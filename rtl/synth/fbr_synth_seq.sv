@@ -17,6 +17,7 @@
 
 module fbr_synth_seq (
   input  logic             clk,
+  input  logic             datapath_clk,
   input  logic             rst_n,
 
   // from the combiner
@@ -134,9 +135,15 @@ module fbr_synth_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the constant on the datapath clock
+  // Every sample loads it afresh with pres5, so a stopped clock leaves
+  // nothing in it that a valid sample reads.
+  always_ff @(posedge datapath_clk) begin
     w_a <= w_a_next;
     w_b <= w_b_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (pres5) begin
       j6 <= j5;
     end
