@@ -70,7 +70,7 @@
       "+test=phase,ifft_round",
       "+test=profile",
       "+test=reset,ack_reset",
-      "+test=synth_write",
+      "+test=synth_write,gate_write",
       "+test=align",
       "+test=phase_flip,ack_phase,ack_queue"
     ]

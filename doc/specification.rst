@@ -297,6 +297,21 @@ data into frames that are marked invalid, and ``syn_i0`` to ``syn_q1``
 hold with ``syn_valid`` low. A band marks every slot of a frame valid or
 none, so valid data reaches the gate's registers from slot 0 on.
 
+Let T(M) be the edge at which the partition's input register takes the
+``sub_first`` of input frame M. Word w of output frame M is presented after
+edge T(M) + 66 + w. The gate closes at the edge after the one that presents
+the last word of the last valid output frame, T(F) + 161 for the last
+valid input frame F, so the outputs keep that word up to and including the
+edge at which the input register takes the next valid sample, also while
+coefficient writes are taken. After a reset they hold from the first edge
+at which the partition's ``rst_n`` is high until that edge. Every output of
+the partition comes from a register on the rising edge of ``clk``. The
+partition lowers ``cfg_ready`` after the edge that takes a write and raises
+``cfg_done`` for one cycle, and ``cfg_ready`` is high again once
+``cfg_done`` has been taken. With no write open, ``cfg_ready`` is high and
+``cfg_done`` low. The partition-level bench ``tests/synth_gate_tb.sv``
+checks these rules.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -17,7 +17,7 @@ Running the checks
 Command                          What it runs
 ================================ ===========================================================
 ``make model-test``              The model's own test (83 checks, under two seconds)
-``make bench``                   Regenerates the cases, runs the sixteen runs in Verilator, then
+``make bench``                   Regenerates the cases, runs the seventeen runs in Verilator, then
                                  each run again from two random initial states
 ``make formal``                  SBY proofs of the partition write bus rule on the decoder
                                  and of the circular delay lines, about 2.5 minutes
@@ -47,6 +47,13 @@ Run             What it checks
                 output checked through the drain, and a rejected write that leaves the word as it
                 was. A second held write has a band enable presented in the next cycle, and
                 both acknowledges are checked at their exact edges.
+``gate_write``  All four bands stream, then every band is disabled and the partition drains, so
+                the synthesis partition's datapath gate is shut. Synthesis writes then replace six
+                words of the set in use, two bands run on them, a whole second set is written and
+                selected for the other two bands, and band 2 is last enabled for three boundaries,
+                which gives one valid input frame with no valid frame before or after it. Only the
+                frame-valid term of the gate's enable then keeps the datapath clocked while the
+                inverse transforms write that frame.
 ``enable``      A band re-enabled on changed input with delays 4 and 0 beside another band, and
                 with delay 15 alone after a long idle and right after a reset, then enables with
                 delay 15 taken at each of the 32 phases of the frame timer.
@@ -473,35 +480,67 @@ after a reset, that every output is steady from just after a rising edge
 to the next one, the frames' validity and subchannel 0 of each valid frame
 (``+test=hold``), and a reset of the minimum length while the band is
 stopped (``+test=reset``). It fails on each of the three mutants and passes
-on the RTL.
-
-A third run of that bench, ``+test=restart``, catches the band's mutant 16,
-in which the negative clamp of one saturation in the transform is always
-taken. That saturation gives the I part of a unity rotation whose constants
-were paired on an even frame phase, and the transform selects it only when
-it resumes as after a frame restart on an even phase. The band's ports never
-restart a frame off the frame timer's boundaries, but the datapath gate has
-the same effect, because its last edge before a stop sees frame phase 2 and
-its first edge after the next enable sees phase 0. The value then reaches
-only the frames marked invalid after the enable. The main bench's enable and
-reset runs reach the path, but the combiner takes zero from a band whose
-``sub_valid`` is low, so no top output shows the value and the mutant
-survived there. The run drives zero samples, stops the band until its datapath clock
-is off, enables it again, and requires ``sub_i`` and ``sub_q`` to be zero
-after every edge from the first valid frame on. The specification fixes no
-value in a frame marked invalid. The rule follows instead from the
-arithmetic, in which every value is zero for zero samples, and from the
-frames after an enable starting from the held contents. On the mutant the
-run fails eleven edges after the enable, with ``sub_i`` at 0x8000 and
-``sub_q`` at 0x4000. It passes on the RTL and on the transform without lever
-P5, from zero, all-ones and random starts.
-
-The bench's value check runs in Verilator only, because the circular
+on the RTL. Its value check runs in Verilator only, because the circular
 lines' pointers have no reset and stay unknown in Icarus, and it reads
 subchannel 0 with constant inputs, which does not exercise the transform's
 rotations. The sign-off counts extra benches for coverage and mutants, not
 at a release, so the main bench alone still gives the band's release
 score.
+
+The synthesis partition's datapath gate (``u_datapath_gate`` in
+``fbr_synth``) left three mutants alive in the main bench over the draws of
+seeds 1 and 2: the frame-valid term of its enable inverted, its test enable
+inverted, and its registered reset term stuck at 1. The first shows only
+when one valid frame stands alone, which the run ``gate_write`` now gives.
+The other two keep the gate open, which changes the partition's outputs
+only while ``syn_valid`` is low, and the main bench reads ``wb_data`` only
+while ``wb_valid`` is high. The partition-level bench
+``tests/synth_gate_tb.sv``, an extra bench of the partition's sign-off,
+drives ``fbr_synth`` alone as the top drives it, with ``clk`` running
+throughout, as it does while a band is enabled. It checks every word of
+every valid output frame against the specification's arithmetic, and
+``syn_valid`` for word ``w`` of output frame ``M`` after edge ``T(M) + 66 +
+w``, where ``T(M)`` is the edge at which the input register takes the
+frame's ``sub_first``. It checks that ``syn_i0`` to ``syn_q1`` keep the last
+valid word of a drain, through synthesis writes, up to and including the
+edge that takes the next valid sample, that they hold from the first edge at
+which ``rst_n`` is high after a reset, and that every output is steady from
+just after a rising edge to the next one. The specification states the hold
+rule for the band only, and the bench holds the synthesis partition to the
+rule that its RTL gives, in which the gate closes at the edge after the last
+valid word.
+
+============= =================================================================================
+Test          What it runs
+============= =================================================================================
+``hold``      Six frames on set 0 with some bands invalid, a drain of 24 frames with a whole
+              second set and six words of set 0 written, then six frames on both sets
+``lone``      One valid frame of band 2 alone, writes to both sets while drained, then one
+              valid frame of all four bands alone
+``reset``     Three frames, a drain, a reset of 8 edges while drained, writes, and four frames
+              on the kept coefficients
+============= =================================================================================
+
+The bench was run on five copies of ``fbr_synth.sv``, each with one change
+in a folder outside the checkout, and fails on every one of them:
+
+================================================ ============ ==================================================
+Copy                                             Tests failed First failure
+================================================ ============ ==================================================
+Frame-valid term dropped from the gate's enable  ``lone``     a wrong word 0 of the lone frame's output frame
+Frame-valid term inverted in the gate's enable   all three    the held word replaced by zero, or as above
+Gate's test enable inverted                      all three    the held word replaced by zero at the next edge
+Registered reset term stuck at 1                 all three    the held word replaced by zero at the next edge
+Gate's clock inverted                            all three    outputs changing at the falling edge
+================================================ ============ ==================================================
+
+It passes on the RTL, also from random initial states (seeds 1 to 4). The
+run ``gate_write`` of the main bench fails on the first two copies and on the
+last, and passes on the other two. With both benches, the partition's mutants check catches 29
+of 30 over all modules and 17 of 20 in control logic for seed 1 and for seed
+2. The value check runs in Verilator only, like the band's, and the bench
+keeps ``clk`` running, so it does not see the partition behind a closed
+root gate.
 
 The partition write bus check runs on the RTL only, in ``make bench``
 (section Bench runs), and ``make formal`` proves the decoder's part of the

@@ -610,6 +610,54 @@ def synth_write():
     return s
 
 
+def gate_write():
+    s = Scenario("gate_write", 211)
+    s.configure(range(4))
+
+    for band, delay in enumerate((3, 8, 12, 15)):
+        frame = s.enable(band, delay)
+    s.wait_until(s.boundary(frame + TAPS + 3))
+
+    # Stop every band and wait well past the drain, so that the synthesis partition's
+    # datapath gate is shut when the writes arrive.
+    for band in range(4):
+        s.disable(band)
+    s.wait_until(s.drain_end() + 300)
+
+    # overwrite words of the set in use
+    for bank, pair in ((0, 0), (1, 0), (0, 9), (1, 22), (0, 31), (1, 31)):
+        s.write_synth(bank, 0, pair, s.synth_taps())
+
+    # run two bands on the new words
+    s.enable(0, 3)
+    frame = s.enable(2, 12)
+    s.wait_until(s.boundary(frame + TAPS + 4))
+
+    # drain again, write and select a second set, run the other two bands
+    s.disable(0)
+    s.disable(2)
+    s.wait_until(s.drain_end() + 100)
+    s.write_synth_set(1)
+    s.select(sset=1)
+    s.enable(1, 8)
+    frame = s.enable(3, 15)
+    s.wait_until(s.boundary(frame + TAPS + 4))
+
+    # Drain once more, then enable band 2 for TAPS boundaries, so that one valid frame
+    # reaches the closed gate with no valid frame before or after it.
+    s.disable(1)
+    s.disable(3)
+    s.wait_until(s.drain_end() + 100)
+    first = s.enable(2, 5)
+    s.wait_until(s.boundary(first + TAPS) - 31)
+    last = s.disable(2)
+    if last != first + TAPS:
+        raise RuntimeError(f"gate_write: band 2 enabled for frames {first} to {last - 1}, "
+                           f"planned {TAPS} frames")
+    s.finish(s.drain_end() + 64)
+    return s
+
+
 def enable():
     s = Scenario("enable", 106, phases=(0, 0, 1, 0))
     s.configure(range(4))
@@ -1152,6 +1200,7 @@ RUNS = {
     "impulse": impulse,
     "config": config,
     "synth_write": synth_write,
+    "gate_write": gate_write,
     "enable": enable,
     "reset": reset,
     "profile": profile,

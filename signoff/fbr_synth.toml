@@ -6,6 +6,15 @@ synth = "build/fbr_synth/results/asap7/fbr_synth/base/1_2_yosys.v"
 odb = "build/fbr_synth/final/final.odb"
 gds = "build/fbr_synth/final/final.gds"
 
+# Datapath gate, with the outputs held while the partition is drained and after
+# a reset, a lone valid frame, and every output steady over the falling edge,
+# which the main bench does not see because it reads wb_data only while
+# wb_valid is high
+[[extra_bench]]
+top = "synth_gate_tb"
+files = ["tests/synth_gate_tb.sv"]
+plusargs = ["+test=hold", "+test=lone", "+test=reset"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fbr_synth.func.sdc"]
