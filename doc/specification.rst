@@ -1132,7 +1132,11 @@ W10 to W15), which is not written yet.
        nothing at full load
      - The gate's enable comes from the input stage's registers, not from
        a pin, and must see every sample in flight. A frozen datapath keeps
-       its contents across a write, which only frames marked invalid see
+       its contents across a write, which only frames marked invalid see.
+       In the synthesis partition the tree delayed the few ungated
+       registers to the gated ones' depth, which raised its clock latency
+       from 265 to 406 ps at SS in run 2026-12-27-release-1.4-trial and
+       the top's clock delay cells with it
    * - P7
      - Load enables for the synthesis partition's registers that rarely
        change but stand behind no gate (the coefficient write data and

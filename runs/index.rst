@@ -76,6 +76,12 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-27 band tree H          fbr_band  clock tree   +0.01      0            +10.0   none       none  3,549        2026-12-27-power-levers
 2026-12-27 synth tree G         fbr_synth clock tree   -1.5       -4.0         +9.7    none       none  10,534       2026-12-27-power-levers
 2026-12-27 top ring gates       fbr_top   clock tree   0.0        0            +7.2    none       none  1,923        2026-12-27-power-levers
+2026-12-27 band P5              fbr_band  clock tree   +0.46      0            +10.0   none       none  not kept     2026-12-27-power-levers
+2026-12-27 synth P5 P7 B        fbr_synth clock tree   -0.90      not kept     +9.9    none       none  not kept     2026-12-27-power-levers
+2026-12-27 synth P6             fbr_synth clock tree   -1.13      -4.0         +9.8    none       none  11,263       2026-12-27-power-levers
+2026-12-27-release-1.4-trial    fbr_band  GDS          +18.5      0            +5.8    none       0     3,646        2026-12-27-release-1.4-trial
+2026-12-27-release-1.4-trial    fbr_synth GDS          -5.05      -9.4         +5.3    none       0     11,354       2026-12-27-release-1.4-trial
+2026-12-27-release-1.4-trial    fbr_top   clock tree   -1.80      -1.8         +7.6    none       none  not kept     2026-12-27-release-1.4-trial
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -99,4 +105,6 @@ row "eco1 top" is release 1.3's changed top, from its sign-off. The rows
 of 2026-12-27-power-levers are single stages run again from release 1.3's
 databases with one setting changed. Their clock tree rows give setup and
 hold after the tree's repair with placement estimates, and the top's area
-is its own cells.
+is its own cells. The rows of 2026-12-27-release-1.4-trial are trial builds of release
+1.4's RTL, not the release, and give the partitions' design area after
+routing.

@@ -39,9 +39,9 @@ this RTL. It is the base of release 1.4, a recovery of standard-cell power
 (specification, section Power at the sign-off workload). The bench in
 `tb/` is fixed, and `signoff lock` checks that it is unchanged, so new
 tests go into benches or scripts of their own, such as
-`tests/ack_reset_edge_tb.sv`. Until release 1.4 has its run, the figures
-below are those of releases 1.2 and 1.3, and no level of this tree has
-been built to GDS or signed off.
+`tests/ack_reset_edge_tb.sv`, `tests/band_gate_tb.sv` and
+`tests/synth_gate_tb.sv`. Until release 1.4 has its run, the figures in the
+table below are those of releases 1.2 and 1.3.
 
 Release 1.4 must take each level's standard cells at the sign-off
 workload 10% under release 1.3's: at most 4.532 mW in a band, 17.937 mW in
@@ -52,15 +52,27 @@ at full load, which `make idle-power` checks. The breakdown of release 1.3
 third of the power in the clock trees and clock pins. The plan and its
 levers are in the specification, its review in the design review, and the
 levers' trials at placement and the clock tree in
-`runs/2026-12-27-power-levers.rst`. The first set is in this tree: clock
-gates for the top's alignment ring entries (-0.80 mW of the top's 6.17 mW
-at the tree), lighter partition clock trees (-0.18 mW in a band, -0.64 mW
-in the synthesis partition) and circular delay lines in the band transform
-and the inverse transforms. By the plan's own figures the band and the
-synthesis partition still need the second set (P5 to P7), reviewed and
-not yet written, and the whole copy's full-load bound is at risk even
-then, because the partition datapath gates of P6 save nothing at full
-load.
+`runs/2026-12-27-power-levers.rst`. Every lever of the plan except P4 is in
+this tree: clock gates for the top's alignment ring entries (P1), lighter
+partition clock trees (P2), circular delay lines (P3), multipliers held at
+unity rotations (P5), a datapath clock gate in each partition (P6) and load
+enables on rarely changing synthesis registers (P7). At the clock tree
+the band reads 4.363 mW and the synthesis partition 16.726 mW, both under
+their bounds there. The trial builds of run 2026-12-27-release-1.4-trial
+took each level of this RTL to GDS once before the release run: the band
+passed every sign-off check but the record of release 1.3's figures, with
+4.336 mW of standard cells. The synthesis partition met its power goal
+with 16.882 mW but missed setup by 5.05 ps and two clock checks (port
+register skew 57.8 ps against 44.4 ps, clock slew 92 ps at one register),
+which `signoff/pending` lists with their causes in levers P5 and P6. Its
+datapath gate also raised its clock latency from 265 to 406 ps at SS, so
+the top's own registers took 1,428 clock delay cells and the top's cells
+read 5.755 mW at its tree, over its bound there. The top's routing did not
+end within the session, so it has no routed figure. At full load the whole
+copy comes to about 89.2 mW against the bound of 84.192 mW, because the
+partitions' datapath gates save nothing there and the synthesis
+partition's placement took about 2,400 buffers more with its gate, so that
+bound is expected to stay unmet.
 
 Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
 cells to every level. Release 1.1 (commit 345eab1, run 2026-12-26-release)
@@ -124,10 +136,11 @@ more):
   plan, section Phase bit runs).
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
-- Release 1.4: no level is built to GDS with the first set of levers yet,
-  and the power goals and the full-load bound are unmet until then. The
-  top's ring gates took 473 hold buffers more at the tree, because the
-  ring's data now comes straight from the port registers.
+- Release 1.4 has no release run yet, so no level of this tree is
+  signed off. The top's ring gates (lever P1) make its tree depend on
+  where the gates are placed, by about 0.3 mW in four trees, and most of
+  its 1,800 to 2,400 hold buffers sit on scan steps from a ring entry,
+  which is clocked about 70 ps ahead of the port registers at FF.
 - The band-level bench `tests/band_gate_tb.sv` (an extra bench of the
   band's sign-off) catches the datapath gate's three mutants and band
   mutant 16 (an even-phase restart through the unity path), which the main
