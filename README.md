@@ -249,7 +249,7 @@ mutants) at every level, takes every level through placement, checks
 every placed level against its floorplan and spare plan, shows the spare
 check failing on a placed band with a cluster removed and with one moved,
 and runs `signoff --early` on every placed level. From an empty `build/`
-it took 618 s on 15 cores at commit 5fb2264, in a fresh clone with an
+it took 979 s on 15 cores at commit 6461b6b, in a fresh clone with an
 empty home folder.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
