@@ -474,7 +474,8 @@ module fbr_top (
   // Output packing
   // The valid flag follows the synchronizer so that wb_valid drops at the first edge of a reset.
   fbr_top_pack u_pack (
-    .clk       (synth_clk),
+    .clk       (clk),
+    .gated_clk (synth_clk),
     .rst_n     (rst_sync_n),
     .syn_valid (syn_valid),
     .syn_i0    (syn_i0),

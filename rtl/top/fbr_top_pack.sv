@@ -2,6 +2,7 @@
 
 module fbr_top_pack (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
 
   input  logic        syn_valid,
@@ -32,10 +33,14 @@ module fbr_top_pack (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     data_q <= {narrow(syn_q1), narrow(syn_i1), narrow(syn_q0), narrow(syn_i0)};
   end
 
+  // Keep the valid flag on the root clock
+  // The synthesis gate can power up closed and then opens only after the first reset
+  // edge, which wb_valid must not miss. The gate closes only after the drain, so
+  // syn_valid is low whenever the gate is closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
