@@ -50,13 +50,76 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Partition budgets, derived from the floorplan in the specification
+# Partition budgets (specification, section Partition budgets): each group
+# takes the time that the top used outside it in the assembled design, plus
+# 50 ps. The write bus (cfg_sel, cfg_addr, cfg_data), which the top times over
+# two cycles, keeps the ordinary budget.
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.25]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "smp_valid"
+modes = ["func"]
+input_ns = [0.02, 0.28]
+
+[[timing.port]]
+name = "smp_i*"
+modes = ["func"]
+input_ns = [0.02, 0.28]
+
+[[timing.port]]
+name = "smp_q*"
+modes = ["func"]
+input_ns = [0.02, 0.28]
+
+[[timing.port]]
+name = "smp_first"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = "band_en"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = "coef_set*"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = "gain_profile*"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = "cfg_valid"
+modes = ["func"]
+input_ns = [0.02, 0.74]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.31]
+
+[[timing.port]]
+name = "sub_*"
+modes = ["func"]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func"]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = "cfg_done"
+modes = ["func"]
+output_ns = [0.0, 0.69]
 
 # Release 1.4: standard cells at the sign-off workload at least 10% under
 # release 1.3's 5.036 mW (specification, section Power at the sign-off workload)

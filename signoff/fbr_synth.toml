@@ -50,13 +50,66 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Partition budgets, derived from the floorplan in the specification
+# Partition budgets (specification, section Partition budgets): each group
+# takes the time that the top used outside it in the assembled design, plus
+# 50 ps. The write bus (cfg_sel, cfg_addr, cfg_data), which the top times over
+# two cycles, keeps the ordinary budget.
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "sub_first"
+modes = ["func"]
+input_ns = [0.02, 0.33]
+
+[[timing.port]]
+name = "sub*_valid"
+modes = ["func"]
+input_ns = [0.02, 0.33]
+
+[[timing.port]]
+name = "sub*_i*"
+modes = ["func"]
+input_ns = [0.02, 0.33]
+
+[[timing.port]]
+name = "sub*_q*"
+modes = ["func"]
+input_ns = [0.02, 0.33]
+
+[[timing.port]]
+name = "cfg_valid"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+
+[[timing.port]]
+name = "synth_set*"
+modes = ["func"]
+input_ns = [0.02, 0.28]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.31]
+
+[[timing.port]]
+name = "syn_*"
+modes = ["func"]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "cfg_done"
+modes = ["func"]
+output_ns = [0.0, 0.64]
 
 # Release 1.4: standard cells at the sign-off workload at least 10% under
 # release 1.3's 19.930 mW (specification, section Power at the sign-off workload)
