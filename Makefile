@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: all model-test cases bench formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
   $(addprefix signoff-,$(LEVELS)) signoff-scripts \
-  flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power four-state wells power-breakdown handoff gds-picture clean
+  flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power full-load four-state wells power-breakdown handoff gds-picture clean
 all: bench place
 
 # Reference model and bench
@@ -163,7 +163,7 @@ $(addprefix signoff-,$(LEVELS)):
 
 # Project checks of the assembled design, which signoff does not make
 signoff-scripts: top-final
-	$(MAKE) -k flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power four-state wells
+	$(MAKE) -k flat-timing clock-skew slvt-share floorplan-check-final scan-shift idle-power full-load four-state wells
 
 # Flat timing of the assembled design, both modes at SS and FF
 flat-timing:
@@ -198,6 +198,11 @@ scan-shift:
 # Standard-cell power of the idle run against the workload run
 idle-power:
 	TOP_NETLIST=$(TOP_RESULT)/final.v TOP_SPEF=$(TOP_RESULT)/final.spef bash tests/idle_power.sh
+
+# Standard-cell power of the workload run against the release's full-load
+# bound, from the idle-power check's measurement
+full-load:
+	bash tests/full_load.sh
 
 # N-well taps of the merged top GDS, partitions included
 wells:

@@ -225,8 +225,12 @@ resets synchronously, so that it can be a scan flop.
 Five root clock gates sit at the clock root, one for each partition. Band
 ``b``'s gate also clocks band ``b``'s input register and alignment buffer. The
 synthesis gate also clocks the band-to-synthesis registers and the output
-packing. The reset synchronizer, the frame timer and the configuration decoder
-run on the ungated clock. A gate is enabled:
+packing's data registers. The reset synchronizer, the frame timer, the
+configuration decoder and the ``wb_valid`` register run on the ungated clock.
+A gate can power up closed and opens only after the first edge of a reset, so
+``wb_valid``, which must be low after that edge, stays off the gate. The gate
+closes only after the drain, when ``syn_valid`` is low, so ``wb_valid`` stays
+low while the gate is closed. A gate is enabled:
 
 * while its partition is active, and for a band from the second edge after
   a band-enable packet for it is taken,
@@ -780,83 +784,68 @@ and wire.
 Partition budgets
 -----------------
 
-Every partition port is registered on both sides: inside the partition next
-to its pins, and in the top in the strip or channel next to the partition.
-The path between the two registers is one top-level wire with its buffers,
-at most about 100 um long, which takes about 150 ps at SS with the launching
-register's clock-to-output delay. The budgets below leave each side more
-than it needs, and are counted from the mean clock arrival at the
-partition's registers.
+Inside a partition, each input reaches a register and each output leaves
+one through a short path next to its pins. Outside it, the top's path to or from the port depends on where its driver
+or load stands in the floorplan. The band-to-synthesis buses cross a
+12-um channel, but the bands' configuration and control inputs come from the
+decoder and frame timer west of the synthesis partition, up to about 300 um
+from band 3, and the synthesis outputs pass the output packing's rounding
+before its registers. Each port group's budget is therefore the time that the
+top takes outside it in the assembled design, plus a margin of 50 ps,
+rounded up to 10 ps. Budgets count from the mean clock arrival at the
+partition's registers. Of the 888-ps period, the 25 ps of setup uncertainty
+leave 863 ps, so a partition closed against a budget ``B`` has ``863 - B``
+for its own part of the path, and the two parts add up to at most one cycle.
 
-=============== ===================================== =========== ===========
-Partition       Ports                                 Input max   Output max
-=============== ===================================== =========== ===========
-fbr_band        every input, ``sub_*`` outputs        250 ps      300 ps
-fbr_synth       ``sub*``, ``cfg_*``, ``syn_*``        250 ps      250 ps
-=============== ===================================== =========== ===========
+The write bus (``cfg_sel``, ``cfg_addr`` and ``cfg_data``), which the top
+times over two cycles, keeps a budget of 250 ps in one cycle in the
+partitions, and the top may take up to one period more than that.
 
-Minimum input delay is 20 ps and minimum output delay 0 ps, so that hold at a
-partition port is checked against an almost immediate arrival. The top's
-own ports take the specification's budgets: band inputs 360 ps, configuration
-and acknowledge 400 ps in both directions, wideband output 445 ps.
+=========== ======= =============================== ======= ======== ==========
+Partition   Side    Ports                           Top     Budget   Partition
+=========== ======= =============================== ======= ======== ==========
+fbr_band    input   ``smp_i``, ``smp_q``,           222.0   280      583
+                    ``smp_valid``
+fbr_band    input   ``smp_first``, ``band_en``,     594.1   650      213
+                    ``coef_set``, ``gain_profile``
+fbr_band    input   ``cfg_valid``                   690.8   740      123
+fbr_band    input   ``cfg_sel``, ``cfg_addr``,      690.8   250      613
+                    ``cfg_data`` (two cycles)
+fbr_band    input   ``rst_n``                       255.0   310      553
+fbr_band    output  ``sub_*``                       281.9   340      523
+fbr_band    output  ``cfg_ready``, ``cfg_done``     631.4   690      173
+fbr_synth   input   ``sub{b}_*``, ``sub_first``     279.7   330      533
+fbr_synth   input   ``cfg_valid``                   361.2   420      443
+fbr_synth   input   ``cfg_sel``, ``cfg_addr``,      361.2   250      613
+                    ``cfg_data`` (two cycles)
+fbr_synth   input   ``synth_set``                   228.8   280      583
+fbr_synth   input   ``rst_n``                       255.0   310      553
+fbr_synth   output  ``syn_*``                       630.3   690      173
+fbr_synth   output  ``cfg_ready``, ``cfg_done``     586.3   640      223
+=========== ======= =============================== ======= ======== ==========
 
-The budgets split the cycle as follows. Of the 888-ps period, the 25 ps of
-setup uncertainty leave 863 ps from the launching register's clock to the
-capturing register's. An input budget of 250 ps leaves the partition 613 ps
-from its pin to its first register. An output budget of 300 ps asks the
-band partition to reach its pin within 563 ps of its mean clock arrival,
-and 250 ps asks the synthesis partition to do so within 613 ps. A
-registered output needs about 110 ps of that inside the partition, the
-clock to output of its register and a short wire (108 ps at
-``u_band1/sub_i[6]`` at SS, run 2026-12-25-full-pass). The top was planned
-to take about 150 ps, so both sides have a margin of 100 ps or more.
+Times are in ps at SS. The column Top gives the worst port of the group in
+the assembled design of run 2026-12-26-release-1.2, the last one whose
+hand-off measured every group. That run gave one figure for all of a band's
+``cfg_*`` inputs and one for the synthesis partition's, so ``cfg_valid``
+takes the group's worst. The synthesis partition's ``rst_n`` was not
+reported there and takes the band's figure, because both come from a
+fan-out register beside the partition. The column Partition is what the
+budget leaves inside the partition. The minimum input delay is 20 ps and
+the minimum output delay 0 ps, so that hold at a partition port is checked
+against an almost immediate arrival. The top's own ports take the
+specification's budgets: band inputs 360 ps, configuration and acknowledge
+400 ps in both directions, wideband output 445 ps.
 
-The hand-off (``make handoff``) measures what the top takes in the
+The budgets stand in each partition's SDC of mode func and, as tighter port
+entries, in its sign-off configuration, which closes the partition against
+them. The hand-off (``make handoff``) measures what the top takes in the
 assembled design at SS: the data arrival at an input pin, and the part of
 the cycle needed after an output pin, both from the partition's mean clock
-arrival. It writes each partition's budgets as constraints
-(``PARTITION.budgets.sdc``) and the measured figures beside them. The worst
-port groups, in ps:
-
-=========== ======= ============================= ======= ======== ==========================
-Partition   Side    Ports                         Top     Budget   Run
-=========== ======= ============================= ======= ======== ==========================
-fbr_band    input   ``smp_i``, ``smp_q``,         222.0   250      2026-12-26-release-1.2
-                    ``smp_valid``
-fbr_band    input   ``cfg_*``                     690.8   250      2026-12-26-release-1.2
-fbr_band    input   ``band_en``, ``coef_set``,    594.1   250      2026-12-26-release-1.2
-                    ``gain_profile``,
-                    ``smp_first``
-fbr_band    input   ``rst_n``                     255.0   250      2026-12-26-release-1.2
-fbr_band    output  ``sub_*``                     281.9   300      2026-12-26-release-1.2
-fbr_band    output  ``cfg_*``                     631.4   300      2026-12-26-release-1.2
-fbr_synth   input   ``sub*``                      279.7   250      2026-12-26-release-1.2
-fbr_synth   input   ``cfg_*``                     361.2   250      2026-12-26-release-1.2
-fbr_synth   input   ``synth_set``                 228.8   250      2026-12-26-release-1.2
-fbr_synth   output  ``syn_*``                     630.3   250      2026-12-26-release-1.2
-fbr_synth   output  ``cfg_*``                     586.3   250      2026-12-26-release-1.2
-=========== ======= ============================= ======= ======== ==========================
-
-The top takes more than its planned 150 ps on most groups. The bands'
-configuration and control inputs (``cfg_*``, ``band_en``, ``coef_set``,
-``gain_profile``, ``smp_first``, 397 to 691 ps in run 2026-12-26-release-1.2) come
-from the top's decoder and frame timer, which feed all four bands and lie up
-to about 300 um from band 3, well beyond the 100-um wire assumed above. The
-configuration handshakes back to the decoder (``cfg_ready``, ``cfg_done``)
-cross the same distance, which is why the decoder registers ``cfg_done``.
-Most of these paths still meet setup in the assembled design, because a
-registered port uses far less than its share inside the partition. A delay
-cell (HB4xp67) right behind a partition's pin was the exception: behind the
-slow edge of the top's wire it took 420 ps, and band 3's ``coef_set[0]``
-missed setup by 79.9 ps in flat timing (run 2026-12-25-clean). The
-partitions' routing stage had lost the list of barred cells, and now bars
-delay cells as every other stage does (run 2026-12-26-delay-cells). The top
-drives every partition input whose driver stands more than 30 um away from
-a buffer beside the pin, and flat timing meets setup with 3.5 ps to spare,
-on a path inside the synthesis partition (run 2026-12-26-release-1.2). The
-budgets are therefore kept as the partitions'
-constraints, and the assembled design is judged by its flat timing, in
-which a partition that used its whole share would fail.
+arrival. It fails when a group takes more than its budget (one period more
+on the write bus), and writes each partition's budgets as constraints
+(``PARTITION.budgets.sdc``) with the measured figures beside them in
+``reports/budgets.rpt``.
 
 The top's SDC times the partition write bus (``cfg_sel``, ``cfg_addr`` and
 ``cfg_data``) over two cycles, because the decoder loads it one edge before

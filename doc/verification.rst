@@ -327,6 +327,9 @@ Command                     What it runs                              Fails when
                             ``sta`` at typical with the SPEF          or over 1% of the drivers of a net lack
                                                                       parasitics (outputs that drive no net, such
                                                                       as the spares', are counted apart)
+``make full-load``          the workload run of ``make idle-power``   the workload's standard-cell power is over
+                                                                      release 1.4's bound of 84.192 mW, or the run
+                                                                      is missing or under 90% annotated
 ``make four-state``         the Icarus four-state reset run           a control output is unknown after reset
 routed floorplan check      ``make floorplan-check-final``: each      utilization, keep-outs, pin sides, macro
                             level's routed database against its       orientation, chains or layers differ, a spare

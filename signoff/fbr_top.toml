@@ -114,10 +114,10 @@ reason = "lockup latches that the scan stage puts where a chain crosses a partit
 # Acknowledge fields that the interface fixes at zero
 [[allow]]
 what = "constant_output"
-names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]",
+names = ["ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]",
          "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[9]", "ack_data[10]", "ack_data[11]",
          "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[27]"]
-reason = "bits 15:0 of every acknowledge word are zero, and the status takes only the values 0 to 4"
+reason = "bits 15:1 of every acknowledge word are zero, and the status takes only the values 0 to 4"
 
 # Scan inputs in mode func
 [[crossing]]

@@ -32,8 +32,6 @@ period_ns=$(awk -v ps=$period_ps 'BEGIN { printf "%.3f", ps / 1000 }')
 idle_frames=48
 frame_cycles=32
 target=0.15
-# Full-load bound of release 1.4, 10% under release 1.3's 93.547 mW
-full_load_max_mw=84.192
 min_coverage=0.90
 mkdir -p "$build_dir"
 
@@ -147,7 +145,7 @@ for run in workload idle; do
 done
 
 # compare idle with workload
-awk -v target="$target" -v full_load_max="$full_load_max_mw" -v min_coverage="$min_coverage" -v spef="$use_spef" -v dir="$build_dir" '
+awk -v target="$target" -v min_coverage="$min_coverage" -v spef="$use_spef" -v dir="$build_dir" '
   FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.power\.log$/, "", run) }
   /^COVERAGE/ { coverage[run] = $2 }
   /^POWER total/ { power[run] = $7 }
@@ -167,9 +165,6 @@ awk -v target="$target" -v full_load_max="$full_load_max_mw" -v min_coverage="$m
     kind = spef ? "" : " (estimate without parasitics)"
     printf "idle/workload %.2f%%, target at most %.0f%%%s\n", ratio * 100, target * 100, kind
     printf "memory macros are left out of both sums\n"
-    full_load = power["workload"] * 1e3
-    printf "full load %.3f mW of standard cells, bound %.3f mW%s\n", full_load, full_load_max, kind
-    if (full_load > full_load_max) { print "full load over its bound"; status = 1 }
     if (status || ratio > target) { print "IDLE POWER FAIL"; exit 1 }
     print "IDLE POWER PASS"
   }

@@ -17,29 +17,71 @@ if {[llength $missing]} {
   stop "constraints: missing [join $missing {, }]"
 }
 
-# Read the clock and port budgets that sign-off holds each partition to
+# Read the func clock and the port budgets that sign-off holds each partition to
+# The port entries are kept in order: "*" first, then the named groups, each of
+# which can only tighten it.
 proc budgets {level} {
   set text ""
   foreach file [list signoff/$level.limits.toml signoff/$level.toml] {
     set handle [open $file]
-    append text [read $handle]
+    append text [read $handle] "\n"
     close $handle
   }
   set number {([0-9.]+)}
   if {![regexp "modes = \\\[\"func\"\\\]\\s*period_ns = $number\\s*uncertainty_ns = \\\[$number, $number\\\]" \
-          $text -> period hold setup]
-      || ![regexp "name = \"\\*\"\\s*input_ns = \\\[$number, $number\\\]\\s*output_ns = \\\[$number, $number\\\]" \
-          $text -> input_min input_max output_min output_max]} {
-    stop "cannot read the func clock and the port budgets of $level in signoff/"
+          $text -> period hold setup]} {
+    stop "cannot read the func clock of $level in signoff/"
   }
-  set budget {}
-  foreach name {period hold setup input_min input_max output_min output_max} {
-    dict set budget $name [expr {round([set $name] * 1000)}]
+  set budget [dict create period [expr {round($period * 1000)}] hold [expr {round($hold * 1000)}] \
+                setup [expr {round($setup * 1000)}] ports {}]
+  set ports {}
+  foreach block [lrange [split [regsub -all {\[\[timing\.port\]\]} $text "\x01"] "\x01"] 1 end] {
+    set lines {}
+    foreach line [split $block "\n"] {
+      if {[string match {\[*} [string trim $line]]} break
+      lappend lines $line
+    }
+    set block [join $lines "\n"]
+    if {![regexp {name = "([^"]+)"} $block -> name]} {
+      stop "a port entry of $level without a name"
+    }
+    if {[regexp {modes = \[([^\]]*)\]} $block -> modes] && [string first {"func"} $modes] < 0} {
+      continue
+    }
+    set entry [dict create name $name]
+    foreach side {input output} {
+      if {[regexp "${side}_ns = \\\[$number, $number\\\]" $block -> low high]} {
+        dict set entry ${side}_min [expr {round($low * 1000)}]
+        dict set entry ${side}_max [expr {round($high * 1000)}]
+      }
+    }
+    lappend ports $entry
   }
+  if {![llength $ports] || [dict get [lindex $ports 0] name] ne "*"} {
+    stop "the first func port entry of $level is not \"*\""
+  }
+  dict set budget ports $ports
   return $budget
 }
 
+# Give the budget of one port on one side: the tightest entry that matches
+proc port_budget {budget port side bound} {
+  set value ""
+  foreach entry [dict get $budget ports] {
+    if {![dict exists $entry ${side}_$bound] || ![string match [dict get $entry name] $port]} continue
+    set candidate [dict get $entry ${side}_$bound]
+    if {$value eq "" || ($bound eq "max" && $candidate > $value) || ($bound eq "min" && $candidate < $value)} {
+      set value $candidate
+    }
+  }
+  if {$value eq ""} {
+    stop "no $side budget for $port"
+  }
+  return $value
+}
+
 # Write the budgets as constraints of the partition
+# Later lines replace earlier ones on the same port, so the named groups follow "*".
 proc write_budgets {level budget file} {
   file mkdir [file dirname $file]
   set handle [open $file w]
@@ -55,14 +97,22 @@ proc write_budgets {level budget file} {
   puts $handle "set_load 4 \[all_outputs\]\n"
   puts $handle "source /opt/signoff/sdc.tcl"
   puts $handle "set outside \[at_mean_arrival clk\]"
-  foreach side {min max} {
-    puts $handle "set_input_delay {*}\$outside -$side [dict get $budget input_$side] \[all_inputs -no_clocks\]"
-  }
-  foreach side {min max} {
-    puts $handle "set_output_delay {*}\$outside -$side [dict get $budget output_$side] \[all_outputs\]"
+  foreach entry [dict get $budget ports] {
+    set name [dict get $entry name]
+    foreach side {input output} command {set_input_delay set_output_delay} all {{all_inputs -no_clocks} all_outputs} {
+      if {![dict exists $entry ${side}_max]} continue
+      set ports [expr {$name eq "*" ? "\[$all\]" : "\[get_ports {$name}\]"}]
+      foreach bound {min max} {
+        puts $handle "$command {*}\$outside -$bound [dict get $entry ${side}_$bound] $ports"
+      }
+    }
   }
   close $handle
 }
+
+# Partition ports that the top times over two cycles (the write bus, which
+# the decoder loads one edge ahead of cfg_valid; see the top's SDC)
+set two_cycle_ports {cfg_sel cfg_addr cfg_data}
 
 # Find the mean late clock arrival at each partition's registers
 set partitions {u_band0 fbr_band u_band1 fbr_band u_band2 fbr_band u_band3 fbr_band u_synth fbr_synth}
@@ -121,17 +171,20 @@ dict for {instance level} $partitions {
 }
 
 # Report the worst port of each group against its budget
+# A group on the two-cycle write bus has one period more.
 set handle [open $report_dir/budgets.rpt w]
 puts $handle "# Time the top takes outside each partition port, mode func, SS, worst over every copy, in ps"
-puts $handle [format "%-10s %-7s %-16s %8s %8s %8s  %s" level side ports used budget margin "worst pin"]
+puts $handle [format "%-10s %-7s %-16s %8s %8s %7s %8s  %s" level side ports used budget cycles margin "worst pin"]
 set failures 0
 dict for {key entry} [lsort -stride 2 -index 0 $worst] {
   lassign $key level direction group
   lassign $entry used pin
-  set budget [dict get [budgets $level] [expr {$direction eq "input" ? "input_max" : "output_max"}]]
-  set margin [expr {$budget - $used}]
+  set budget [port_budget [budgets $level] $group $direction max]
+  set cycles [expr {$direction eq "input" && $group in $two_cycle_ports ? 2 : 1}]
+  set allowed [expr {$budget + ($cycles - 1) * [dict get [budgets $level] period]}]
+  set margin [expr {$allowed - $used}]
   incr failures [expr {$margin < 0}]
-  puts $handle [format "%-10s %-7s %-16s %8.1f %8d %8.1f  %s" $level $direction $group $used $budget $margin $pin]
+  puts $handle [format "%-10s %-7s %-16s %8.1f %8d %7d %8.1f  %s" $level $direction $group $used $budget $cycles $margin $pin]
 }
 puts $handle "# [llength $unmeasured] pins without a timed path: [lrange $unmeasured 0 9]"
 close $handle
@@ -142,3 +195,6 @@ foreach level {fbr_band fbr_synth} {
   puts "budgets: wrote $handoff_dir/$level/$level.budgets.sdc"
 }
 puts "budgets: $failures port groups over their budget, [llength $unmeasured] pins without a timed path"
+if {$failures} {
+  stop "$failures port groups over their budget"
+}

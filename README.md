@@ -47,7 +47,7 @@ Release 1.4 must take each level's standard cells at the sign-off
 workload 10% under release 1.3's: at most 4.532 mW in a band, 17.937 mW in
 the synthesis partition and 5.670 mW in the top's own cells, goals of each
 level's sign-off configuration, and at most 84.192 mW for the whole copy
-at full load, which `make idle-power` checks. The breakdown of release 1.3
+at full load, which `make full-load` checks. The breakdown of release 1.3
 (`runs/2026-12-27-power-breakdown.rst`, `make power-breakdown`) puts a
 third of the power in the clock trees and clock pins. The plan and its
 levers are in the specification, its review in the design review, and the
@@ -273,6 +273,7 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | `make slvt-share` | SLVT share of each level and over all levels |
 | `make scan-shift` | gate-level shift through every chain of each level |
 | `make idle-power` | idle against workload standard-cell power, gate level |
+| `make full-load` | workload standard-cell power against the release's full-load bound, from the idle-power run |
 | `make four-state` | four-state reset simulation in Icarus |
 | `make floorplan-check-final` | every routed level against its floorplan, scan and spare plans |
 | `make spare-faults` | the floorplan check on a placed band with a spare cluster removed, then moved, which must fail |
