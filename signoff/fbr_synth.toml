@@ -52,8 +52,9 @@ load_ff = 4.0
 
 # Partition budgets (specification, section Partition budgets): each group
 # takes the time that the top used outside it in the assembled design, plus
-# 50 ps. The write bus (cfg_sel, cfg_addr, cfg_data), which the top times over
-# two cycles, keeps the ordinary budget.
+# up to 50 ps, and leaves the partition what its own path needs. The write
+# bus (cfg_sel, cfg_addr, cfg_data), which the top times over two cycles,
+# keeps the ordinary budget.
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.25]
