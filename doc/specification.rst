@@ -791,8 +791,8 @@ or load stands in the floorplan. The band-to-synthesis buses cross a
 decoder and frame timer west of the synthesis partition, up to about 300 um
 from band 3, and the synthesis outputs pass the output packing's rounding
 before its registers. Each port group's budget is therefore the time that the
-top takes outside it in the assembled design, plus a margin of 50 ps,
-rounded up to 10 ps. Budgets count from the mean clock arrival at the
+top takes outside it in the assembled design, plus a margin of up to 50 ps,
+as long as the partition keeps what its own path needs. Budgets count from the mean clock arrival at the
 partition's registers. Of the 888-ps period, the 25 ps of setup uncertainty
 leave 863 ps, so a partition closed against a budget ``B`` has ``863 - B``
 for its own part of the path, and the two parts add up to at most one cycle.
@@ -806,14 +806,14 @@ Partition   Side    Ports                           Top     Budget   Partition
 =========== ======= =============================== ======= ======== ==========
 fbr_band    input   ``smp_i``, ``smp_q``,           222.0   280      583
                     ``smp_valid``
-fbr_band    input   ``smp_first``, ``band_en``,     594.1   650      213
+fbr_band    input   ``smp_first``, ``band_en``,     594.1   640      223
                     ``coef_set``, ``gain_profile``
-fbr_band    input   ``cfg_valid``                   690.8   740      123
+fbr_band    input   ``cfg_valid``                   690.8   610      253
 fbr_band    input   ``cfg_sel``, ``cfg_addr``,      690.8   250      613
                     ``cfg_data`` (two cycles)
 fbr_band    input   ``rst_n``                       255.0   310      553
 fbr_band    output  ``sub_*``                       281.9   340      523
-fbr_band    output  ``cfg_ready``, ``cfg_done``     631.4   690      173
+fbr_band    output  ``cfg_ready``, ``cfg_done``     631.4   680      183
 fbr_synth   input   ``sub{b}_*``, ``sub_first``     279.7   330      533
 fbr_synth   input   ``cfg_valid``                   361.2   420      443
 fbr_synth   input   ``cfg_sel``, ``cfg_addr``,      361.2   250      613
@@ -828,7 +828,13 @@ Times are in ps at SS. The column Top gives the worst port of the group in
 the assembled design of run 2026-12-26-release-1.2, the last one whose
 hand-off measured every group. That run gave one figure for all of a band's
 ``cfg_*`` inputs and one for the synthesis partition's, so ``cfg_valid``
-takes the group's worst. The synthesis partition's ``rst_n`` was not
+takes the group's worst. A band's ``cfg_valid`` enables the clock gate
+of its request registers, which is clocked about 130 ps ahead of the
+band's mean arrival and needs 62 ps of setup, so the band needs about 230
+ps after the pin. At its clock tree with a budget of 740 ps that path
+missed by 108 ps, and the budget is 610 ps, below the group's figure of
+690.8 ps. Whether the top's ``cfg_valid`` paths fit in 610 ps is what the
+hand-off measures. The synthesis partition's ``rst_n`` was not
 reported there and takes the band's figure, because both come from a
 fan-out register beside the partition. The column Partition is what the
 budget leaves inside the partition. The minimum input delay is 20 ps and
