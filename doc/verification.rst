@@ -606,6 +606,20 @@ word is taken or dropped at that edge when ``ack_ready`` is high, beyond
 the handshake at the edge, so a design that empties the queue there while
 ignoring ``ack_ready`` would also pass.
 
+The main bench starts every run from a reset whose first edge the root
+clock gates already pass. The extra bench ``tests/powerup_reset_tb.sv``
+starts from a power-up state instead: the synthesis gate's enable register
+at 0 and the ``wb_valid`` register at 1, with every band gate's enable at 0
+as well in ``+test=gates_closed``. ``rst_n`` is low from power-up
+(``+test=low_from_start``, ``+test=gates_closed``) or falls between two
+edges with the clock running (``+test=falls_between``), and is held for 8
+cycles. After every edge from the first one that sees ``rst_n`` low up to
+edge ``r+1``, ``wb_valid``, ``cfg_ready`` and ``ack_valid`` must be 0, and
+``cfg_ready`` must be 1 after edge ``r+2``. On the RTL whose ``wb_valid``
+register was clocked behind the synthesis gate, every run failed at the
+first reset edge with ``wb_valid`` at 1, in Verilator and in Icarus. The
+sign-off of the top runs it beside the main bench, like the bench above.
+
 The added RTL lines were mutated by hand before release 1.3's patch was taken: every
 operand of the decoder's term and of the queue's two lines stuck at 0, at 1
 or inverted, each ``&&`` turned into ``||``, and the state compare changed,

@@ -39,9 +39,10 @@ this RTL. It is the base of release 1.4, a recovery of standard-cell power
 (specification, section Power at the sign-off workload). The bench in
 `tb/` is fixed, and `signoff lock` checks that it is unchanged, so new
 tests go into benches or scripts of their own, such as
-`tests/ack_reset_edge_tb.sv`, `tests/band_gate_tb.sv` and
-`tests/synth_gate_tb.sv`. Until release 1.4 has its run, the figures in the
-table below are those of releases 1.2 and 1.3.
+`tests/ack_reset_edge_tb.sv`, `tests/powerup_reset_tb.sv`,
+`tests/band_gate_tb.sv` and `tests/synth_gate_tb.sv`. Until release 1.4
+has its run, the figures in the table below are those of releases 1.2 and
+1.3.
 
 Release 1.4 must take each level's standard cells at the sign-off
 workload 10% under release 1.3's: at most 4.532 mW in a band, 17.937 mW in
