@@ -19,13 +19,15 @@ band{b}_i         in    10     Band ``b`` in-phase sample (b = 0 to 3)
 band{b}_q         in    10     Band ``b`` quadrature sample
 band{b}_valid     in    1      Band ``b`` sample present, high in alternate cycles
 cfg_data          in    32     Configuration word
-cfg_valid         in    1      Configuration word present
+cfg_valid         in    1      Configuration word present. A word that has not been taken may be
+                               withdrawn or changed
 cfg_ready         out   1      Configuration word taken when both are high at an edge
 ack_data          out   32     Acknowledge word
 ack_valid         out   1      Acknowledge word present
 ack_ready         in    1      Acknowledge word taken when both are high at an edge
 wb_data           out   48     Two wideband samples: I0 in 11:0, Q0 in 23:12, I1 in 35:24, Q1 in 47:36
-wb_valid          out   1      ``wb_data`` holds two samples of a valid output frame
+wb_valid          out   1      ``wb_data`` holds two samples of a valid output frame. ``wb_data``
+                               is defined only while ``wb_valid`` is high
 scan_en           in    1      Scan shift enable, low in normal operation
 scan_in           in    8      Scan chain inputs
 scan_out          out   8      Scan chain outputs
@@ -102,9 +104,11 @@ Another band enabled, phase not ``p``       The enable is refused with status 4.
 
 With converters on a common phase, the delays of bands that run together
 must therefore differ by an even number, and with converters on opposite
-phases by an odd number. A converter may change its phase while its band is
-disabled, because the input register is clocked from the edge after the
-band-enable packet is taken. Disabling the last enabled band frees ``p``,
+phases by an odd number. A converter may change its phase, or stop and
+restart, while its band is disabled and no enable for it has been sent,
+because the input register is clocked from the edge after the band-enable
+packet is taken. Once the enable is sent, the converter must run, so that
+the update edge finds its phase. Disabling the last enabled band frees ``p``,
 and the next enable loads it again.
 
 Latency
@@ -148,6 +152,11 @@ Profile select              4     0      analysis set 15:13, gain profile 12:11,
 Band enable                 5     0      band 15:14, enable 13, delay 12:9
 =========================== ===== ====== ===========================================================================
 
+Data bits outside these fields are ignored. These are bits 31:28 of the
+data word of a gain write, bits 63:48 of a synthesis coefficient word, and
+the bits of a coefficient word above its taps, which are bits 63:48 with
+``TAPS`` = 3 (Dewas-FBR specification, section Branch filter).
+
 Acknowledge words
 -----------------
 
@@ -172,6 +181,8 @@ Status  Meaning
 3       Wrong length for its type; the packet's data words were skipped
 4       Refused: the delay lands on samples with ``band{b}_valid`` low
 ======= ==================================================================================
+
+A packet of the wrong length gets status 3 whatever its fields.
 
 Phase bit in the acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,24 +234,32 @@ which it queued the acknowledge. With an empty buffer and an idle decoder, a
 packet whose last word you present at edge ``e`` is taken at edge
 ``e + 1``. The acknowledge queue holds four words, so with ``ack_ready`` held
 low the decoder stops taking headers after four packets, and ``cfg_ready``
-falls once two more words wait in the buffer.
+falls once two more words wait in the buffer. With the queue full, the
+decoder takes a header at the earliest at the edge after the one at which
+``ack_ready`` takes the head.
 
 ============================ =========================================================================================
 Packet                       Carried out, then acknowledged
 ============================ =========================================================================================
-Coefficient or gain write    In the band's next cycle without a memory read, after at most one cycle of waiting. The
+Coefficient or gain write    In the band's next cycle without a memory read, after at most four cycles of waiting.
+                             Only a disabled band makes a write wait more than one cycle, because its input register
+                             and alignment ring stop between writes and resume with the samples that they held. The
                              decoder registers the band's ``cfg_done`` and queues the acknowledge at the edge after
-                             the one at which ``cfg_done`` is high. The band's gate stays open until then
+                             the one at which ``cfg_done`` is high, 6 to 10 edges after the decoder takes the packet's
+                             last word. The band's gate stays open until then
 Synthesis coefficient write  Rejected at once if any band is enabled. Otherwise held until the synthesis partition
-                             has drained, then written at the edges given in section Drain
+                             has drained, then written at the edges given in section Drain. A packet of the wrong
+                             length is acknowledged at once with status 3, also during the drain
 Profile select               At the first boundary ``E(j)`` with ``E(j) ≥ e + 3``, where ``e`` is the edge at which
                              the decoder took the packet. Acknowledged at that boundary
 Band enable                  At the first boundary ``E(j)`` with ``E(j) ≥ e + 25``. Acknowledged at that boundary,
                              also when it is refused
 ============================ =========================================================================================
 
-A packet acknowledged at a boundary queues its acknowledge at edge ``E(j)``,
-so ``ack_valid`` rises after that edge when the queue is empty.
+A packet answered with status 1, 2 or 3 queues its acknowledge at the edge
+after the one at which the decoder takes its last word. A packet
+acknowledged at a boundary queues its acknowledge at edge ``E(j)``, so
+``ack_valid`` rises after that edge when the queue is empty.
 
 The 25 cycles of the band-enable wait cover the gate's opening (2 edges),
 the input register (1), the longest alignment delay (16) and the band's
@@ -305,10 +324,15 @@ Requests that meet
 ======================================================== ===============================================================
 Case                                                     Outcome
 ======================================================== ===============================================================
-Coefficient or gain write to the word that a frame in    The frame uses the new word if the write cycle comes before the
-flight reads                                             read, else the old one. You cannot choose the cycle, so treat
-                                                         the order as free. Write to a set or profile that is not in
-                                                         use, then switch with a profile select
+Coefficient or gain write to the word that a frame in    Frame ``m`` reads the coefficient word of branch ``p`` at edge
+flight reads                                             ``E(m) + 3 + 2p``, and the gain word of subchannel ``k`` at
+                                                         edge ``E(m) + 64 + 2k``, five edges before the band presents
+                                                         that subchannel. A write reaches its memory two edges before
+                                                         its acknowledge is queued. The frame uses the new word if the
+                                                         write's edge comes before the read, else the old one. You
+                                                         cannot choose that edge, so treat the order as free. Write to
+                                                         a set or profile that is not in use, then switch with a
+                                                         profile select
 Profile select while a write is in flight                Cannot happen: the decoder carries out one packet at a time
 Band enable while a write to that band is in flight      Cannot happen, for the same reason
 Synthesis coefficient write while a band is enabled      Rejected with status 1, nothing is written

@@ -176,12 +176,25 @@ zero in the synthesis branches, whatever the bank holds.
 History schedule
 ~~~~~~~~~~~~~~~~
 
-The inverse transforms write a frame in bit-reversed word order over the
-32 cycles after its last subchannel arrives. The branches read the frame in
-natural word order, starting 19 cycles after its first word is written,
-which is late enough that every word is read after it is written. The bank
-that takes frame ``M + 3`` writes the other half of the bank that holds
-frame ``M``, so a write never meets a read of the same word.
+The inverse transforms put out their results in bit-reversed order, one
+every other edge. Their output ``i`` (i = 0 to 15) is ``u[n1 + 4·n2]`` for
+the four ``n1``, where ``n2`` is ``i`` with its four bits reversed, and it
+fills words ``2·n2`` and ``2·n2 + 1`` of the frame. Let ``F`` be the edge at
+which the bank writes word 0 of frame ``M``, 42 edges after the partition's
+input register takes the frame's ``sub_first``. Word ``2·n2 + h`` (h = 0 or
+1) is written at edge ``F + 2i + h``. Outputs 1 to 15 leave the transforms
+with slots 0 to 14 of the next frame, so their words are written one edge
+later when the next frame arrives 33 edges after frame ``M`` instead of 32.
+The top delivers a frame every 32 edges.
+
+The branches read the frame in natural word order, word ``w`` at edge
+``F + 20 + w``. Word ``2·n2 + h`` is therefore read ``20 + 2·(n2 - i)``
+edges after it is written, or one edge fewer with frames 33 edges apart.
+The margin is smallest at words 6 and 7 (i = 12, n2 = 3), 2 edges or 1
+edge, so every word is read after it is written while frames arrive at most
+33 edges apart. The bank that takes frame ``M + 3`` writes the other half of
+the bank that holds frame ``M``, so a write never meets a read of the same
+word.
 
 Synthesis branches
 ~~~~~~~~~~~~~~~~~~
