@@ -470,6 +470,13 @@ that are not a power of two are not proved, and the design has none.
 What is not covered
 -------------------
 
+The case generator (``model/cases.py``) takes the decoder as free 8 edges
+after the last word of a coefficient or gain write. A write to a disabled
+band that was enabled earlier with a delay can take 9 or 10 edges (Dewas-FBR
+interface, section Decoder), which throw-away benches showed in about 0.1%
+of such writes. No generated case writes to a band in that state, so the
+bench never meets the longer waits.
+
 The band's datapath gate (specification, section Clocks, resets and
 modes) left three mutants alive in the main bench: its registered reset
 term stuck at 1, the same term and the band's enable together stuck at 1,
