@@ -7,7 +7,7 @@ LEVELS := fbr_band fbr_synth fbr_top
 PARTITIONS := fbr_band fbr_synth
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all model-test cases bench formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
+.PHONY: all model-test cases bench powerup-reset formal partitions fbr_band fbr_synth top place early floorplan-check layout-checks ci-signoff ci \
   final partitions-final $(addsuffix -final,$(PARTITIONS)) top-views top-final signoff signoff-levels \
   $(addprefix signoff-,$(LEVELS)) signoff-scripts \
   flat-timing clock-skew slvt-share floorplan-check-final spare-faults scan-shift idle-power full-load four-state wells power-breakdown handoff gds-picture clean
@@ -22,6 +22,10 @@ cases:
 
 bench: cases
 	bash tb/run.sh
+
+# Reset from a power-up state that the main bench cannot set
+powerup-reset:
+	bash tests/powerup_reset.sh
 
 # Partition write bus rule, proved on the decoder
 # sby's exit code covers a failed, undecided or timed-out task, and the status
@@ -115,7 +119,7 @@ layout-checks: place
 	$(MAKE) early
 
 # Everything that CI runs; with -j the sign-off checks and the layout run side by side
-ci: model-test bench formal ci-signoff layout-checks
+ci: model-test bench powerup-reset formal ci-signoff layout-checks
 
 # Every level to GDS, partitions first
 # The top's views are written in a make run of their own, because the top's

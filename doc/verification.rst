@@ -624,8 +624,12 @@ cycles. After every edge from the first one that sees ``rst_n`` low up to
 edge ``r+1``, ``wb_valid``, ``cfg_ready`` and ``ack_valid`` must be 0, and
 ``cfg_ready`` must be 1 after edge ``r+2``. On the RTL whose ``wb_valid``
 register was clocked behind the synthesis gate, every run failed at the
-first reset edge with ``wb_valid`` at 1, in Verilator and in Icarus. The
-sign-off of the top runs it beside the main bench, like the bench above.
+first reset edge with ``wb_valid`` at 1, in Verilator and in Icarus.
+``make powerup-reset`` (``tests/powerup_reset.sh``) runs the three cases in
+both simulators, and CI runs it. It is not an extra bench of the top's
+sign-off, because it sets the power-up state by forcing registers by their
+RTL names, and the sign-off's mutants check simulates a flattened netlist
+without them.
 
 The added RTL lines were mutated by hand before release 1.3's patch was taken: every
 operand of the decoder's term and of the queue's two lines stuck at 0, at 1

@@ -13,13 +13,6 @@ top = "ack_reset_edge_tb"
 files = ["tests/ack_reset_edge_tb.sv"]
 plusargs = ["+test=taken", "+test=held"]
 
-# Reset from a power-up state with the root clock gates closed and wb_valid
-# high, which the main bench cannot set
-[[extra_bench]]
-top = "powerup_reset_tb"
-files = ["tests/powerup_reset_tb.sv"]
-plusargs = ["+test=low_from_start", "+test=falls_between", "+test=gates_closed"]
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fbr_top.func.sdc"]

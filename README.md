@@ -264,6 +264,7 @@ CI. Each step runs, and the target fails at the end if any of them failed.
 | Command | Result |
 |---|---|
 | `make bench` | bench cases and all runs, also from random initial states |
+| `make powerup-reset` | reset from a power-up state with the root gates closed and `wb_valid` high, in Verilator and Icarus |
 | `make formal` | SBY proof of the partition write bus rule on the decoder, in `build/formal` |
 | `make fbr_band`, `make fbr_synth` | one partition through placement |
 | `make top` | both partitions, their views and the top through placement |
