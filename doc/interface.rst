@@ -104,10 +104,12 @@ Another band enabled, phase not ``p``       The enable is refused with status 4.
 
 With converters on a common phase, the delays of bands that run together
 must therefore differ by an even number, and with converters on opposite
-phases by an odd number. A converter may change its phase, or stop and
-restart, while its band is disabled and no enable for it has been sent,
-because the input register is clocked from the edge after the band-enable
-packet is taken. Once the enable is sent, the converter must run, so that
+phases by an odd number. A converter may stop and restart while its band
+is disabled and no enable for it has been sent, because the input register
+is clocked from the edge after the band-enable packet is taken. It may
+change its phase only while, in addition, no write to its band is in
+flight, from the packet's first word to the edge after the one at which its
+acknowledge is taken. Once the enable is sent, the converter must run, so that
 the update edge finds its phase. Disabling the last enabled band frees ``p``,
 and the next enable loads it again.
 
@@ -246,7 +248,9 @@ Coefficient or gain write    In the band's next cycle without a memory read, aft
                              and alignment ring stop between writes and resume with the samples that they held. The
                              decoder registers the band's ``cfg_done`` and queues the acknowledge at the edge after
                              the one at which ``cfg_done`` is high, 6 to 10 edges after the decoder takes the packet's
-                             last word. The band's gate stays open until then
+                             last word. The band's gate stays open until then. Both bounds hold while the band's
+                             converter keeps its phase during the write, as section Frame boundaries requires; a
+                             phase change during a write to a disabled band can make it wait five cycles
 Synthesis coefficient write  Rejected at once if any band is enabled. Otherwise held until the synthesis partition
                              has drained, then written at the edges given in section Drain. A packet of the wrong
                              length is acknowledged at once with status 3, also during the drain

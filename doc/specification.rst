@@ -844,9 +844,8 @@ hand-off measured every group. That run gave one figure for all of a band's
 takes the group's worst. A band's ``cfg_valid`` enables the clock gate
 of its request registers, which is clocked about 130 ps ahead of the
 band's mean arrival and needs 62 ps of setup, so the band needs about 230
-ps after the pin. At its clock tree with a budget of 740 ps that path
-missed by 108 ps, and the budget is 610 ps, below the group's figure of
-690.8 ps. Whether the top's ``cfg_valid`` paths fit in 610 ps is what the
+ps after the pin. The budget is therefore 610 ps, below the group's
+figure of 690.8 ps. Whether the top's ``cfg_valid`` paths fit in 610 ps is what the
 hand-off measures. The synthesis partition's ``rst_n`` was not
 reported there and takes the band's figure, because both come from a
 fan-out register beside the partition. The column Partition is what the

@@ -475,7 +475,12 @@ after the last word of a coefficient or gain write. A write to a disabled
 band that was enabled earlier with a delay can take 9 or 10 edges (Dewas-FBR
 interface, section Decoder), which throw-away benches showed in about 0.1%
 of such writes. No generated case writes to a band in that state, so the
-bench never meets the longer waits.
+bench never meets the longer waits. The bound of 10 edges rests on long
+random runs in which a converter changed its phase only while no write to
+its band was in flight, as the interface requires (section Frame
+boundaries), and on reasoning; no proof covers it. A phase change during
+such a write, which the interface rules out, took 11 edges in about one of
+60 runs of 3,840 writes.
 
 The band's datapath gate (specification, section Clocks, resets and
 modes) left three mutants alive in the main bench: its registered reset
@@ -622,9 +627,7 @@ as well in ``+test=gates_closed``. ``rst_n`` is low from power-up
 edges with the clock running (``+test=falls_between``), and is held for 8
 cycles. After every edge from the first one that sees ``rst_n`` low up to
 edge ``r+1``, ``wb_valid``, ``cfg_ready`` and ``ack_valid`` must be 0, and
-``cfg_ready`` must be 1 after edge ``r+2``. On the RTL whose ``wb_valid``
-register was clocked behind the synthesis gate, every run failed at the
-first reset edge with ``wb_valid`` at 1, in Verilator and in Icarus.
+``cfg_ready`` must be 1 after edge ``r+2``.
 ``make powerup-reset`` (``tests/powerup_reset.sh``) runs the three cases in
 both simulators, and CI runs it. It is not an extra bench of the top's
 sign-off, because it sets the power-up state by forcing registers by their
