@@ -106,13 +106,13 @@ $(eval $(call latency_rule,fbr_synth,$(FBR_SYNTH_LATENCY),$(SYNTH_PART_DB)))
 CORNER_FILES := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/latency.tcl $(LATENCY_VIEWS) \
   $(BAND_VIEW_DIR)/fbr_band.latency $(SYNTH_VIEW_DIR)/fbr_synth.latency
 cts: $(BUILD)/cts.odb
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(CORNER_FILES) \
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/scan_hold.tcl $(CORNER_FILES) \
     $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Global and detailed routing, fill, extraction and routed timing
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(PROJECT_DIR)/flow/scan_hold.tcl $(CORNER_FILES)
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what is left of setup, hold and slew on the routed top. With

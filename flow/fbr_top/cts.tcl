@@ -625,8 +625,14 @@ report_tns -min
 # like the functional ones.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# The scan hops take delay cells to the routing stage's hold margin first
+# (see flow/scan_hold.tcl), and the generic repair then takes the rest.
 repair_design
 repair_timing -setup
+source flow/scan_hold.tcl
+estimate_parasitics -placement
+repair_scan_hold 25 HB4xp67_ASAP7_75t_R 30 3 scan_hold_cts
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
