@@ -13,7 +13,11 @@
 # register scan input whose hold slack (the worst over the loaded corners)
 # is under MARGIN ps, ceil((MARGIN - slack) / STEP) cells CELL, at most MAX,
 # placed on the register for the legalizer to move. Run it with scan_en
-# freed, so that the scan inputs are timed, and legalize afterwards.
+# freed, so that the scan inputs are timed, and legalize afterwards. It
+# runs at the tree stage, on placement estimates. On global routes the
+# nets that it makes have no route, and estimate_parasitics -global_routing
+# then stops (EST-0104), so the routing stage leaves the few hops that fall
+# under the margin there (15 of 2,209) to the generic repair.
 proc repair_scan_hold {margin cell step max prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]

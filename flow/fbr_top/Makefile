@@ -112,7 +112,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/sca
 
 # Global and detailed routing, fill, extraction and routed timing
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(PROJECT_DIR)/flow/scan_hold.tcl $(CORNER_FILES)
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what is left of setup, hold and slew on the routed top. With

@@ -52,10 +52,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 15
-source flow/scan_hold.tcl
-estimate_parasitics -global_routing
-repair_scan_hold 25 HB4xp67_ASAP7_75t_R 30 3 scan_hold_route
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 25
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
@@ -73,9 +69,6 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin 15
-estimate_parasitics -global_routing
-repair_scan_hold 25 HB4xp67_ASAP7_75t_R 30 3 scan_hold_legal
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 25 -setup_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
