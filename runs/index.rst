@@ -82,6 +82,10 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-27-release-1.4-trial    fbr_band  GDS          +18.5      0            +5.8    none       0     3,646        2026-12-27-release-1.4-trial
 2026-12-27-release-1.4-trial    fbr_synth GDS          -5.05      -9.4         +5.3    none       0     11,354       2026-12-27-release-1.4-trial
 2026-12-27-release-1.4-trial    fbr_top   clock tree   -1.80      -1.8         +7.6    none       none  not kept     2026-12-27-release-1.4-trial
+2026-12-28-reset-budgets        fbr_band  ECO, GDS     +9.26      0            +8.88   none       0     3,673        2026-12-28-reset-budgets
+2026-12-28-reset-budgets        fbr_synth ECO, GDS     +0.29      0            +5.51   none       0     11,396       2026-12-28-reset-budgets
+2026-12-28 top, BUFx2 on scan   fbr_top   global route -1,088.77  -34,459      -511.11 none       839   not read     2026-12-28-reset-budgets
+2026-12-28-reset-budgets        fbr_top   global route -22.24     -22.64       +3.24   none       15    not read     2026-12-28-reset-budgets
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -108,3 +112,7 @@ hold after the tree's repair with placement estimates, and the top's area
 is its own cells. The rows of 2026-12-27-release-1.4-trial are trial builds of release
 1.4's RTL, not the release, and give the partitions' design area after
 routing.
+The rows of 2026-12-28-reset-budgets give the partitions' timing from
+their sign-off and their design area after routing. Its two top rows give
+timing on the global routes with the routing stage's estimates, and the
+DRC count where the detailed route stood when it was stopped.

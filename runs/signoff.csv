@@ -2,33 +2,35 @@ name,figure,value
 fbr_band,bench_cycles,3126
 fbr_band,bench_impulse_latency,138
 fbr_band,bench_output_samples_per_cycle,2
-fbr_band,cell_area_um2,3147.98
+fbr_band,cell_area_um2,3200.27
+fbr_band,cell_power_mw,4.3404
 fbr_band,core_area_um2,5393.43
 fbr_band,die_area_um2,5715.36
 fbr_band,excepted_endpoints,0
 fbr_band,exceptions,2
-fbr_band,hold_slack_ns,0.009335
+fbr_band,hold_slack_ns,0.008875
 fbr_band,period_ns,0.888
-fbr_band,power_mw,12.8959
-fbr_band,setup_slack_ns,0.026114
-fbr_band,synth_cells,18851
-fbr_band,timed_endpoints,12718
-fbr_band,wire_length_um,75465.8
+fbr_band,power_mw,12.2003
+fbr_band,setup_slack_ns,0.009261
+fbr_band,synth_cells,18750
+fbr_band,timed_endpoints,12860
+fbr_band,wire_length_um,78259.7
 fbr_synth,bench_cycles,3126
 fbr_synth,bench_impulse_latency,138
 fbr_synth,bench_output_samples_per_cycle,2
-fbr_synth,cell_area_um2,9258.68
+fbr_synth,cell_area_um2,9915.57
+fbr_synth,cell_power_mw,16.8976
 fbr_synth,core_area_um2,20200.6
 fbr_synth,die_area_um2,20891.1
 fbr_synth,excepted_endpoints,0
 fbr_synth,exceptions,2
-fbr_synth,hold_slack_ns,0.008875
+fbr_synth,hold_slack_ns,0.005509
 fbr_synth,period_ns,0.888
-fbr_synth,power_mw,48.4092
-fbr_synth,setup_slack_ns,0.002777
-fbr_synth,synth_cells,63453
-fbr_synth,timed_endpoints,23838
-fbr_synth,wire_length_um,278532
+fbr_synth,power_mw,45.3738
+fbr_synth,setup_slack_ns,0.000292
+fbr_synth,synth_cells,65323
+fbr_synth,timed_endpoints,24332
+fbr_synth,wire_length_um,318471
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2

@@ -57,23 +57,38 @@ levers' trials at placement and the clock tree in
 this tree: clock gates for the top's alignment ring entries (P1), lighter
 partition clock trees (P2), circular delay lines (P3), multipliers held at
 unity rotations (P5), a datapath clock gate in each partition (P6) and load
-enables on rarely changing synthesis registers (P7). At the clock tree
-the band reads 4.363 mW and the synthesis partition 16.726 mW, both under
-their bounds there. The trial builds of run 2026-12-27-release-1.4-trial
-took each level of this RTL to GDS once before the release run: the band
-passed every sign-off check but the record of release 1.3's figures, with
-4.336 mW of standard cells. The synthesis partition met its power goal
-with 16.882 mW but missed setup by 5.05 ps and two clock checks (port
-register skew 57.8 ps against 44.4 ps, clock slew 92 ps at one register),
-which `signoff/pending` lists with their causes in levers P5 and P6. Its
-datapath gate also raised its clock latency from 265 to 406 ps at SS, so
-the top's own registers took 1,428 clock delay cells and the top's cells
-read 5.755 mW at its tree, over its bound there. The top's routing did not
-end within the session, so it has no routed figure. At full load the whole
-copy comes to about 89.2 mW against the bound of 84.192 mW, because the
-partitions' datapath gates save nothing there and the synthesis
-partition's placement took about 2,400 buffers more with its gate, so that
-bound is expected to stay unmet.
+enables on rarely changing synthesis registers (P7).
+
+Since the trial builds of run 2026-12-27-release-1.4-trial, the packer's
+`wb_valid` register runs on the root clock, so that it is low after the
+first edge that sees `rst_n` low even when the synthesis gate powers up
+closed (`make powerup-reset`), and each partition port group has a budget
+of its own (specification, section Partition budgets), which each
+partition's sign-off closes against and the hand-off's budget step
+enforces. Run 2026-12-28-reset-budgets laid this tree out once
+(`runs/2026-12-28-reset-budgets.rst`):
+
+- The band passes sign-off (`SIGNOFF PASS`, 28 passed): setup +9.26 ps at
+  SS, hold +8.88 ps at FF, 4.340 mW of standard cells.
+- The synthesis partition ends `SIGNOFF OPEN` on one item, clock slew at
+  typical: 109.36 ps against 60 ps at 2 of 5,841 clock pins, where the
+  tree builder hung a register on a level-3 clock net 51 um from its
+  buffer. Setup +0.29 ps, hold +5.51 ps, port register skew 36.9 ps (limit
+  44.4 ps) and 16.898 mW of standard cells all pass.
+- The top did not finish. On its second build, with delay cells on the
+  scan hops, its global routes read setup -22.24 ps and hold +3.24 ps with
+  no overflow, and its detailed route went from 7,099 violations to 15 in
+  six passes, all 15 in the south strip under the bands, where it stayed
+  for the next pass and most of another until the session's time for runs
+  ran out. The top has no routed figure, GDS or sign-off from this tree,
+  and the project's checks of the assembly and the hand-off have not run
+  on it.
+
+At full load the whole copy was estimated at about 89.2 mW in the trial
+builds against the bound of 84.192 mW, because the partitions' datapath
+gates save nothing there and the synthesis partition's placement took
+about 2,400 buffers more with its gate, so that bound is expected to stay
+unmet; `make full-load` has not run on this run's layout.
 
 Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
 cells to every level. Release 1.1 (commit 345eab1, run 2026-12-26-release)
@@ -137,11 +152,28 @@ more):
   plan, section Phase bit runs).
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
-- Release 1.4 has no release run yet, so no level of this tree is
-  signed off. The top's ring gates (lever P1) make its tree depend on
-  where the gates are placed, by about 0.3 mW in four trees, and most of
-  its 1,800 to 2,400 hold buffers sit on scan steps from a ring entry,
-  which is clocked about 70 ps ahead of the port registers at FF.
+- Release 1.4 has no release run yet, and of this tree's levels only the
+  band is signed off. The synthesis partition's clock slew at 2 pins and
+  the top (above) are open. In the trial builds the top's own cells read
+  5.755 mW at its tree against 5.548 mW there (bound 5.670 mW at
+  sign-off), because the synthesis partition's datapath gate raised its
+  latency and the top's registers took 1,428 clock delay cells; this run
+  did not measure them. The top's ring gates (lever P1) make its tree
+  depend on where the gates are placed, by about 0.3 mW in four trees. A
+  ring entry is clocked about 70 ps ahead of the port registers at FF, so
+  most scan steps from one need hold repair; the top's tree now gives them
+  one to three HB4xp67 delay cells each (`flow/scan_hold.tcl`, 1,733 cells
+  in run 2026-12-28-reset-budgets) in place of two to three BUFx2, which
+  had filled the rows of the south strip to 93 to 95%.
+- Partition port budgets: on the top's global routes, as estimated in run
+  2026-12-28-reset-budgets, the bands' `smp_valid`, `smp_i` and `smp_q`
+  take up to 325.0 ps of their 280 ps outside the band, and the synthesis
+  partition's `cfg_done` 693.7 ps of its 640 ps (`budgets` in
+  `signoff/pending`). The hand-off's budget step has not run on a routed
+  top of this tree.
+- Release 1.3's metal-only change (its patches, change stage and
+  sign-off configuration) stays in `eco/ack_phase`, outside the build and
+  CI; it runs at commit 7fc0d2f.
 - The band-level bench `tests/band_gate_tb.sv` (an extra bench of the
   band's sign-off) catches the datapath gate's three mutants and band
   mutant 16 (an even-phase restart through the unity path), which the main
@@ -183,7 +215,7 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-27-release-1.3.rst`, `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
+run records `runs/2026-12-28-reset-budgets.rst`, `runs/2026-12-27-release-1.4-trial.rst`, `runs/2026-12-27-release-1.3.rst`, `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
 `runs/2026-12-26-synth-margin.rst`, `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
 `runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
 `runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
@@ -250,8 +282,8 @@ mutants) at every level, takes every level through placement, checks
 every placed level against its floorplan and spare plan, shows the spare
 check failing on a placed band with a cluster removed and with one moved,
 and runs `signoff --early` on every placed level. From an empty `build/`
-it took 979 s on 15 cores at commit 6461b6b, in a fresh clone with an
-empty home folder.
+it took 1,595 s on 15 cores at commit a10c10a, in a fresh clone with an
+empty home folder, while a layout run used six other cores.
 
 `make signoff` rebuilds every level from the checkout to GDS (`make
 final`), runs `signoff` on every level and the project's own checks of the
