@@ -128,6 +128,8 @@ puts all 15 in the south strip, between y = 3.4 and 7.8 um, on M2 to M4.
 Its eighth pass was still at 15 about four hours after the detailed route
 began, when the run was stopped because the session's time for runs ran
 out. The top therefore has no routed timing, GDS or sign-off in this run.
+The routing log's summary lines and the report of pass 5 are in
+``2026-12-28-reset-budgets/fbr_top_route_excerpt.txt``.
 
 The south strip is what limits the top's routing. Two levers are not yet
 tried: scan chains reordered after the tree so that each hop stays within
