@@ -11,8 +11,8 @@ partitions were built from the RTL and flow of df58f05 in a fresh clone
 with ``build/`` a link to a new folder under ``/var/cache``, at 6 threads;
 no file that a partition's flow reads differs between df58f05 and the
 commit that adds this record. The top was built in the same clone, first at
-6c77dbd and then at cf10c84, whose only flow change is the hold repair of
-scan hops at the top's tree (section Top).
+6c77dbd and then at 13b5067 and cf10c84, whose only flow change is the hold
+repair of scan hops at the top's tree (section Top).
 
 The partitions' sign-offs below are those of the second run of each, with
 ``--record``, at 97a8da7. The first runs of both read the same files and
@@ -105,9 +105,10 @@ one to three HB4xp67 delay cells each (about 34 ps at FF in 0.378 um,
 against about 13 ps in 0.27 um for a BUFx2), before the generic repair
 (``flow/scan_hold.tcl``). The same pass at the routing stage stopped the
 stage with EST-0104 (the cells' new nets have no global route), so cf10c84
-leaves the routing stage to the generic repair. The top was built again at
-cf10c84 from its synthesis, on the final databases of both partitions, with
-each partition view written per corner in a run of its own:
+leaves the routing stage to the generic repair. The top was built again,
+from its synthesis at 13b5067 and from its tree at cf10c84, on the final
+databases of both partitions, with each partition view written per corner
+in a run of its own:
 
 ================================= =================== ====================================================
 Top                               First build         Second build
@@ -121,8 +122,8 @@ Detailed route violations, pass 0 12,919              7,099
 ================================= =================== ====================================================
 
 Both builds target a clock arrival of 707.7 and 707.5 ps at SS, set by the
-synthesis partition's latest register (latency 361 to 478 ps at SS in its
-views). The second build's detailed route went 7,099, 1,557, 1,425, 245,
+synthesis partition's latest register (latency 361.1 to 478.5 ps at SS in
+the second build's views). The second build's detailed route went 7,099, 1,557, 1,425, 245,
 61, 15 and 15 violations in its first seven passes. The report of pass 5
 puts all 15 in the south strip, between y = 3.4 and 7.8 um, on M2 to M4.
 Its eighth pass was still at 15 about four hours after the detailed route
@@ -146,7 +147,8 @@ its place, ``2026-12-28-reset-budgets/groute_budgets.tcl`` estimated the
 top's share of every partition port on the second build's global routes,
 in OpenROAD with the partitions' timing views: the arrival at the partition
 pin less the mean clock arrival at the partition's registers (the arrival
-at its clock pin plus its view latency's mean) for an input, and the
+at its clock pin plus its view latency's mean: 311.1 ps for a band and
+419.5 ps for the synthesis partition at SS) for an input, and the
 step's own formula with the partition pin as the driver for an output. The
 budget step takes the latest leaf pin inside the partition instead, so it
 counts a little more wire against the top. Its output is
@@ -173,18 +175,18 @@ fbr_band    output  ``sub_i``                      254.3   340      85.7
 fbr_band    output  ``sub_q``                      252.9   340      87.1
 fbr_band    output  ``cfg_ready``                  556.2   680      123.8
 fbr_band    output  ``cfg_done``                   259.9   680      420.1
-fbr_synth   input   ``sub*_valid``, ``sub_first``  246.0   330      84.0
-fbr_synth   input   ``sub*_i``, ``sub*_q``         327.3   330      2.7
-fbr_synth   input   ``cfg_valid``                  314.5   420      105.5
-fbr_synth   input   ``cfg_sel``, two cycles        265.9   1,138    872.1
-fbr_synth   input   ``cfg_addr``, two cycles       441.5   1,138    696.5
-fbr_synth   input   ``cfg_data``, two cycles       450.2   1,138    687.8
-fbr_synth   input   ``synth_set``                  204.0   280      76.0
-fbr_synth   input   ``rst_n``                      134.5   310      175.5
-fbr_synth   output  ``syn_*``                      499.0   690      191.0
-fbr_synth   output  ``syn_valid``                  102.6   690      587.4
-fbr_synth   output  ``cfg_ready``                  601.9   640      38.1
-fbr_synth   output  ``cfg_done``                   693.7   640      -53.7
+fbr_synth   input   ``sub*_valid``, ``sub_first``  245.7   330      84.3
+fbr_synth   input   ``sub*_i``, ``sub*_q``         327.0   330      3.0
+fbr_synth   input   ``cfg_valid``                  314.2   420      105.8
+fbr_synth   input   ``cfg_sel``, two cycles        265.6   1,138    872.4
+fbr_synth   input   ``cfg_addr``, two cycles       441.2   1,138    696.8
+fbr_synth   input   ``cfg_data``, two cycles       449.9   1,138    688.1
+fbr_synth   input   ``synth_set``                  203.7   280      76.3
+fbr_synth   input   ``rst_n``                      134.2   310      175.8
+fbr_synth   output  ``syn_*``                      499.3   690      190.7
+fbr_synth   output  ``syn_valid``                  102.9   690      587.1
+fbr_synth   output  ``cfg_ready``                  602.2   640      37.8
+fbr_synth   output  ``cfg_done``                   694.0   640      -54.0
 =========== ======= ============================== ======= ======== ======
 
 Four groups are over budget on this estimate: the bands' sample inputs,

@@ -2,7 +2,7 @@
 # Run in the run's clone from build/fbr_top/groute.odb: BAND_VIEW_DIR=build/fbr_top/views SYNTH_VIEW_DIR=build/fbr_top/views openroad -threads 2 -exit -no_init THIS_FILE
 # It writes, per partition pin, the time taken outside (input: arrival at the pin less the
 # mean register clock arrival, taken as the clock pin's arrival plus the view latency's mean;
-# output: as flow/handoff/budgets.tcl, with the partition pin as the driver). 311.1 and 419.2 ps
+# output: as flow/handoff/budgets.tcl, with the partition pin as the driver). 311.1 and 419.5 ps
 # are the mean latencies of the views' .latency files at SS in this run.
 set build_dir build/fbr_top
 set view_dirs [dict create fbr_band $::env(BAND_VIEW_DIR) fbr_synth $::env(SYNTH_VIEW_DIR)]
@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc flow/constraints/fbr_top.func.sdc
 set_propagated_clock [all_clocks]
-set means {fbr_band 311.1 fbr_synth 419.2}
+set means {fbr_band 311.1 fbr_synth 419.5}
 set out [open /var/cache/exp/gr_budget.txt w]
 foreach inst {u_band0 u_band1 u_band2 u_band3 u_synth} {
   set level [get_property [get_cells $inst] ref_name]

@@ -168,7 +168,7 @@ more):
 - Partition port budgets: on the top's global routes, as estimated in run
   2026-12-28-reset-budgets, the bands' `smp_valid`, `smp_i` and `smp_q`
   take up to 325.0 ps of their 280 ps outside the band, and the synthesis
-  partition's `cfg_done` 693.7 ps of its 640 ps (`budgets` in
+  partition's `cfg_done` 694.0 ps of its 640 ps (`budgets` in
   `signoff/pending`). The hand-off's budget step has not run on a routed
   top of this tree.
 - Release 1.3's metal-only change (its patches, change stage and
