@@ -111,9 +111,13 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/sca
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Global and detailed routing, fill, extraction and routed timing
+# The detailed route of the top took four hours at six threads, so this
+# stage runs at ten; the thread count stays fixed, since the router's
+# result depends on it.
+ROUTE_OPENROAD := openroad -no_init -threads 10 -exit
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
-	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
+	cd $(PROJECT_DIR) && $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what is left of setup, hold and slew on the routed top. With
 # nothing to repair, eco.odb is a copy of route.odb.

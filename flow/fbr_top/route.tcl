@@ -25,6 +25,35 @@ set_layer_rc -layer M6 -resistance [expr {1.18 * 1.18619E-02}] -capacitance [exp
 set_layer_rc -layer M7 -resistance [expr {1.17 * 1.25311E-02}] -capacitance [expr {1.3 * 1.47030E-01}]
 set block [ord::get_db_block]
 
+# Legalize with the south strip spread out
+# The rows under the bands hold the bands' input registers, their clock
+# delay lines and the scan hops' delay cells. In run
+# 2026-12-28-reset-budgets the strip's 21.6-um bins under the bands' pins
+# were 79 to 94% full against 3 to 46% in the rest of the strip, and the 15
+# violations that the detailed route kept for its last three passes all
+# stood in those bins, on M2 to M4 between signal wires and the supply vias.
+# One site of padding on either side of every movable cell in the strip
+# leaves no two cells there abutted, so that each pin has free tracks
+# beside it; on that run's global routes it took the fullest bin to 85%, at
+# an average move of 1.2 um and at most 26.6 um. The padding is taken off
+# again once the cells stand, since the fillers and the checks that follow
+# work on the cells as placed.
+proc legalize_spread {} {
+  global block
+  set strip [ord::microns_to_dbu 10.8]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] && [lindex [$inst getLocation] 1] < $strip} {
+      lappend names [$inst getName]
+    }
+  }
+  set cells [get_cells $names]
+  set_placement_padding -instances $cells -left 1 -right 1
+  detailed_placement -max_displacement {1000 400}
+  set_placement_padding -instances $cells -left 0 -right 0
+  puts "route: legalized [llength $names] cells of the south strip with one site of padding"
+}
+
 # Keep the cells that the tree stage bars
 # Without this, hold repair took HB4xp67 delay cells, which took 100 to 120
 # ps each at SS and left a synthesis output 22 ps short of setup.
@@ -55,7 +84,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 25
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
+legalize_spread
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
@@ -72,7 +101,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 25 -setup_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
+legalize_spread
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
