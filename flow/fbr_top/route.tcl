@@ -33,17 +33,31 @@ set block [ord::get_db_block]
 # violations that the detailed route kept for its last three passes all
 # stood in those bins, on M2 to M4 between signal wires and the supply vias.
 # One site of padding on either side of every movable cell in the strip
-# leaves no two cells there abutted, so that each pin has free tracks
-# beside it; on that run's global routes it took the fullest bin to 85%, at
-# an average move of 1.2 um and at most 26.6 um. The padding is taken off
-# again once the cells stand, since the fillers and the checks that follow
-# work on the cells as placed.
+# leaves no two of them abutted, so that each pin has free tracks beside it.
+# The cells that drive a clock net stay where the tree put them, because
+# moving the delay lines with the rest took hold on the placement estimate
+# from -3.7 to -267.4 ps. The padding is taken off once the cells stand, since
+# the checks and fillers that follow work on the cells as placed.
 proc legalize_spread {} {
   global block
   set strip [ord::microns_to_dbu 10.8]
   set names {}
+  set held {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] && [lindex [$inst getLocation] 1] < $strip} {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [lindex [$inst getLocation] 1] >= $strip} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    } else {
       lappend names [$inst getName]
     }
   }
@@ -51,13 +65,23 @@ proc legalize_spread {} {
   set_placement_padding -instances $cells -left 1 -right 1
   detailed_placement -max_displacement {1000 400}
   set_placement_padding -instances $cells -left 0 -right 0
-  puts "route: legalized [llength $names] cells of the south strip with one site of padding"
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "route: legalized [llength $names] cells of the south strip with one site of padding, [llength $held] clock cells held"
 }
 
 # Keep the cells that the tree stage bars
 # Without this, hold repair took HB4xp67 delay cells, which took 100 to 120
 # ps each at SS and left a synthesis output 22 ps short of setup.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_R}
+
+# Spread the strip ahead of the global route
+# On that run's placement estimate the spread took setup from +8.1 to
+# -120.1 ps, on input paths whose hold buffers it pulled apart, and the
+# repairs below start from there.
+legalize_spread
+check_placement -verbose
 
 # Route globally on M2 to M7 and stop on overflow. M8 and M9 carry the
 # supply mesh only.
