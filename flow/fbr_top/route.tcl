@@ -25,63 +25,10 @@ set_layer_rc -layer M6 -resistance [expr {1.18 * 1.18619E-02}] -capacitance [exp
 set_layer_rc -layer M7 -resistance [expr {1.17 * 1.25311E-02}] -capacitance [expr {1.3 * 1.47030E-01}]
 set block [ord::get_db_block]
 
-# Legalize with the south strip spread out
-# The rows under the bands hold the bands' input registers, their clock
-# delay lines and the scan hops' delay cells. In run
-# 2026-12-28-reset-budgets the strip's 21.6-um bins under the bands' pins
-# were 79 to 94% full against 3 to 46% in the rest of the strip, and the 15
-# violations that the detailed route kept for its last three passes all
-# stood in those bins, on M2 to M4 between signal wires and the supply vias.
-# One site of padding on either side of every movable cell in the strip
-# leaves no two of them abutted, so that each pin has free tracks beside it.
-# The cells that drive a clock net stay where the tree put them, because
-# moving the delay lines with the rest took hold on the placement estimate
-# from -3.7 to -267.4 ps. The padding is taken off once the cells stand, since
-# the checks and fillers that follow work on the cells as placed.
-proc legalize_spread {} {
-  global block
-  set strip [ord::microns_to_dbu 10.8]
-  set names {}
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [lindex [$inst getLocation] 1] >= $strip} {
-      continue
-    }
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clock 1
-      }
-    }
-    if {$clock} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    } else {
-      lappend names [$inst getName]
-    }
-  }
-  set cells [get_cells $names]
-  set_placement_padding -instances $cells -left 1 -right 1
-  detailed_placement -max_displacement {1000 400}
-  set_placement_padding -instances $cells -left 0 -right 0
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  puts "route: legalized [llength $names] cells of the south strip with one site of padding, [llength $held] clock cells held"
-}
-
 # Keep the cells that the tree stage bars
 # Without this, hold repair took HB4xp67 delay cells, which took 100 to 120
 # ps each at SS and left a synthesis output 22 ps short of setup.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_R}
-
-# Spread the strip ahead of the global route
-# On that run's placement estimate the spread took setup from +8.1 to
-# -120.1 ps, on input paths whose hold buffers it pulled apart, and the
-# repairs below start from there.
-legalize_spread
-check_placement -verbose
 
 # Route globally on M2 to M7 and stop on overflow. M8 and M9 carry the
 # supply mesh only.
@@ -108,7 +55,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 25
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-legalize_spread
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
@@ -125,7 +72,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 25 -setup_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-legalize_spread
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
@@ -149,9 +96,14 @@ repair_antennas
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Route in detail
+# At six threads the router reached 15 violations in its sixth pass, kept
+# them in the seventh and was still at 15 after 43 minutes of the eighth,
+# so it stops after seven passes and the nets of what is left are routed
+# again below.
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter 7 \
   -verbose 1
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
@@ -161,9 +113,11 @@ puts "Detailed route left $markers violations"
 
 # Route the nets of any violation again from their guides
 # The router left a short between a configuration net and the synthesis
-# partition's obstruction beside its pin on M6, so the wires of the nets
-# in the report are removed and routed once more.
-if {$markers} {
+# partition's obstruction beside its pin on M6, and the strip under the
+# bands kept violations between neighbouring signal nets, so the wires of
+# the nets in the report are removed and routed once more, up to three
+# times.
+for {set round 1} {$markers && $round <= 3} {incr round} {
   set nets [lsort -unique [regexp -all -inline {net:\S+} [exec cat $report_dir/route_drc.rpt]]]
   foreach entry $nets {
     set name [string range $entry 4 end]
@@ -179,9 +133,10 @@ if {$markers} {
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -drc_report_iter_step 5 \
+    -droute_end_iter 7 \
     -verbose 1
   set markers [regexp -all -line {^\s*violation type} [exec cat $report_dir/route_drc.rpt]]
-  puts "Detailed route left $markers violations after routing those nets again"
+  puts "Detailed route left $markers violations after routing those nets again, round $round"
 }
 write_db $build_dir/route_unfilled.odb
 
