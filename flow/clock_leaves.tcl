@@ -1,5 +1,110 @@
 # Clock tree leaf placement
 
+# Hang each register that the tree builder left on a branch net on a leaf
+# The tree builder gives a cluster of one register no leaf buffer, and wires
+# that register to the buffer of the branch above, wherever it stands. In
+# the synthesis partition five registers were left so, 9 to 80 um from their
+# branch buffers, and read 63 to 120 ps of clock slew at SS. Each such
+# register moves to the nearest leaf below the same branch net, so that it
+# keeps its clock gates and arrives with the registers of that leaf.
+proc is_clock_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_sinks {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set iterm
+  }]
+}
+
+proc clock_output {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# Leaf buffers reached from a net through buffers only
+proc leaf_buffers_below {net} {
+  set leaves {}
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {![is_clock_buffer $inst]} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL"} continue
+    set sinks [clock_sinks $output]
+    set leaf [llength $sinks]
+    foreach sink $sinks {
+      if {![is_clock_register [$sink getInst]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    } else {
+      lappend leaves {*}[leaf_buffers_below $output]
+    }
+  }
+  return $leaves
+}
+
+proc adopt_lone_registers {net} {
+  set registers {}
+  set buffers 0
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_register $inst]} {
+      lappend registers $iterm
+    } elseif {[is_clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      incr buffers
+      set output [clock_output $inst]
+      if {$output ne "NULL"} {
+        adopt_lone_registers $output
+      }
+    }
+  }
+  if {!$buffers || ![llength $registers]} return
+  set leaves [leaf_buffers_below $net]
+  set dbu [[$net getBlock] getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "Warning: [$register getName] stays on branch net [$net getName], which has no leaf below it"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [clock_output $nearest]
+    set from [$net getName]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set from [format "%s, %.1f um from %s" $from \
+        [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [[$driver getInst] getName]]
+    }
+    puts [format "Moved %s from branch net %s to leaf %s, %.1f um away" \
+      [$register getName] $from [$nearest getName] [expr {$best / double($dbu)}]]
+  }
+}
+
 # Move each leaf buffer of the tree to the middle of its registers
 # The tree builder puts its buffers on a grid over the whole group, so a
 # leaf buffer can stand at one end of its registers or beyond a macro.

@@ -64,6 +64,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 source $flow_dir/clock_leaves.tcl
+adopt_lone_registers $clock_root
 move_leaf_buffers $block
 
 # Give each memory a leaf buffer of its own
