@@ -331,6 +331,48 @@ proc split_slew_loads {} {
 source $flow_dir/vt_recovery.tcl
 set speed_swaps [speed_up_paths $block $setup_margin 200]
 puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin swapped to SLVT in place"
+set clock_swaps [speed_up_capture_clocks $block $hold_margin $setup_margin]
+puts "eco: [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses swapped to SLVT in place"
+
+# Keep the routing when the swaps leave nothing to repair
+# A detailed route after the ECO goes over the whole top again, and on the
+# top of run 2026-12-28-top-route it stayed at 2,510 violations for two
+# passes. Swaps in place keep every wire, so the input's extracted
+# parasitics stand for the output.
+set swapped [figures]
+if {![dict get $swapped under_setup] && ![dict get $swapped under_hold]
+    && ![dict get $swapped slew_violations]} {
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  write_db $output.odb
+  write_def $output.def
+  write_verilog -remove_cells $fillers $output.v
+  report_paths
+  set lines $header
+  lappend lines "Swapped in place: [expr {[llength $speed_swaps] / 2}] cells on setup paths and\
+    [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses, to SLVT. No cell was added\
+    or moved, so the input's wires and its extracted parasitics ($output.spef) stand." ""
+  lappend lines [format "%-32s %10s %10s" Figure Before After]
+  foreach {key label} {
+    setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
+    hold_wns_fast "Hold WNS at FF (ps)" hold_tns_fast "Hold TNS at FF (ps)"
+    hold_wns_slow "Hold WNS at SS (ps)"
+  } {
+    lappend lines [format "%-32s %10.2f %10.2f" $label [dict get $before $key] [dict get $swapped $key]]
+  }
+  foreach {key label} {
+    setup_violations "Setup violating endpoints" hold_violations "Hold violating endpoints"
+    under_setup "Endpoints under the setup margin" under_hold "Endpoints under the hold margin"
+    slew_violations "Pins over their slew limit"
+  } {
+    lappend lines [format "%-32s %10d %10d" $label [dict get $before $key] [dict get $swapped $key]]
+  }
+  lappend lines "" "Run time        [expr {[clock seconds] - $start}] s"
+  write_report $lines
+  recover_apart
+  exit
+}
 
 # Repair setup, then hold, with scan_en free
 # scan_en is freed as at placement, so that the shift paths into the scan

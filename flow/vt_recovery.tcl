@@ -166,3 +166,75 @@ proc speed_up_paths {block margin max_paths} {
   }
   return $swaps
 }
+
+# Clock cells that serve one register's leaf alone, from the leaf buffer up
+proc capture_chain {register} {
+  set chain {}
+  set net NULL
+  foreach iterm [$register getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+    }
+  }
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[llength $chain] && [llength [$net getITerms]] != 2} break
+    lappend chain $inst
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $chain
+}
+
+# Swap the clock buffers ahead of hold misses to SLVT in place
+# A register whose data path holds only RVT hold buffers cannot be slowed
+# in place, but the delay buffers of its own clock branch can be made
+# faster. Each swap stands only if the worst hold and the hold TNS over
+# every endpoint stay where they were or improve, and the worst setup slack
+# stays above the setup margin or where it was.
+proc speed_up_capture_clocks {block hold_margin setup_margin} {
+  set db [ord::get_db]
+  set swaps {}
+  set registers {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach name [dict keys $registers] {
+    set register [$block findInst $name]
+    if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
+    foreach inst [capture_chain $register] {
+      set slack [get_property [lindex [find_timing_paths -to [get_cells $name] -path_delay min] 0] slack]
+      if {$slack >= $hold_margin} break
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} continue
+      set hold [sta::worst_slack -min]
+      set hold_total [sta::total_negative_slack -min]
+      set setup [sta::worst_slack -max]
+      $inst swapMaster $twin
+      if {[sta::worst_slack -min] >= $hold - 1e-3 && [sta::total_negative_slack -min] >= $hold_total - 1e-3
+          && [sta::worst_slack -max] >= min($setup, $setup_margin)} {
+        lappend swaps $inst $master
+      } else {
+        $inst swapMaster $master
+        break
+      }
+    }
+    puts "vt: $name hold slack [format %.2f [get_property [lindex [find_timing_paths -to [get_cells $name] -path_delay min] 0] slack]] ps\
+      after [expr {[llength $swaps] / 2}] clock buffers swapped to SLVT in all"
+  }
+  return $swaps
+}
