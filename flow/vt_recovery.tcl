@@ -193,6 +193,19 @@ proc capture_chain {register} {
   return $chain
 }
 
+# Worst hold slack over a register's data pins
+proc register_hold_slack {name} {
+  set worst INF
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Swap the clock buffers ahead of hold misses to SLVT in place
 # A register whose data path holds only RVT hold buffers cannot be slowed
 # in place, but the delay buffers of its own clock branch can be made
@@ -203,19 +216,16 @@ proc speed_up_capture_clocks {block hold_margin setup_margin} {
   set db [ord::get_db]
   set swaps {}
   set registers {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set cell [get_cells -of_objects $pin]
-    if {$cell ne ""} {
-      dict set registers [get_full_name $cell] 1
-    }
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $hold_margin || [get_property $pin is_port]} continue
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
   }
   foreach name [dict keys $registers] {
     set register [$block findInst $name]
     if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
     foreach inst [capture_chain $register] {
-      set slack [get_property [lindex [find_timing_paths -to [get_cells $name] -path_delay min] 0] slack]
+      set slack [register_hold_slack $name]
       if {$slack >= $hold_margin} break
       set master [$inst getMaster]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
@@ -233,7 +243,7 @@ proc speed_up_capture_clocks {block hold_margin setup_margin} {
         break
       }
     }
-    puts "vt: $name hold slack [format %.2f [get_property [lindex [find_timing_paths -to [get_cells $name] -path_delay min] 0] slack]] ps\
+    puts "vt: $name hold slack [format %.2f [register_hold_slack $name]] ps\
       after [expr {[llength $swaps] / 2}] clock buffers swapped to SLVT in all"
   }
   return $swaps
