@@ -334,13 +334,14 @@ puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin s
 set clock_swaps [speed_up_capture_clocks $block $hold_margin $setup_margin]
 puts "eco: [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses swapped to SLVT in place"
 
-# Keep the routing when the swaps leave nothing to repair
+# Keep the routing when the swaps leave no violation
 # A detailed route after the ECO goes over the whole top again, and on the
 # top of run 2026-12-28-top-route it stayed at 2,510 violations for two
-# passes. Swaps in place keep every wire, so the input's extracted
-# parasitics stand for the output.
+# passes, so endpoints that the swaps leave under a margin but not under
+# zero stay as they are. Swaps in place keep every wire, so the input's
+# extracted parasitics stand for the output.
 set swapped [figures]
-if {![dict get $swapped under_setup] && ![dict get $swapped under_hold]
+if {![dict get $swapped setup_violations] && ![dict get $swapped hold_violations]
     && ![dict get $swapped slew_violations]} {
   filler_placement $fillers
   check_placement -verbose

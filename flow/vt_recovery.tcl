@@ -222,7 +222,7 @@ proc speed_up_capture_clocks {block hold_margin setup_margin} {
     dict set registers [get_full_name [get_cells -of_objects $pin]] 1
   }
   foreach name [dict keys $registers] {
-    set register [$block findInst $name]
+    set register [$block findInst [string map {\\ ""} $name]]
     if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
     foreach inst [capture_chain $register] {
       set slack [register_hold_slack $name]
