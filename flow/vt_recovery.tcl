@@ -194,9 +194,9 @@ proc capture_chain {register} {
 }
 
 # Worst hold slack over a register's data pins
-proc register_hold_slack {name} {
+proc register_hold_slack {cell} {
   set worst INF
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin is_register_clock]} continue
     set slack [get_property $pin slack_min]
     if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
@@ -219,14 +219,16 @@ proc speed_up_capture_clocks {block hold_margin setup_margin} {
   foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_min]
     if {$slack eq "INF" || $slack >= $hold_margin || [get_property $pin is_port]} continue
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $registers $cell] < 0} {
+      lappend registers $cell
+    }
   }
-  foreach name [dict keys $registers] {
-    set register [$block findInst [string map {\\ ""} $name]]
-    if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
+  foreach cell $registers {
+    set register [sta::sta_to_db_inst $cell]
+    if {[[$register getMaster] isBlock]} continue
     foreach inst [capture_chain $register] {
-      set slack [register_hold_slack $name]
-      if {$slack >= $hold_margin} break
+      if {[register_hold_slack $cell] >= $hold_margin} break
       set master [$inst getMaster]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
       set twin [$db findMaster ${stem}SL]
@@ -243,7 +245,7 @@ proc speed_up_capture_clocks {block hold_margin setup_margin} {
         break
       }
     }
-    puts "vt: $name hold slack [format %.2f [register_hold_slack $name]] ps\
+    puts "vt: [$register getName] hold slack [format %.2f [register_hold_slack $cell]] ps\
       after [expr {[llength $swaps] / 2}] clock buffers swapped to SLVT in all"
   }
   return $swaps
