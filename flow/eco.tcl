@@ -331,17 +331,23 @@ proc split_slew_loads {} {
 source $flow_dir/vt_recovery.tcl
 set speed_swaps [speed_up_paths $block $setup_margin 200]
 puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin swapped to SLVT in place"
-set clock_swaps [speed_up_capture_clocks $block $hold_margin $setup_margin]
-puts "eco: [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses swapped to SLVT in place"
 
-# Keep the routing when the swaps leave no violation
+# Repair the top's hold in place where it can
 # A detailed route after the ECO goes over the whole top again, and on the
 # top of run 2026-12-28-top-route it stayed at 2,510 violations for two
-# passes, so endpoints that the swaps leave under a margin but not under
-# zero stay as they are. Swaps in place keep every wire, so the input's
-# extracted parasitics stand for the output.
+# passes. The top's clock buffers ahead of its hold misses are therefore
+# swapped to SLVT first, and when the swaps leave no violation the routing
+# stays, with endpoints under a margin but not under zero as they are. The
+# swaps keep every wire, so the input's extracted parasitics stand for the
+# output. The partitions repair hold with buffers, since their routing
+# takes minutes.
+set clock_swaps {}
+if {$level eq "fbr_top"} {
+  set clock_swaps [speed_up_capture_clocks $block $hold_margin $setup_margin]
+  puts "eco: [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses swapped to SLVT in place"
+}
 set swapped [figures]
-if {![dict get $swapped setup_violations] && ![dict get $swapped hold_violations]
+if {$level eq "fbr_top" && ![dict get $swapped setup_violations] && ![dict get $swapped hold_violations]
     && ![dict get $swapped slew_violations]} {
   filler_placement $fillers
   check_placement -verbose
