@@ -814,32 +814,35 @@ The write bus (``cfg_sel``, ``cfg_addr`` and ``cfg_data``), which the top
 times over two cycles, keeps a budget of 250 ps in one cycle in the
 partitions, and the top may take up to one period more than that.
 
-=========== ======= =============================== ======= ======== ==========
-Partition   Side    Ports                           Top     Budget   Partition
-=========== ======= =============================== ======= ======== ==========
-fbr_band    input   ``smp_i``, ``smp_q``,           222.0   280      583
+=========== ======= =============================== ======= ======== ========== ========
+Partition   Side    Ports                           Top     Budget   Partition  Routed
+=========== ======= =============================== ======= ======== ========== ========
+fbr_band    input   ``smp_i``, ``smp_q``,           222.0   280      583        278.6
                     ``smp_valid``
-fbr_band    input   ``smp_first``, ``band_en``,     594.1   640      223
+fbr_band    input   ``smp_first``, ``band_en``,     594.1   640      223        528.5
                     ``coef_set``, ``gain_profile``
-fbr_band    input   ``cfg_valid``                   690.8   610      253
-fbr_band    input   ``cfg_sel``, ``cfg_addr``,      690.8   250      613
+fbr_band    input   ``cfg_valid``                   690.8   610      253        342.9
+fbr_band    input   ``cfg_sel``, ``cfg_addr``,      690.8   250      613        642.6
                     ``cfg_data`` (two cycles)
-fbr_band    input   ``rst_n``                       255.0   310      553
-fbr_band    output  ``sub_*``                       281.9   340      523
-fbr_band    output  ``cfg_ready``, ``cfg_done``     631.4   680      183
-fbr_synth   input   ``sub{b}_*``, ``sub_first``     279.7   330      533
-fbr_synth   input   ``cfg_valid``                   361.2   420      443
-fbr_synth   input   ``cfg_sel``, ``cfg_addr``,      361.2   250      613
+fbr_band    input   ``rst_n``                       255.0   310      553        207.7
+fbr_band    output  ``sub_*``                       281.9   340      523        344.5
+fbr_band    output  ``cfg_ready``, ``cfg_done``     631.4   680      183        539.5
+fbr_synth   input   ``sub{b}_*``, ``sub_first``     279.7   330      533        250.7
+fbr_synth   input   ``cfg_valid``                   361.2   420      443        379.3
+fbr_synth   input   ``cfg_sel``, ``cfg_addr``,      361.2   250      613        529.9
                     ``cfg_data`` (two cycles)
-fbr_synth   input   ``synth_set``                   228.8   280      583
-fbr_synth   input   ``rst_n``                       255.0   310      553
-fbr_synth   output  ``syn_*``                       630.3   690      173
-fbr_synth   output  ``cfg_ready``, ``cfg_done``     586.3   640      223
-=========== ======= =============================== ======= ======== ==========
+fbr_synth   input   ``synth_set``                   228.8   280      583        223.2
+fbr_synth   input   ``rst_n``                       255.0   310      553        145.0
+fbr_synth   output  ``syn_*``                       630.3   690      173        568.5
+fbr_synth   output  ``cfg_ready``, ``cfg_done``     586.3   640      223        663.8
+=========== ======= =============================== ======= ======== ========== ========
 
 Times are in ps at SS. The column Top gives the worst port of the group in
-the assembled design of run 2026-12-26-release-1.2, the last one whose
-hand-off measured every group. That run gave one figure for all of a band's
+the assembled design of run 2026-12-26-release-1.2, from which the budgets
+were derived. The column Routed gives the same figure on the routed top of
+run 2026-12-28-top-route, from the hand-off's budget step, where the
+bands' ``sub_q`` (344.5 ps) and the synthesis partition's ``cfg_done``
+(663.8 ps) are over their budgets. That run gave one figure for all of a band's
 ``cfg_*`` inputs and one for the synthesis partition's, so ``cfg_valid``
 takes the group's worst. A band's ``cfg_valid`` enables the clock gate
 of its request registers, which is clocked about 130 ps ahead of the

@@ -86,6 +86,9 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-28-reset-budgets        fbr_synth ECO, GDS     +0.29      0            +5.51   none       0     11,396       2026-12-28-reset-budgets
 2026-12-28 top, BUFx2 on scan   fbr_top   global route -1,088.77  -34,459      -511.11 none       839   not read     2026-12-28-reset-budgets
 2026-12-28-reset-budgets        fbr_top   global route -22.24     -22.64       +3.24   none       15    not read     2026-12-28-reset-budgets
+2026-12-28 top, strip padded    fbr_top   global route -212.29    -4,588       +24.72  none       none  not read     2026-12-28-top-route
+2026-12-28-top-route            fbr_top   route        -22.29     -22.29       -4.19   none       0     not read     2026-12-28-top-route
+2026-12-28-top-route            fbr_top   ECO, GDS     +21.58     0            +5.34   none       0     2,062        2026-12-28-top-route
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -115,4 +118,7 @@ routing.
 The rows of 2026-12-28-reset-budgets give the partitions' timing from
 their sign-off and their design area after routing. Its two top rows give
 timing on the global routes with the routing stage's estimates, and the
-DRC count where the detailed route stood when it was stopped.
+DRC count where the detailed route stood when it was stopped. The rows
+of 2026-12-28-top-route give the top's padded trial on the global routes,
+its routed timing on the routing stage's extraction, and its ECO row from
+its sign-off, with the top's own cell area.

@@ -34,20 +34,21 @@ fbr_synth,wire_length_um,318471
 fbr_top,bench_cycles,3126
 fbr_top,bench_impulse_latency,138
 fbr_top,bench_output_samples_per_cycle,2
-fbr_top,cell_area_um2,1980.91
+fbr_top,cell_area_um2,2061.55
+fbr_top,cell_power_mw,5.88784
 fbr_top,core_area_um2,73228.5
 fbr_top,die_area_um2,74539.6
 fbr_top,excepted_endpoints,744
 fbr_top,exceptions,10
-fbr_top,hold_slack_ns,0.01438
+fbr_top,hold_slack_ns,0.005342
 fbr_top,max_delays_ns,0.888
 fbr_top,multicycles,3
 fbr_top,period_ns,0.888
-fbr_top,power_mw,106.291
-fbr_top,setup_slack_ns,0.023515
-fbr_top,synth_cells,9597
-fbr_top,timed_endpoints,9802
-fbr_top,wire_length_um,129840
+fbr_top,power_mw,100.063
+fbr_top,setup_slack_ns,0.02158
+fbr_top,synth_cells,7126
+fbr_top,timed_endpoints,9966
+fbr_top,wire_length_um,137653
 fbr_top_eco1,bench_cycles,3126
 fbr_top_eco1,bench_impulse_latency,138
 fbr_top_eco1,bench_output_samples_per_cycle,2

@@ -116,8 +116,8 @@ reason = "lockup latches that the scan stage puts where a chain crosses a partit
 what = "constant_output"
 names = ["ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]",
          "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[9]", "ack_data[10]", "ack_data[11]",
-         "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[27]"]
-reason = "bits 15:1 of every acknowledge word are zero, and the status takes only the values 0 to 4"
+         "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]"]
+reason = "bits 15:1 of every acknowledge word are zero"
 
 # Scan inputs in mode func
 [[crossing]]

@@ -66,7 +66,8 @@ closed (`make powerup-reset`), and each partition port group has a budget
 of its own (specification, section Partition budgets), which each
 partition's sign-off closes against and the hand-off's budget step
 enforces. Run 2026-12-28-reset-budgets laid this tree out once
-(`runs/2026-12-28-reset-budgets.rst`):
+(`runs/2026-12-28-reset-budgets.rst`), and run 2026-12-28-top-route
+finished its top (`runs/2026-12-28-top-route.rst`):
 
 - The band passes sign-off (`SIGNOFF PASS`, 28 passed): setup +9.26 ps at
   SS, hold +8.88 ps at FF, 4.340 mW of standard cells.
@@ -74,21 +75,32 @@ enforces. Run 2026-12-28-reset-budgets laid this tree out once
   typical: 109.36 ps against 60 ps at 2 of 5,841 clock pins, where the
   tree builder hung a register on a level-3 clock net 51 um from its
   buffer. Setup +0.29 ps, hold +5.51 ps, port register skew 36.9 ps (limit
-  44.4 ps) and 16.898 mW of standard cells all pass.
-- The top did not finish. On its second build, with delay cells on the
-  scan hops, its global routes read setup -22.24 ps and hold +3.24 ps with
-  no overflow, and its detailed route went from 7,099 violations to 15 in
-  six passes, all 15 in the south strip under the bands, where it stayed
-  for the next pass and most of another until the session's time for runs
-  ran out. The top has no routed figure, GDS or sign-off from this tree,
-  and the project's checks of the assembly and the hand-off have not run
-  on it.
+  44.4 ps) and 16.898 mW of standard cells all pass. Since commit a6160ee
+  the partitions' tree stage hangs such registers on a leaf, which at the
+  synthesis partition's tree took the worst register clock slew from 105.0
+  to 31.9 ps at typical; no layout has been built with it yet.
+- The top routed with no violation and its ECO stage met setup (+21.58 ps)
+  and hold (+5.04 ps at FF) by swapping cells to SLVT in place, 22 of them
+  clock buffers ahead of hold misses, with no new wire. Its sign-off ends
+  `SIGNOFF OPEN` (25 passed). Setup, hold, every electrical check, DRC, IR drop,
+  the bench, mutants and equivalence pass. Port register skew misses at
+  72.1 ps against 44.4 ps at SS (11 of 272 port registers, the worst in
+  band 3's input registers), and the open items are the well check (a
+  fault of the command, below), the synthesis partition's level and the
+  top's own cell power, 5.888 mW against 5.670 mW.
+- Of the project's checks of the assembly, scan shift through every
+  chain, the SLVT share (18.2% over the copy), the routed floorplan checks
+  and hold in flat timing pass. Flat setup misses by 4.4 ps at one
+  endpoint, a shift-only path from a scan lockup latch into the synthesis
+  partition's first chain register, and skew through the hierarchy is
+  199.1 ps at SS against 100 ps (90.8 ps at FF passes). The four-state
+  reset check (15 of 15), idle power (3.79% of the workload against 15%)
+  and the well taps (all 1,384 n-wells of the merged GDS) pass.
 
-At full load the whole copy was estimated at about 89.2 mW in the trial
-builds against the bound of 84.192 mW, because the partitions' datapath
-gates save nothing there and the synthesis partition's placement took
-about 2,400 buffers more with its gate, so that bound is expected to stay
-unmet; `make full-load` has not run on this run's layout.
+The whole copy at full load stays over the bound of 84.192 mW, because
+the partitions' datapath gates save nothing there and the synthesis
+partition's placement took about 2,400 buffers more with its gate. `make full-load` read 89.645 mW of standard cells on this run's
+layout, and fails.
 
 Release 1.2 (commit 95ccc4b, run 2026-12-26-release-1.2) added the spare
 cells to every level. Release 1.1 (commit 345eab1, run 2026-12-26-release)
@@ -154,23 +166,35 @@ more):
   views and the specification's assumed memory power.
 - Release 1.4 has no release run yet, and of this tree's levels only the
   band is signed off. The synthesis partition's clock slew at 2 pins and
-  the top (above) are open. In the trial builds the top's own cells read
-  5.755 mW at its tree against 5.548 mW there (bound 5.670 mW at
-  sign-off), because the synthesis partition's datapath gate raised its
-  latency and the top's registers took 1,428 clock delay cells; this run
-  did not measure them. The top's ring gates (lever P1) make its tree
-  depend on where the gates are placed, by about 0.3 mW in four trees. A
-  ring entry is clocked about 70 ps ahead of the port registers at FF, so
-  most scan steps from one need hold repair; the top's tree now gives them
-  one to three HB4xp67 delay cells each (`flow/scan_hold.tcl`, 1,733 cells
-  in run 2026-12-28-reset-budgets) in place of two to three BUFx2, which
-  had filled the rows of the south strip to 93 to 95%.
-- Partition port budgets: on the top's global routes, as estimated in run
-  2026-12-28-reset-budgets, the bands' `smp_valid`, `smp_i` and `smp_q`
-  take up to 325.0 ps of their 280 ps outside the band, and the synthesis
-  partition's `cfg_done` 694.0 ps of its 640 ps (`budgets` in
-  `signoff/pending`). The hand-off's budget step has not run on a routed
-  top of this tree.
+  the top's port register skew, flat setup, skew through the hierarchy and
+  own cell power (above) are open. The top's own cells read 5.888 mW at
+  sign-off against 5.670 mW, because the synthesis partition's datapath
+  gate raised its latency and the top's registers took about 1,430 clock
+  delay cells. The top's ring gates (lever P1) make its tree depend on
+  where the gates are placed, by about 0.3 mW in four trees. A ring entry
+  is clocked about 70 ps ahead of the port registers at FF, so most scan
+  steps from one need hold repair; the top's tree gives them one to three
+  HB4xp67 delay cells each (`flow/scan_hold.tcl`, 1,733 cells) in place of
+  two to three BUFx2, which had filled the rows of the south strip to 93
+  to 95%. The strip's rows under the band pins stay 79 to 94% full, and
+  the top's detailed route needs eight passes there (2 h 16 min at ten
+  threads). One site of padding on the strip's cells, tried to ease it,
+  cost 190 ps of setup or more and was dropped.
+- The top's ECO stage repairs hold by swapping clock buffers in place,
+  because its detailed route after hold buffers went over the whole top
+  again and stalled at 2,510 violations. The stage's own session read
+  hold +5.04 ps at FF after the swaps, and a new session on the written
+  database +1.84 ps; sign-off read +5.34 ps. The 3.2-ps difference between
+  the two sessions was not explained.
+- In the synthesis partition, 81 input pins of clock buffers and memory
+  clock buffers read over 60 ps of slew at typical at the tree (up to 92.6
+  ps, 108.4 ps on the routed partition). The sign-off's slew check counts
+  only register clock pins, so it does not show them.
+- Partition port budgets: on the routed top of run 2026-12-28-top-route
+  the hand-off's budget step fails on two groups, the bands' `sub_q`
+  (344.5 ps of its 340 ps outside the band) and the synthesis partition's
+  `cfg_done` (663.8 ps of its 640 ps), listed as `budgets` in
+  `signoff/pending`. Every other group is within its budget.
 - Release 1.3's metal-only change (its patches, change stage and
   sign-off configuration) stays in `eco/ack_phase`, outside the build and
   CI; it runs at commit 7fc0d2f.
