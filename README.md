@@ -82,12 +82,14 @@ finished its top (`runs/2026-12-28-top-route.rst`):
 - The top routed with no violation and its ECO stage met setup (+21.58 ps)
   and hold (+5.04 ps at FF) by swapping cells to SLVT in place, 22 of them
   clock buffers ahead of hold misses, with no new wire. Its sign-off ends
-  `SIGNOFF OPEN` (25 passed). Setup, hold, every electrical check, DRC, IR drop,
-  the bench, mutants and equivalence pass. Port register skew misses at
-  72.1 ps against 44.4 ps at SS (11 of 272 port registers, the worst in
-  band 3's input registers), and the open items are the well check (a
-  fault of the command, below), the synthesis partition's level and the
-  top's own cell power, 5.888 mW against 5.670 mW.
+  `SIGNOFF OPEN` (25 passed): setup, hold, every electrical check, DRC, IR
+  drop, the bench, mutants and equivalence pass, and four listed items are
+  open. They are port register skew, 72.1 ps against 44.4 ps at SS (11 of
+  272 port registers, the worst in band 3's input registers), the well
+  check (a fault of the command, below), the synthesis partition's level
+  and the top's own cell power, 5.888 mW against 5.670 mW. `make handoff`
+  was stopped before its flat timing, skew and power reports, and its
+  budget step was run on its own (below).
 - Of the project's checks of the assembly, scan shift through every
   chain, the SLVT share (18.2% over the copy), the routed floorplan checks
   and hold in flat timing pass. Flat setup misses by 4.4 ps at one
