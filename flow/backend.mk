@@ -8,6 +8,13 @@ MACROS := $(shell sed -n 's/^MACROS *= *//p' $(FLOW_DIR)/$(LEVEL)/config.mk)
 
 .PHONY: cts route eco final
 
+# Detailed routing is most of a partition's run, so the route and ECO stages
+# of the synthesis partition run at ten threads and the band's at four, side
+# by side on fifteen cores. Each count stays fixed, since a run repeats
+# exactly only at its own thread count.
+ROUTE_THREADS := $(if $(filter fbr_synth,$(LEVEL)),10,4)
+ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -exit -no_init
+
 cts: $(RESULTS)/5_cts.odb
 $(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_leaves.tcl \
     $(STAGE_FILES) $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
@@ -15,14 +22,14 @@ $(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clo
 
 route: $(RESULTS)/6_route.odb
 $(RESULTS)/6_route.odb: $(RESULTS)/5_cts.odb $(FLOW_DIR)/route.tcl $(STAGE_FILES)
-	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
 # Repair what is left of setup and hold on the routed database. With
 # nothing under the margins, 7_eco.odb is a copy of 6_route.odb.
 eco: $(RESULTS)/7_eco.odb
 $(RESULTS)/7_eco.odb: $(RESULTS)/6_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/vt_recovery.tcl $(STAGE_FILES) \
     $(FLOW_DIR)/constraints/$(LEVEL).func.sdc
-	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 # Stream the routed DEF with the cells kept as instances of the kit's GDS
 final: $(FINAL)/final.gds $(FINAL)/final.odb
