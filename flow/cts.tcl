@@ -152,6 +152,68 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_gates $block BUFx6f_ASAP7_75t_L
 
+# Clock each memory near the registers' mean arrival
+# A memory's buffer hangs on the parent of its nearest leaf. At the
+# synthesis partition's macro edges that clocked the memories up to 60 ps
+# after the registers' mean once routed, the late end of the skew through
+# the hierarchy. Each memory's buffer therefore moves up the tree while that
+# brings its clock pins nearer the mean, at SS.
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fake* $ref] || [string match ICG* $ref]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc memory_arrival {buffer} {
+  set output [$buffer findITerm Y]
+  set latest 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc raise_memory_buffers {block} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set mean [register_mean_arrival]
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_memory_* [$buffer getName]]} continue
+    set input [$buffer findITerm A]
+    set arrival [memory_arrival $buffer]
+    set start $arrival
+    while {$arrival > $mean} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [$input getNet]
+      set above [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $above
+      estimate_parasitics -placement
+      set moved [memory_arrival $buffer]
+      if {abs($moved - $mean) >= abs($arrival - $mean)} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $moved
+    }
+    puts [format "cts: %s clocks its memory at %.1f ps, from %.1f, registers' mean %.1f ps" \
+      [$buffer getName] $arrival $start $mean]
+  }
+}
+
+raise_memory_buffers $block
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

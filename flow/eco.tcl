@@ -202,6 +202,26 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
   [dict get $before under_hold] under the hold margin,\
   [dict get $before slew_violations] pins over their slew limit"
 
+# Trim the top's tree again on the extracted wires
+# The trim stands only where setup and hold keep their margins, or where
+# they were.
+set trim_swaps {}
+if {$level eq "fbr_top"} {
+  source flow/fbr_top/clock_trim.tcl
+  set trim_swaps [trim_clock_tree $block slow 10.0 3]
+  set trimmed [figures]
+  if {[dict get $trimmed setup_wns] < min([dict get $before setup_wns], $setup_margin)
+      || [dict get $trimmed hold_wns_fast] < min([dict get $before hold_wns_fast], $hold_margin)
+      || [dict get $trimmed hold_wns_slow] < min([dict get $before hold_wns_slow], $hold_margin)} {
+    foreach {inst master} $trim_swaps {
+      $inst swapMaster $master
+    }
+    puts "eco: trim undone, it took setup to [format %.2f [dict get $trimmed setup_wns]] ps and hold to\
+      [format %.2f [dict get $trimmed hold_wns_fast]] ps at FF"
+    set trim_swaps {}
+  }
+}
+
 # Swap SLVT cells in a session of its own on the written output
 proc recover_apart {} {
   exec env ECO_STEP=slvt ECO_DATABASE=$::output.odb openroad -no_init -exit \
@@ -224,7 +244,7 @@ set header [list \
 
 # Keep the input as it is when no endpoint is under a margin
 if {![dict get $before under_setup] && ![dict get $before under_hold]
-    && ![dict get $before slew_violations]} {
+    && ![dict get $before slew_violations] && ![llength $trim_swaps]} {
   file copy -force $input_db $output.odb
   file mtime $output.odb [clock seconds]
   set lines $header
@@ -357,7 +377,8 @@ if {$level eq "fbr_top" && ![dict get $swapped setup_violations] && ![dict get $
   write_verilog -remove_cells $fillers $output.v
   report_paths
   set lines $header
-  lappend lines "Swapped in place: [expr {[llength $speed_swaps] / 2}] cells on setup paths and\
+  lappend lines "Swapped in place: [expr {[llength $trim_swaps] / 2}] clock delay stages to trim the tree,\
+    [expr {[llength $speed_swaps] / 2}] cells on setup paths and\
     [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses, to SLVT. No cell was added\
     or moved, so the input's wires and its extracted parasitics ($output.spef) stand." ""
   lappend lines [format "%-32s %10s %10s" Figure Before After]

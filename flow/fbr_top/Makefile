@@ -117,7 +117,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/sca
 ROUTE_OPENROAD := openroad -no_init -threads 10 -exit
 ECO_OPENROAD := openroad -no_init -threads 14 -exit
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trim.tcl $(CORNER_FILES)
 	cd $(PROJECT_DIR) && $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what is left of setup, hold and slew on the routed top. With
@@ -125,7 +125,8 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
 # The router goes over the whole top again here, whose first pass took 22
 # minutes at six threads, so this stage runs at fourteen.
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/vt_recovery.tcl $(CORNER_FILES) \
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/vt_recovery.tcl \
+    $(FLOW_DIR)/clock_trim.tcl $(CORNER_FILES) \
     $(PROJECT_DIR)/flow/constraints/fbr_top.func.sdc
 	mkdir -p $(BUILD)/reports
 	cd $(PROJECT_DIR) && LEVEL=fbr_top ECO_DATABASE=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco \

@@ -602,6 +602,20 @@ puts $balance_report "Clock buffers added for the balance: $chains"
 close $balance_report
 puts [exec cat $report_dir/cts_balance.rpt]
 
+# Fix the clock buffers where the balance was measured
+# The routing stage's hold buffers crowd the south strip, and legalizing
+# them moved 537 of 1,380 delay buffers by up to 14 um, which made band 2's
+# alignment registers 50 ps later once routed.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  $inst setPlacementStatus FIRM
+  incr fixed
+}
+puts "cts: $fixed clock buffers fixed in place"
+
 # Move the port budgets onto the built tree
 set ::clock_tree_built 1
 read_sdc flow/constraints/fbr_top.func.sdc
