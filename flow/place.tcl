@@ -57,6 +57,31 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set flops [lsort -integer -index 1 $flops]
+
+# Take each chain's first flop next to its scan input
+# At the top a lockup latch drives each synthesis chain's input on the
+# falling edge, so the path from the pin to the first flop has half a cycle,
+# and the falling edge reaches the latch about 12% later than the rising
+# one at SS. A stripe 190 um from the pins put 166 ps of wire on that path,
+# and flat setup missed by 4.4 ps. The hop from this flop on to its stripe
+# has a whole cycle.
+set heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set nearest -1
+  set index 0
+  foreach flop $flops {
+    lassign $flop inst x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$nearest < 0 || $distance < $shortest} {
+      set nearest $index
+      set shortest $distance
+    }
+    incr index
+  }
+  lappend heads [lindex $flops $nearest]
+  set flops [lreplace $flops $nearest $nearest]
+}
 set band [expr {round(8 * 0.27 * $dbu)}]
 set report [open $reports_dir/scan_chains.rpt w]
 puts $report [format "%-6s %-12s %-12s %6s %10s" chain input output flops wire_um]
@@ -66,6 +91,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lrange $flops $first $last]
   set half [expr {[llength $stripe] / 2}]
   set order [concat \
+    [list [lindex $heads $chain]] \
     [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
     [serpentine [lrange $stripe $half end] $band 0]]
 
