@@ -87,13 +87,14 @@ proc trim_clock_tree {block corner register_offset max_passes} {
   set steps [dict create BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_SL 4.0 BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_R 6.5]
   set faster [dict create BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL]
   set slower [dict create BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R]
+  # The path iterators read arrivals only after a timing update.
+  sta::worst_slack -max
   set partition_middles {}
   foreach item $items {
     if {[lindex $item 0] eq "partition"} {
       lappend partition_middles [trim_middle $item $corner]
     }
   }
-  sta::worst_slack -max
   set target [expr {[tcl::mathop::+ {*}$partition_middles] / [llength $partition_middles]}]
   lassign [trim_spread $items $corner] early late
   puts [format "trim: %d items, target %.1f ps at %s, arrivals %.1f to %.1f ps" \
@@ -160,7 +161,6 @@ proc trim_clock_tree {block corner register_offset max_passes} {
     }
 
     # Measure the moves against the prediction
-    # The path iterators read arrivals only after a timing update.
     sta::worst_slack -max
     set wanted 0.0
     set got 0.0
