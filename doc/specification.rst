@@ -341,9 +341,9 @@ middle of its registers, and each leaf is delayed on its own to the latest
 mean arrival at SS. A partition is delayed between its gate and its clock
 pin by the difference between that arrival and its own tree's latency, so
 that its registers meet the top's. Once balanced, the top's clock buffers
-are fixed in place, and the BUFx2 stages of the delay chains are trimmed
-again on the global routes and on the extracted wires by swapping them to
-SLVT (faster) or RVT (slower), because routing moves the arrivals. The
+are fixed in place, and after routing the BUFx2 stages of the delay chains
+are trimmed on the extracted wires by swapping them to SLVT (faster) or
+RVT (slower), because routing moves the arrivals. The
 partitions' own trees keep their leaves to 24 sinks within 20 um in the
 band and 20 within 15 um in the synthesis partition, with a BUFx6f in the
 middle of each. Each memory has a BUFx12 of its own at its clock pins,

@@ -202,24 +202,15 @@ puts "eco: before [dict get $before under_setup] endpoints under the setup margi
   [dict get $before under_hold] under the hold margin,\
   [dict get $before slew_violations] pins over their slew limit"
 
-# Trim the top's tree again on the extracted wires
-# The trim stands only where setup and hold keep their margins, or where
-# they were.
+# Trim the top's tree on the extracted wires
+# Each pass of the trim stands only where setup and hold keep their
+# margins, or where they were.
 set trim_swaps {}
 if {$level eq "fbr_top"} {
   source flow/fbr_top/clock_trim.tcl
-  set trim_swaps [trim_clock_tree $block slow 10.0 3]
-  set trimmed [figures]
-  if {[dict get $trimmed setup_wns] < min([dict get $before setup_wns], $setup_margin)
-      || [dict get $trimmed hold_wns_fast] < min([dict get $before hold_wns_fast], $hold_margin)
-      || [dict get $trimmed hold_wns_slow] < min([dict get $before hold_wns_slow], $hold_margin)} {
-    foreach {inst master} $trim_swaps {
-      $inst swapMaster $master
-    }
-    puts "eco: trim undone, it took setup to [format %.2f [dict get $trimmed setup_wns]] ps and hold to\
-      [format %.2f [dict get $trimmed hold_wns_fast]] ps at FF"
-    set trim_swaps {}
-  }
+  set trim_swaps [trim_clock_tree $block slow 10.0 12 \
+    [expr {min([dict get $before setup_wns], $setup_margin)}] \
+    [expr {min([dict get $before hold_wns_fast], [dict get $before hold_wns_slow], $hold_margin)}]]
 }
 
 # Swap SLVT cells in a session of its own on the written output

@@ -117,7 +117,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/sca
 ROUTE_OPENROAD := openroad -no_init -threads 10 -exit
 ECO_OPENROAD := openroad -no_init -threads 14 -exit
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trim.tcl $(CORNER_FILES)
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
 	cd $(PROJECT_DIR) && $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what is left of setup, hold and slew on the routed top. With

@@ -71,20 +71,53 @@ proc trim_spread {items corner} {
   list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]
 }
 
+# Measure the step of a flavour swap on stages that serve one item alone
+# Returns the median change of the item's middle, in ps.
+proc trim_step {items corner from to samples} {
+  set db [ord::get_db]
+  set owners {}
+  foreach item $items {
+    foreach cell [lindex $item 5] {
+      dict lappend owners [get_full_name $cell] $item
+    }
+  }
+  set changes {}
+  dict for {key owned} $owners {
+    if {[llength $changes] >= $samples} break
+    if {[llength $owned] != 1 || ![string match clk_delay_* $key]} continue
+    set cell [get_cells $key]
+    if {[get_property $cell ref_name] ne $from} continue
+    set item [lindex $owned 0]
+    set before [trim_middle $item $corner]
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [$db findMaster $to]
+    sta::worst_slack -max
+    lappend changes [expr {[trim_middle $item $corner] - $before}]
+    $inst swapMaster [$db findMaster $from]
+    sta::worst_slack -max
+  }
+  if {[llength $changes] < 3} {
+    error "trim: found [llength $changes] stages to measure $from against $to"
+  }
+  lindex [lsort -real $changes] [expr {[llength $changes] / 2}]
+}
+
 # Trim the tree's delay stages to one target by threshold voltage
 # The tree stage balances the items on estimated wires, and routing moves
 # them apart again. Each BUFx2 delay stage can go one flavour faster (RVT to
 # LVT, LVT to SLVT) or slower, which keeps its footprint and wires. Stages
 # are taken from the root down, and a stage moves only if every item below
-# it is off the target the same way by at least half the move, so that no
-# item is pushed past the target by more than that. The target is the mean
-# of the partitions' middles, with the top's registers a little later as in
-# the tree stage. Each pass measures the moves of the one before. Returns
-# each swapped cell with its former master.
-proc trim_clock_tree {block corner register_offset max_passes} {
+# it is off the target the same way and comes nearer to it. The target is
+# the mean of the partitions' middles, with the top's registers a little
+# later as in the tree stage. Swaps on one chain also sharpen its slews, so
+# that many in one pass moved items 2.3 times the single step past the
+# target. Each item therefore takes at most two moves in a pass, and every
+# pass is measured again. A pass that takes setup or hold below its floor
+# is undone, and the trim stops there. Returns each swapped cell with its
+# former master.
+proc trim_clock_tree {block corner register_offset max_passes setup_floor hold_floor} {
   set db [ord::get_db]
   set items [trim_items $block $register_offset]
-  set steps [dict create BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_SL 4.0 BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_R 6.5]
   set faster [dict create BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL]
   set slower [dict create BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R]
   # The path iterators read arrivals only after a timing update.
@@ -100,8 +133,14 @@ proc trim_clock_tree {block corner register_offset max_passes} {
   puts [format "trim: %d items, target %.1f ps at %s, arrivals %.1f to %.1f ps" \
     [llength $items] $target $corner $early $late]
 
+  # Measure the steps on this database's wires
+  set to_slvt [trim_step $items $corner BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL 15]
+  set to_rvt [trim_step $items $corner BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 15]
+  set steps [dict create BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_SL [expr {abs($to_slvt)}] \
+    BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_R [expr {abs($to_rvt)}]]
+  puts [format "trim: a stage moves %.1f ps from LVT to SLVT and %.1f ps from LVT to RVT" $to_slvt $to_rvt]
+
   set swaps {}
-  set scale 1.0
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     # Find the error of each item and the items below each stage
     set errors {}
@@ -126,61 +165,66 @@ proc trim_clock_tree {block corner register_offset max_passes} {
     }
 
     # Move the stages from the root down
-    set moved 0
+    set pass_swaps {}
     set predicted [lmap error $errors {expr {0.0}}]
+    set moves [lmap error $errors {expr {0}}]
     foreach stage [lsort -integer -index 1 $stages] {
       set key [lindex $stage 0]
       set indexes [dict get $below $key]
       set now [lmap index $indexes {expr {[lindex $errors $index] + [lindex $predicted $index]}}]
-      set low [tcl::mathfunc::min {*}$now]
-      set high [tcl::mathfunc::max {*}$now]
       set cell [get_cells $key]
       set master [get_property $cell ref_name]
-      if {$low > 0 && [dict exists $faster $master]} {
+      if {[tcl::mathfunc::min {*}$now] > 0 && [dict exists $faster $master]} {
         set twin [dict get $faster $master]
-        set step [expr {-$scale * [dict get $steps [join [lsort [list $master $twin]] ,]]}]
-        if {$low < -$step / 2} continue
-      } elseif {$high < 0 && [dict exists $slower $master]} {
+        set step [expr {-[dict get $steps [join [lsort [list $master $twin]] ,]]}]
+      } elseif {[tcl::mathfunc::max {*}$now] < 0 && [dict exists $slower $master]} {
         set twin [dict get $slower $master]
-        set step [expr {$scale * [dict get $steps [join [lsort [list $master $twin]] ,]]}]
-        if {$high > -$step / 2} continue
+        set step [dict get $steps [join [lsort [list $master $twin]] ,]]
       } else {
         continue
       }
+      set fits 1
+      foreach index $indexes value $now {
+        if {[lindex $moves $index] >= 2 || abs($value + $step) >= abs($value)} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} continue
       set inst [sta::sta_to_db_inst $cell]
-      lappend swaps $inst [$inst getMaster]
+      lappend pass_swaps $inst [$inst getMaster]
       $inst swapMaster [$db findMaster $twin]
       foreach index $indexes {
         lset predicted $index [expr {[lindex $predicted $index] + $step}]
+        lset moves $index [expr {[lindex $moves $index] + 1}]
       }
-      incr moved
     }
-    if {!$moved} {
+    if {![llength $pass_swaps]} {
       puts "trim: pass $pass moved no stage"
       break
     }
 
-    # Measure the moves against the prediction
+    # Undo the pass if it takes setup or hold below its floor
     sta::worst_slack -max
-    set wanted 0.0
-    set got 0.0
-    foreach item $items error $errors change $predicted {
-      if {$change == 0} continue
-      set now [expr {[trim_middle $item $corner] - $target - [lindex $item 2]}]
-      set wanted [expr {$wanted + abs($change)}]
-      set got [expr {$got + abs($now - $error)}]
+    set setup [sta::worst_slack -max -scene slow]
+    set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      foreach {inst master} $pass_swaps {
+        $inst swapMaster $master
+      }
+      sta::worst_slack -max
+      puts [format "trim: pass %d undone, it took setup to %.2f ps and hold to %.2f ps" $pass $setup $hold]
+      break
     }
-    if {$got <= 0 || $wanted <= 0} {
-      error "trim: the swaps of pass $pass changed no arrival"
-    }
-    set scale [expr {$scale * $got / $wanted}]
+    lappend swaps {*}$pass_swaps
     lassign [trim_spread $items $corner] early late
-    puts [format "trim: pass %d moved %d stages, %.2f of the predicted change, arrivals %.1f to %.1f ps" \
-      $pass $moved [expr {$got / $wanted}] $early $late]
+    puts [format "trim: pass %d moved %d stages, arrivals %.1f to %.1f ps, setup %.2f ps, hold %.2f ps" \
+      $pass [expr {[llength $pass_swaps] / 2}] $early $late $setup $hold]
   }
 
   # Report the errors and the spread at both corners
   set worst 0.0
+  set worst_item none
   foreach item $items {
     set error [expr {[trim_middle $item $corner] - $target - [lindex $item 2]}]
     if {abs($error) > abs($worst)} {

@@ -49,10 +49,6 @@ if {[catch {global_route -verbose -congestion_report_file $report_dir/route_cong
 # more slew than on the global routes, so the margin is 40%.
 estimate_parasitics -global_routing
 
-# Trim the tree's delay stages on the global routes, before hold repair
-source flow/fbr_top/clock_trim.tcl
-trim_clock_tree $block slow 10.0 3
-
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 20
