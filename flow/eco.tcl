@@ -347,19 +347,26 @@ puts "eco: [expr {[llength $speed_swaps] / 2}] cells on paths under the margin s
 # A detailed route after the ECO goes over the whole top again, and on the
 # top of run 2026-12-28-top-route it stayed at 2,510 violations for two
 # passes. The top's clock buffers ahead of its hold misses are therefore
-# swapped to SLVT first, and when the swaps leave no violation the routing
-# stays, with endpoints under a margin but not under zero as they are. The
-# swaps keep every wire, so the input's extracted parasitics stand for the
-# output. The partitions repair hold with buffers, since their routing
-# takes minutes.
+# swapped to SLVT first. The swaps keep every wire, so the input's
+# extracted parasitics stand for the output. The partitions repair hold
+# with buffers.
 set clock_swaps {}
 if {$level eq "fbr_top"} {
   set clock_swaps [speed_up_capture_clocks $block $hold_margin $setup_margin]
   puts "eco: [expr {[llength $clock_swaps] / 2}] clock buffers ahead of hold misses swapped to SLVT in place"
 }
+
+# Keep the routing when the swaps are enough
+# At the top that is no violation left. A partition must also leave every
+# endpoint above both margins, since its hold reads a few ps worse in flat
+# timing than alone.
 set swapped [figures]
-if {$level eq "fbr_top" && ![dict get $swapped setup_violations] && ![dict get $swapped hold_violations]
-    && ![dict get $swapped slew_violations]} {
+if {$level eq "fbr_top"} {
+  set in_place [expr {![dict get $swapped setup_violations] && ![dict get $swapped hold_violations]}]
+} else {
+  set in_place [expr {![dict get $swapped under_setup] && ![dict get $swapped under_hold]}]
+}
+if {$in_place && ![dict get $swapped slew_violations]} {
   filler_placement $fillers
   check_placement -verbose
   global_connect
@@ -542,7 +549,8 @@ proc count_markers {} {
   }
   regexp -all -line {^\s*violation type} [exec cat $::drc_file]
 }
-for {set attempt 1} {1} {incr attempt} {
+# Skip the route when the repairs changed no net
+for {set attempt 1} {$rerouted} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
@@ -585,6 +593,9 @@ for {set attempt 1} {1} {incr attempt} {
       puts "eco: removed the wires of [[$pin getNet] getName] for DRT-1231 at $pin_name"
     }
   }
+}
+if {!$rerouted} {
+  set attempt 0
 }
 set markers [count_markers]
 puts "Detailed route left $markers violations"

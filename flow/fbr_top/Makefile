@@ -111,10 +111,11 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(PROJECT_DIR)/flow/sca
 	cd $(PROJECT_DIR) && $(BACK_END_OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Global and detailed routing, fill, extraction and routed timing
-# The detailed route of the top took four hours at six threads, so this
-# stage runs at ten; the thread count stays fixed, since the router's
+# The detailed route of the top took four hours at six threads and 2 h 15
+# at ten, so this stage, which runs after both partitions, takes twelve of
+# the fifteen cores; the thread count stays fixed, since the router's
 # result depends on it.
-ROUTE_OPENROAD := openroad -no_init -threads 10 -exit
+ROUTE_OPENROAD := openroad -no_init -threads 12 -exit
 ECO_OPENROAD := openroad -no_init -threads 14 -exit
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(CORNER_FILES)
