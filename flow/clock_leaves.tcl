@@ -312,3 +312,165 @@ proc balance_clock_gates {block buffer_cell} {
     puts [format "Gate %s: registers %+.1f ps from the ungated after balancing" $name $offset]
   }
 }
+
+# Register leaves, the tree buffers that clock registers or memories only
+proc register_leaves {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set sinks [clock_sinks $output]
+    if {![llength $sinks]} continue
+    set leaf 1
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {![[$inst getMaster] isBlock]
+          && (![is_clock_register $inst] || [[$sink getMTerm] getName] ne "CLK")} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc leaf_arrival {leaf} {
+  set arrivals [lmap sink [clock_sinks [clock_output $leaf]] {pin_arrival $sink}]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# Clock arrivals at every register, memories and clock gates left out
+proc register_arrivals {block} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_register $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lappend arrivals [pin_arrival $clock]
+  }
+  return $arrivals
+}
+
+proc arrival_span {block} {
+  set arrivals [register_arrivals $block]
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Center the ungated registers on the gated ones
+# The gates are balanced on the ungated registers' mean, but the ungated
+# tree spans the whole block with few long branches, so its registers
+# spread further than the gated ones and all to the late side. In the
+# synthesis partition they arrived up to 565 ps at SS, 70 ps after the
+# mean. The ungated tree's root therefore skips the delay buffers ahead of
+# it, one at a time, while that narrows the span of all register arrivals.
+proc ungated_root_input {block} {
+  foreach inst [$block getInsts] {
+    if {![is_clock_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_gate_of $iterm] ne ""} continue
+    while {1} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+      if {[string match delaybuf_* [[$driver getInst] getName]]} {
+        return $iterm
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+  }
+  return NULL
+}
+
+proc center_ungated_tree {block} {
+  set input [ungated_root_input $block]
+  if {$input eq "NULL"} {
+    puts "Ungated tree: no delay buffers ahead of its root"
+    return
+  }
+  estimate_parasitics -placement
+  lassign [arrival_span $block] first last
+  set start [expr {$last - $first}]
+  set span $start
+  set skipped 0
+  while {1} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [arrival_span $block] first last
+    if {$last - $first >= $span} {
+      $input disconnect
+      $input connect $net
+      break
+    }
+    set span [expr {$last - $first}]
+    incr skipped
+  }
+  estimate_parasitics -placement
+  puts [format "Ungated tree: %d delay buffers skipped, register arrivals span %.1f ps, from %.1f" \
+    $skipped $span $start]
+}
+
+# Delay each early leaf towards the registers' mean
+# A leaf more than the window ahead of the mean gets up to four delay
+# buffers at its input, each kept only if it takes the leaf nearer the
+# mean. All leaves of a pass are judged on one estimate. The memories'
+# own buffers count as leaves.
+proc balance_register_leaves {block window master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  estimate_parasitics -placement
+  lassign [arrival_span $block] first last mean
+  set added 0
+  set kept 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set steps {}
+    foreach leaf [register_leaves $block] {
+      set arrival [leaf_arrival $leaf]
+      if {$arrival >= $mean - $window} continue
+      set input [$leaf findITerm A]
+      set net [$input getNet]
+      lassign [$leaf getLocation] x y
+      set buffer [odb::dbInst_create $block $master clkbuf_skew_$added]
+      set output [odb::dbNet_create $block clknet_skew_$added]
+      incr added
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $input disconnect
+      $input connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend steps [list $leaf $arrival $net $buffer $output]
+    }
+    if {![llength $steps]} break
+    estimate_parasitics -placement
+    set undone 0
+    foreach step $steps {
+      lassign $step leaf arrival net buffer output
+      if {abs([leaf_arrival $leaf] - $mean) < abs($arrival - $mean)} continue
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr undone
+    }
+    incr kept [expr {[llength $steps] - $undone}]
+    if {$undone} {
+      estimate_parasitics -placement
+    }
+  }
+  lassign [arrival_span $block] after_first after_last
+  puts [format "Register leaves: %d delay buffers ahead of early leaves, register arrivals from %.1f..%.1f to %.1f..%.1f ps, mean %.1f ps" \
+    $kept $first $last $after_first $after_last $mean]
+}

@@ -212,7 +212,10 @@ proc raise_memory_buffers {block} {
   }
 }
 
+# Center the ungated tree, raise the memories and delay the early leaves
+center_ungated_tree $block
 raise_memory_buffers $block
+balance_register_leaves $block 25 BUFx2_ASAP7_75t_L
 
 # Legalize the tree
 detailed_placement
