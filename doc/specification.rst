@@ -346,9 +346,14 @@ are trimmed on the extracted wires by swapping them to SLVT (faster) or
 RVT (slower), because routing moves the arrivals. The
 partitions' own trees keep their leaves to 24 sinks within 20 um in the
 band and 20 within 15 um in the synthesis partition, with a BUFx6f in the
-middle of each. Each memory has a BUFx12 of its own at its clock pins,
-hung where the tree brings its pins nearest the mean arrival of the
-partition's registers.
+middle of each. Each clock gate is moved along its delay buffers to the
+mean arrival of the ungated registers. The ungated tree spans the whole
+partition with few long branches, so its root then skips delay buffers
+while that narrows the span of all register arrivals. Each memory has a
+BUFx12 of its own at its clock pins, hung where the tree brings its pins
+nearest the mean arrival of the partition's registers, and every leaf that
+is still more than 25 ps ahead of that mean gets up to four BUFx2 delay
+buffers at its input.
 
 The clock arrival at SS, in ps:
 
