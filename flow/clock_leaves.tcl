@@ -324,9 +324,9 @@ proc register_leaves {block} {
     if {![llength $sinks]} continue
     set leaf 1
     foreach sink $sinks {
-      set inst [$sink getInst]
-      if {![[$inst getMaster] isBlock]
-          && (![is_clock_register $inst] || [[$sink getMTerm] getName] ne "CLK")} {
+      set load [$sink getInst]
+      if {![[$load getMaster] isBlock]
+          && (![is_clock_register $load] || [[$sink getMTerm] getName] ne "CLK")} {
         set leaf 0
         break
       }
