@@ -89,6 +89,10 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-28 top, strip padded    fbr_top   global route -212.29    -4,588       +24.72  none       none  not read     2026-12-28-top-route
 2026-12-28-top-route            fbr_top   route        -22.29     -22.29       -4.19   none       0     not read     2026-12-28-top-route
 2026-12-28-top-route            fbr_top   ECO, GDS     +21.58     0            +5.34   none       0     2,062        2026-12-28-top-route
+2026-12-30 first build          fbr_synth clock tree   -0.57      not kept     +9.92   none       none  not kept     2026-12-30-partition-trees
+2026-12-30-partition-trees      fbr_band  ECO, GDS     +3.76      0            +10.27  none       0     3,660        2026-12-30-partition-trees
+2026-12-30-partition-trees      fbr_synth clock tree   -8.92      -10.88       +9.88   none       none  11,221       2026-12-30-partition-trees
+2026-12-30-partition-trees      fbr_synth route        -33.05     -6,181       none    none       12929 not read     2026-12-30-partition-trees
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -122,3 +126,10 @@ DRC count where the detailed route stood when it was stopped. The rows
 of 2026-12-28-top-route give the top's padded trial on the global routes,
 its routed timing on the routing stage's extraction, and its ECO row from
 its sign-off, with the top's own cell area.
+
+The rows of 2026-12-30-partition-trees give the band's timing from its
+sign-off and its design area after routing, the synthesis partition's
+timing after the tree with placement estimates and its design area there,
+and its routing stage's setup on the global routes after repair, with the
+DRC count of the detailed route's first pass, where it stood when it was
+stopped.

@@ -2,19 +2,19 @@ name,figure,value
 fbr_band,bench_cycles,3126
 fbr_band,bench_impulse_latency,138
 fbr_band,bench_output_samples_per_cycle,2
-fbr_band,cell_area_um2,3200.27
-fbr_band,cell_power_mw,4.3404
+fbr_band,cell_area_um2,3187.41
+fbr_band,cell_power_mw,4.34154
 fbr_band,core_area_um2,5393.43
 fbr_band,die_area_um2,5715.36
 fbr_band,excepted_endpoints,0
 fbr_band,exceptions,2
-fbr_band,hold_slack_ns,0.008875
+fbr_band,hold_slack_ns,0.010267
 fbr_band,period_ns,0.888
-fbr_band,power_mw,12.2003
-fbr_band,setup_slack_ns,0.009261
+fbr_band,power_mw,12.2015
+fbr_band,setup_slack_ns,0.00376
 fbr_band,synth_cells,18750
 fbr_band,timed_endpoints,12860
-fbr_band,wire_length_um,78259.7
+fbr_band,wire_length_um,77046.6
 fbr_synth,bench_cycles,3126
 fbr_synth,bench_impulse_latency,138
 fbr_synth,bench_output_samples_per_cycle,2

@@ -65,9 +65,13 @@ first edge that sees `rst_n` low even when the synthesis gate powers up
 closed (`make powerup-reset`), and each partition port group has a budget
 of its own (specification, section Partition budgets), which each
 partition's sign-off closes against and the hand-off's budget step
-enforces. Run 2026-12-28-reset-budgets laid this tree out once
-(`runs/2026-12-28-reset-budgets.rst`), and run 2026-12-28-top-route
-finished its top (`runs/2026-12-28-top-route.rst`):
+enforces. The last finished layout of this RTL is that of run
+2026-12-28-reset-budgets (`runs/2026-12-28-reset-budgets.rst`), whose
+partitions were built from commit df58f05 and whose top was built from
+its synthesis at 13b5067 and its tree at cf10c84, and of run
+2026-12-28-top-route (`runs/2026-12-28-top-route.rst`), which routed that
+top with the route stage of commit 1047c15 and the ECO stage of 278b2d2.
+Its figures are:
 
 - The band passes sign-off (`SIGNOFF PASS`, 28 passed): setup +9.26 ps at
   SS, hold +8.88 ps at FF, 4.340 mW of standard cells.
@@ -75,10 +79,7 @@ finished its top (`runs/2026-12-28-top-route.rst`):
   typical: 109.36 ps against 60 ps at 2 of 5,841 clock pins, where the
   tree builder hung a register on a level-3 clock net 51 um from its
   buffer. Setup +0.29 ps, hold +5.51 ps, port register skew 36.9 ps (limit
-  44.4 ps) and 16.898 mW of standard cells all pass. Since commit a6160ee
-  the partitions' tree stage hangs such registers on a leaf, which at the
-  synthesis partition's tree took the worst register clock slew from 105.0
-  to 31.9 ps at typical; no layout has been built with it yet.
+  44.4 ps) and 16.898 mW of standard cells all pass.
 - The top routed with no violation and its ECO stage met setup (+21.58 ps)
   and hold (+5.04 ps at FF) by swapping cells to SLVT in place, 22 of them
   clock buffers ahead of hold misses, with no new wire. Its sign-off ends
@@ -98,6 +99,23 @@ finished its top (`runs/2026-12-28-top-route.rst`):
   199.1 ps at SS against 100 ps (90.8 ps at FF passes). The four-state
   reset check (15 of 15), idle power (3.79% of the workload against 15%)
   and the well taps (all 1,384 n-wells of the merged GDS) pass.
+
+The mends for the four misses above are in this tree's flow, and a new
+layout of every level from one commit has not finished. The partitions'
+tree stage hangs registers that the tree builder leaves on a branch net on
+a leaf (commit a6160ee), clocks each memory near the registers' mean,
+centres the ungated tree on the gated registers and delays early leaves
+(ac88ed6 and 6c75af7). Each scan chain starts at the flop nearest its scan
+input (3a5e04f). The top's tree is fixed in place after its balance, and
+its ECO stage trims the tree's delay stages on the extracted wires
+(5f4f8a2 and 968526a). Run 2026-12-30-partition-trees
+(`runs/2026-12-30-partition-trees.rst`) built the partitions from commit
+6c75af7. The band passes sign-off (`SIGNOFF PASS`, 28 passed: setup
++3.76 ps, hold +10.27 ps, 4.342 mW of standard cells). The synthesis
+partition reached detailed routing, with its registers' clock arrivals at
+SS within 468.4 to 532.8 ps at the tree (455.3 to 564.9 ps before the
+tree mend), and the top was not built, so none of the four misses has a
+figure from the new layout.
 
 The whole copy at full load stays over the bound of 84.192 mW, because
 the partitions' datapath gates save nothing there and the synthesis
@@ -166,6 +184,11 @@ more):
   plan, section Phase bit runs).
 - Memory timing, drop and power rest on the kit's typical-only memory
   views and the specification's assumed memory power.
+- The partition views carry no derate on a partition's inner paths,
+  because OpenROAD's `write_timing_model` ignores `set_timing_derate`, so
+  the top's own timing sees about 5% less delay inside a partition than
+  sign-off (26 ps on the lockup path into the synthesis partition's first
+  chain register). Flat timing holds those paths.
 - Release 1.4 has no release run yet, and of this tree's levels only the
   band is signed off. The synthesis partition's clock slew at 2 pins and
   the top's port register skew, flat setup, skew through the hierarchy and
@@ -241,7 +264,7 @@ whose memory power is the specification's assumed 1.5 or 3 mW a macro.
 The die is 385.776 x 193.22 um (74,540 um2). The synthesis partition is
 more than twice its planned size, because its 26 real multipliers take
 about 1,000 cells each in ASAP7, so its floorplan is 231.66 x 90.18 um. The
-run records `runs/2026-12-28-reset-budgets.rst`, `runs/2026-12-27-release-1.4-trial.rst`, `runs/2026-12-27-release-1.3.rst`, `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
+run records `runs/2026-12-30-partition-trees.rst`, `runs/2026-12-28-top-route.rst`, `runs/2026-12-28-reset-budgets.rst`, `runs/2026-12-27-release-1.4-trial.rst`, `runs/2026-12-27-release-1.3.rst`, `runs/2026-12-27-eco1-trial.rst`, `runs/2026-12-26-release-1.2.rst`, `runs/2026-12-26-idle-power.rst`, `runs/2026-12-26-release-attempt.rst`, `runs/2026-12-26-top-wires.rst`, `runs/2026-12-26-eco-repair.rst`, `runs/2026-12-26-spares.rst`,
 `runs/2026-12-26-synth-margin.rst`, `runs/2026-12-26-release.rst`, `runs/2026-12-26-grid.rst`,
 `runs/2026-12-26-slvt.rst`, `runs/2026-12-26-delay-cells.rst`,
 `runs/2026-12-26-flat-shift.rst`, `runs/2026-12-26-write-bus.rst`,
