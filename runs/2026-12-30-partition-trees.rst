@@ -120,9 +120,11 @@ routes had no overflow. A build of commit 968526a before this run read
 register arrivals on the repaired database are the tree's, 468.4 to 532.8
 ps.
 
-Its detailed route at ten threads read 12,929 violations after its first
-pass, which took 33 minutes, against 12,916 in the build of commit 968526a,
-and was in its later passes when the session's time for runs ran out.
+Its tree stage took 32 minutes and its routing stage about an hour to
+reach detailed routing. The detailed route at ten threads read 12,929
+violations after its first pass, which took 33 minutes, against 12,916 in the build of commit 968526a,
+and 1,317 after its second, which took 52 minutes beside a CI run. It was
+stopped in its third pass, when the session's time for runs ran out.
 
 What was not run
 ----------------

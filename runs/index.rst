@@ -92,7 +92,7 @@ Run                             Level     Stage        WNS (ps)   TNS (ps)     H
 2026-12-30 first build          fbr_synth clock tree   -0.57      not kept     +9.92   none       none  not kept     2026-12-30-partition-trees
 2026-12-30-partition-trees      fbr_band  ECO, GDS     +3.76      0            +10.27  none       0     3,660        2026-12-30-partition-trees
 2026-12-30-partition-trees      fbr_synth clock tree   -8.92      -10.88       +9.88   none       none  11,221       2026-12-30-partition-trees
-2026-12-30-partition-trees      fbr_synth route        -33.05     -6,181       none    none       12929 not read     2026-12-30-partition-trees
+2026-12-30-partition-trees      fbr_synth route        -33.05     -6,181       none    none       1317  not read     2026-12-30-partition-trees
 =============================== ========= ============ ========== ============ ======= ========== ===== ============ =================================
 
 Area is the design area that placement reports (cells and memories for a
@@ -131,5 +131,5 @@ The rows of 2026-12-30-partition-trees give the band's timing from its
 sign-off and its design area after routing, the synthesis partition's
 timing after the tree with placement estimates and its design area there,
 and its routing stage's setup on the global routes after repair, with the
-DRC count of the detailed route's first pass, where it stood when it was
-stopped.
+DRC count after the detailed route's second pass, where it stood when it
+was stopped.
